@@ -1,0 +1,43 @@
+{
+  "top": "cc_engine",
+  "files": [
+    "rtl/cc_clock_gate.sv",
+    "rtl/cc_sram.sv",
+    "rtl/cc_recip.sv",
+    "rtl/cc_delay.sv",
+    "rtl/cc_target.sv",
+    "rtl/cc_update.sv",
+    "rtl/cc_pacing.sv",
+    "rtl/cc_datapath.sv",
+    "rtl/cc_intake.sv",
+    "rtl/cc_bank.sv",
+    "rtl/cc_forward.sv",
+    "rtl/cc_out_fifo.sv",
+    "rtl/cc_sweep.sv",
+    "rtl/cc_axi_slave.sv",
+    "rtl/cc_regs.sv",
+    "rtl/cc_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176},
+    {"port": "axi_clk", "period_ns": 1.882352, "target_ns": 1.882352}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "cc_engine_tb",
+    "files": ["model/cc_model_pkg.sv", "tb/cc_engine_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cc_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_acks_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

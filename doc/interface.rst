@@ -1,0 +1,212 @@
+cc_engine interface
+===================
+
+cc_engine takes ACK descriptors from the transport engine, keeps a congestion window for every flow and sends one rate update to the transmit scheduler for every ACK that it accepts. Software sets the parameters and initializes flows over AXI4-Lite. This document gives what is seen at the ports and registers. The pipeline, the arithmetic in full and the floorplan are in the cc_engine plan.
+
+Ports
+-----
+
+Every input is sampled on the rising edge of its clock. There are no asynchronous inputs.
+
+================  ====  ======  ========  ============================================================
+Port              Dir   Width   Clock     Function
+================  ====  ======  ========  ============================================================
+clk               in    1       .         core clock, 1.0625 GHz
+rst_n             in    1       clk       core reset, active low, synchronous
+ack_valid         in    1       clk       descriptor valid
+ack_ready         out   1       clk       descriptor accepted when high with ack_valid (registered)
+ack_desc          in    192     clk       ACK descriptor
+rate_valid        out   1       clk       rate update valid (registered)
+rate_ready        in    1       clk       scheduler takes the update when high with rate_valid
+rate_data         out   64      clk       rate update (registered)
+axi_clk           in    1       .         AXI4-Lite clock, clk divided by two, rising edges in phase
+axi_rst_n         in    1       axi_clk   AXI4-Lite slave reset, active low, synchronous
+axi_awaddr        in    12      axi_clk   write address (byte address, bits [1:0] ignored)
+axi_awvalid       in    1       axi_clk
+axi_awready       out   1       axi_clk   registered
+axi_wdata         in    32      axi_clk
+axi_wstrb         in    4       axi_clk   byte enables
+axi_wvalid        in    1       axi_clk
+axi_wready        out   1       axi_clk   registered
+axi_bresp         out   2       axi_clk   OKAY (00) or SLVERR (10)
+axi_bvalid        out   1       axi_clk
+axi_bready        in    1       axi_clk
+axi_araddr        in    12      axi_clk
+axi_arvalid       in    1       axi_clk
+axi_arready       out   1       axi_clk   registered
+axi_rdata         out   32      axi_clk
+axi_rresp         out   2       axi_clk   OKAY (00) or SLVERR (10)
+axi_rvalid        out   1       axi_clk
+axi_rready        in    1       axi_clk
+scan_en           in    1       clk       scan shift enable, 0 in functional operation
+scan_in           in    16      clk       scan chain inputs
+scan_out          out   16      clk       scan chain outputs
+================  ====  ======  ========  ============================================================
+
+``axi_clk`` has a rising edge at every other rising edge of ``clk``. The two clocks come from one source and every path between them is synchronous. In scan shift both clock ports run at 100 MHz in phase and ``scan_en`` is 1. The RTL ties ``scan_out`` low, and the chains are stitched during layout.
+
+ACK descriptor
+--------------
+
+Timestamps are 32-bit counts of the NIC's 1 ns timestamp clock and wrap at 2^32.
+
+==========  =====  =============================================================
+Bits        Width  Field
+==========  =====  =============================================================
+[10:0]      11     flow handle
+[42:11]     32     sent time (local clock)
+[74:43]     32     remote receive time (remote clock)
+[106:75]    32     remote send time (remote clock)
+[138:107]   32     local receive time (local clock)
+[146:139]   8      hop count
+[162:147]   16     packets acked (0 is legal and gives no increase)
+[165:163]   3      traffic class, ignored by the base revision
+[166]       1      NACK
+[191:167]   25     reserved, ignored
+==========  =====  =============================================================
+
+Rate update
+-----------
+
+One update leaves for every accepted ACK whose handle is in range and for every flow initialization. Updates leave in the order in which their operations were issued (see Ordering).
+
+==========  =====  =============================================================
+Bits        Width  Field
+==========  =====  =============================================================
+[10:0]      11     flow handle
+[34:11]     24     window sent, Q12.12 packets: the smaller of the two windows
+[50:35]     16     pacing delay, {exponent[4:0], mantissa[10:0]}, mantissa x 2^exponent ns
+[51]        1      paced: the window sent is below 1.0 packet
+[52]        1      update from a flow initialization
+[53]        1      a decrease was applied to either window
+[54]        1      the host window is the smaller (window sent is the host window)
+[55]        1      update from a NACK
+[63:56]     8      zero
+==========  =====  =============================================================
+
+The pacing delay is zero when the paced bit is 0. Bit 54 is 0 when the two windows are equal.
+
+ACK intake
+----------
+
+``ack_ready`` is a register. An ACK is accepted on a rising edge of ``clk`` at which ``ack_valid`` and ``ack_ready`` are both high. ``ack_ready`` is low while ``rst_n`` is low, in the cycle after ``rst_n`` rises, during the initialization sweep that follows every reset, and whenever the intake's buffer is full. The intake holds an operation, and the ones behind it, while it would break one of these rules:
+
+* Two operations on one flow are issued at least 10 cycles apart.
+* The writes to one bank that are issued and not yet in its SRAM number at most 4.
+* The updates that are issued and not yet taken by the scheduler number at most 24.
+
+A descriptor whose handle is 256 x NUM_BANKS or more (1536 or more in the base revision) is accepted, counted in ``RANGE_DROPS`` and discarded. It issues no operation and gives no update.
+
+Throughput is one ACK a cycle while ``rate_ready`` is high and consecutive ACKs go to different flows in a pattern that gives each bank at most 4 writes in any 19 consecutive issue cycles (for example handles that step through the banks in turn). Latency from the accepting edge to the first edge at which ``rate_valid`` is high is 19 cycles when nothing holds the operation.
+
+Rate output
+-----------
+
+``rate_valid`` and ``rate_data`` are registers. An update is taken on a rising edge at which ``rate_valid`` and ``rate_ready`` are both high. While ``rate_ready`` is low the updates wait in a 24-entry FIFO. Every issued operation that produces an update has its entry reserved at issue, so ``rate_ready`` low never stalls the pipeline, only the intake. ``rate_data`` is stable while ``rate_valid`` is high and ``rate_ready`` low.
+
+Window update
+-------------
+
+Each flow has a fabric window and a host window (Q12.12 packets, 24 bits). For every ACK with a handle in range, each window is compared with its own target:
+
+* The fabric delay is the round-trip time less the remote host time. Its target is the base target, plus the hop step times the hop count, plus a term that is ``TARGET_ALPHA`` over the fabric window, clamped to ``TARGET_RANGE``.
+* The host delay is the remote send time less the remote receive time. Its target is ``HOST_TARGET``.
+* A window whose delay is not above its target grows by ``INCREASE_STEP`` times packets acked, over the larger of the window and 1.0 packet.
+* A window whose delay is above its target shrinks by the factor ``DECREASE_GAIN`` times the excess over the delay, at most ``DECREASE_CAP``, if no decrease of either window took place in the last round-trip time. Otherwise it is kept.
+* A NACK applies the decrease of ``DECREASE_CAP`` to both windows under the same once-per-RTT rule, with the round-trip time stored by the last ACK, and no increase.
+* Both windows are then clamped to ``[max(WINDOW_MIN, 1/4096), WINDOW_MAX]``.
+
+The window sent is the smaller of the two. When it is below 1.0 packet the flow is paced, and the pacing delay is the round-trip time over the window sent. The exact integer arithmetic, with every width and rounding, is given in the plan's section Arithmetic, and the reference model follows it bit for bit.
+
+Registers
+---------
+
+All registers are 32 bits wide and sit in the ``clk`` domain. Every access passes from the AXI4-Lite slave to the ``clk`` domain and back, so each one takes several ``axi_clk`` cycles. Read-write registers honour ``axi_wstrb``. A write to ``FLOW_CMD`` uses the whole word. Unused bits read 0 and ignore writes. Reset values are applied by ``rst_n``.
+
+=======  ================  ====  ==========  ==================================================================
+Offset   Name              Type  Reset       Function
+=======  ================  ====  ==========  ==================================================================
+0x000    ID                RO    0x43430100  block identifier and revision
+0x004    CONFIG            RO    see text    [3:0] NUM_BANKS, [15:4] flows (256 x NUM_BANKS)
+0x008    STATUS            RO    0           [0] a flow command is in progress
+0x010    FABRIC_BASE       RW    8000        [23:0] fabric base target, ns
+0x014    HOP_STEP          RW    500         [15:0] fabric target step per hop, ns
+0x018    TARGET_RANGE      RW    10000       [23:0] largest window term of the fabric target, ns
+0x01C    TARGET_ALPHA      RW    5000        [23:0] window term numerator, ns x packets
+0x020    HOST_TARGET       RW    5000        [23:0] host delay target, ns
+0x024    INCREASE_STEP     RW    4096        [15:0] additive increase, Q4.12 packets per packet acked
+0x028    DECREASE_GAIN     RW    3277        [11:0] decrease gain, Q0.12
+0x02C    DECREASE_CAP      RW    2048        [11:0] largest decrease in one step, Q0.12
+0x030    WINDOW_MIN        RW    1           [23:0] smallest window, Q12.12
+0x034    WINDOW_MAX        RW    0xFFFFFF    [23:0] largest window, Q12.12
+0x038    INIT_WINDOW       RW    40960       [23:0] window given by a flow initialization and by the reset sweep, Q12.12
+0x040    FLOW_CMD          RW    0           [10:0] handle, [23:16] hop count, [24] 0 initialize, 1 read
+0x044    FLOW_STATE_A_LO   RO    0           state word A [31:0] from the last flow read
+0x048    FLOW_STATE_A_HI   RO    0           state word A [63:32]
+0x04C    FLOW_STATE_B_LO   RO    0           state word B [31:0]
+0x050    FLOW_STATE_B_HI   RO    0           state word B [63:32]
+0x060    ACK_COUNT         RO    0           accepted ACKs, every handle, wraps
+0x064    RANGE_DROPS       RO    0           accepted ACKs whose handle was out of range, wraps
+0x068    DECREASES         RO    0           updates with bit 53 set, wraps
+=======  ================  ====  ==========  ==================================================================
+
+The CONFIG value of the base revision is 0x00006006.
+
+Responses
+~~~~~~~~~
+
+* OKAY for every access to a listed register of the right type.
+* SLVERR, with no effect and read data 0, for an unlisted offset, a write to a read-only register, a ``FLOW_CMD`` write whose handle is 256 x NUM_BANKS or more, and every access while the ``clk`` domain is in reset or sweeping (see Resets).
+
+Flow commands
+~~~~~~~~~~~~~
+
+A write to ``FLOW_CMD`` issues one operation on the flow into the ACK stream. Its write response comes after the operation has passed the write-back stage, so a read of the ``FLOW_STATE`` registers after an OKAY response of a read command returns that flow's state.
+
+* Initialize: both windows become ``INIT_WINDOW``, the hop count the command's field, the last-decrease time and last RTT 0, the pacing delay 0. It produces a rate update with bit 52 set, the window sent equal to ``INIT_WINDOW``, paced set when ``INIT_WINDOW`` is below 4096, and a pacing delay of 0.
+* Read: the flow's state is copied into the ``FLOW_STATE`` registers and written back unchanged. It produces no rate update.
+
+State word A holds the fabric window in [23:0], the host window in [47:24], the hop count of the last ACK in [55:48] and bits [31:24] of the last-decrease time in [63:56]. State word B holds bits [23:0] of the last-decrease time in [23:0], the last RTT (saturated to 24 bits) in [47:24] and the pacing delay of the last update in [63:48].
+
+Transactions
+~~~~~~~~~~~~
+
+The slave handles one transaction at a time. Each of the AW, W and AR channels takes one transfer and then keeps its ready low until that transaction has been answered. AW and W may arrive in either order or together. When a complete write (address and data) and a read are both waiting, the write is carried out first. Responses stay valid until the master takes them.
+
+Ordering
+--------
+
+Operations take effect in the order in which the intake issues them. ACKs are issued in the order in which they were accepted. A pending flow command is issued before any ACK that is not yet issued, subject to the same hold rules.
+
+============================================  ==================================================================
+Requests that meet                            Outcome
+============================================  ==================================================================
+two ACKs of one flow, any spacing             the later one starts from the state that the earlier one left; an ACK accepted fewer than 10 cycles after the previous issue of its flow is held until the 10th cycle
+flow initialization and ACKs of that flow     the update with bit 52 marks the point; ACKs before it act on the old state, ACKs after it on the initialized state. The command's place among ACKs accepted while it is pending is free
+flow read and ACKs of that flow               the read returns the state after every operation issued before it. Its place among ACKs accepted while it is pending is free
+parameter write and ACKs                      an ACK uses the parameter values at its issue. The change takes effect between the write's AW and W handshakes and its write response, so in the rate stream there is exactly one point at which the new value starts to apply
+a read of a row and a queued write to it      the read returns the queued data (the bank forwards its newest queued write)
+two writes to one bank                        written in issue order
+ACK with handle 1536 to 2047                  consumed and counted, no update, no state change
+flow command with handle 1536 to 2047         SLVERR, no operation
+============================================  ==================================================================
+
+Resets
+------
+
+The two resets are independent. Either may be asserted alone, at any time, for one cycle of its own clock or more.
+
+``rst_n`` (clk domain)
+
+* The cycle in which ``rst_n`` is first sampled low: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped, and no update for them appears. ``rate_valid`` falls one cycle later.
+* While ``rst_n`` is low and one cycle after: every ``clk``-domain register returns to its reset value, parameters included.
+* After that: the initialization sweep writes the reset value of every flow (both windows ``INIT_WINDOW``'s reset value 40960, all other fields 0) into every row of every bank in 256 cycles. ``ack_ready`` rises in the cycle after the sweep ends. A one-cycle ``rst_n`` pulse gives the same sequence.
+* An AXI access that reaches the ``clk`` domain while it is in reset or sweeping completes with SLVERR and has no effect. So does one that was handed over and not yet answered when ``rst_n`` fell. An access answered before that completes normally.
+
+``axi_rst_n`` (axi_clk domain)
+
+* Clears the AXI4-Lite slave only. Any response in progress is lost. Parameters and flow state are kept.
+* A request already handed to the ``clk`` domain completes there, and its response is discarded. ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low after the reset until that request has finished, and otherwise rise in the second ``axi_clk`` cycle after ``axi_rst_n`` rises.
+* An access offered in the cycle in which ``axi_rst_n`` is first sampled low is not accepted.
+
+Counters keep counting through ``axi_rst_n`` and return to 0 on ``rst_n``.

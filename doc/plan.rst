@@ -1,0 +1,202 @@
+cc_engine plan
+==============
+
+cc_engine is the delay-based congestion window engine of one 800G NIC port. It takes one ACK descriptor a cycle from the transport engine, reads the flow's state from a bank of SRAMs, computes new fabric and host windows, writes the state back and sends a 64-bit rate update to the transmit scheduler. The block is built flat in ASAP7 at 1.0625 GHz with twelve fakeram_256x64 macros, six banks of two. This plan is the specification of the base revision. Ports, registers, ordering and resets are given in the cc_engine interface document.
+
+Function
+--------
+
+Every ACK with a handle in range becomes one operation. An operation reads the flow's two state words, passes through the update loop, writes both words back and leaves one rate update. A flow command from the register block becomes an operation of the same kind, merged into the ACK stream by the intake, so that every forwarding path carries it and operations on one flow take effect in issue order.
+
+The flow handle selects the bank and the row:
+
+* bank = handle mod NUM_BANKS
+* row = handle div NUM_BANKS
+
+Handles of 256 x NUM_BANKS and more are out of range.
+
+Flow state
+~~~~~~~~~~
+
+=====  =========  ============================================
+Word   Bits       Field
+=====  =========  ============================================
+A      [23:0]     fabric window, Q12.12 packets
+A      [47:24]    host window, Q12.12 packets
+A      [55:48]    hop count of the last ACK
+A      [63:56]    last-decrease time [31:24]
+B      [23:0]     last-decrease time [23:0]
+B      [47:24]    last RTT, ns, saturated at 2^24 - 1
+B      [63:48]    pacing delay of the last update
+=====  =========  ============================================
+
+Word A sits in the bank's first SRAM and word B in its second, in the same row. Both are read in one cycle and written in one cycle. The last-decrease time is kept at its full 32 bits, so the once-per-RTT rule compares two unsaturated 32-bit times.
+
+Arithmetic
+----------
+
+All values are unsigned integers unless marked. ``>>`` truncates. ``sat24(x)`` is ``min(x, 2^24 - 1)``. Every figure below is exact, and the RTL and the reference model compute the same bits.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal unit serves the loop, the delay terms and pacing. For an integer ``x >= 1`` of up to 32 bits:
+
+* ``p`` is the position of the leading one of ``x`` (``x`` in ``[2^p, 2^(p+1))``).
+* ``i`` is the seven bits that follow the leading one: ``(x >> (p - 7)) & 127`` when ``p >= 7``, else ``(x << (7 - p)) & 127``.
+* ``R = RT[i]``, where ``RT[i] = ((2^21 div (257 + 2i)) + 1) >> 1`` in integer arithmetic, which is ``2^20 / (257 + 2i)`` rounded to the nearest integer. RT runs from 4080 (i = 0) down to 2052 (i = 127) and fits 12 bits.
+
+Then ``1/x`` is taken as ``R x 2^-(12 + p)``. The table is the reciprocal at the middle of each of 128 intervals, so the relative error is at most 0.4%. ``rc(x)`` below names the pair ``(R, p)``. ``rc(0)`` is defined as ``rc(1)``.
+
+Delay split
+~~~~~~~~~~~
+
+With the descriptor's four timestamps, all differences modulo 2^32:
+
+* ``rtt32 = local_receive - sent``
+* ``host32 = remote_send - remote_receive``
+* ``fabric32 = rtt32 - host32`` when ``host32 <= rtt32``, else 0
+* ``rtt = sat24(rtt32)``, ``host = sat24(host32)``, ``fabric = sat24(fabric32)``
+
+Per-ACK terms
+~~~~~~~~~~~~~
+
+These need no flow state and are computed beside the SRAM read. The parameters are those captured when the operation is issued.
+
+For the fabric window: ``d = fabric``, ``t0 = sat24(FABRIC_BASE + HOP_STEP x hops)``, ``range = TARGET_RANGE``, ``alpha = TARGET_ALPHA``.
+For the host window: ``d = host``, ``t0 = HOST_TARGET``, ``range = 0``, ``alpha = 0``.
+
+For each window:
+
+* ``(Rd, pd) = rc(d)``
+* ``g = (DECREASE_GAIN x Rd) >> 12`` (at most 12 bits)
+* ``excess0 = d - t0`` when ``d > t0``, else 0
+* ``P = g x excess0`` (36 bits)
+* ``Q = g x range`` (36 bits)
+* ``A = g x alpha`` (36 bits)
+
+and, shared by both windows, ``I = INCREASE_STEP x packets_acked`` (32 bits, Q20.12 packets).
+
+Loop
+~~~~
+
+For each window ``W`` (at least 1, since clamping keeps it so):
+
+* ``(Rw, pw) = rc(W)``. ``1/W`` in packets is ``Rw x 2^-pw``.
+* ``term = min(range, (alpha x Rw) >> pw)``, the window term of the target in ns.
+* ``above = (d > t0) and (d - t0 > term)``.
+* ``cut = min(Q, (A x Rw) >> pw)``.
+* ``f = min(DECREASE_CAP, (P - cut) >> pd)`` when ``above`` and ``P > cut``, else 0 when ``above``. ``f`` is the decrease factor, Q0.12.
+* ``(Rc, pc) = rc(max(W, 4096))``. The increase is ``up = sat24((I x Rc) >> pc)``, which is ``I`` over the larger of ``W`` and 1.0.
+* ``down(W, f) = (W x (4096 - f)) >> 12``.
+
+Host: ``term = 0`` and ``cut = 0``, so ``above = host > HOST_TARGET`` and ``f = min(DECREASE_CAP, P >> pd)``.
+
+The once-per-RTT rule uses one last-decrease time for both windows:
+
+* ``elapsed = local_receive - last_decrease`` (mod 2^32)
+* For an ACK, ``allowed = elapsed >= rtt32``. For a NACK, ``allowed = elapsed >= last_rtt``.
+
+New windows:
+
+* NACK: ``W' = down(W, DECREASE_CAP)`` when ``allowed``, else ``W``.
+* ACK, ``above``: ``W' = down(W, f)`` when ``allowed``, else ``W``.
+* ACK, not ``above``: ``W' = sat24(W + up)``.
+* Then ``W' = min(max(W', WINDOW_MIN, 1), WINDOW_MAX)``.
+
+A decrease is applied when ``allowed`` holds and the operation is a NACK or either window is ``above``. The last-decrease time then becomes ``local_receive``. The last RTT becomes ``rtt`` for an ACK and is kept for a NACK. The hop count becomes the descriptor's.
+
+An increase divides by the larger of the window and 1.0 so that a paced flow below one packet gains ``INCREASE_STEP x packets_acked``, not hundreds of packets. A flow initialization sets the last-decrease time to 0, so its first decrease can be refused only while the local clock is within one RTT of 0, modulo 2^32. The same wrap can refuse one decrease when a flow goes 2^32 ns (4.3 s) without a decrease.
+
+Pacing
+~~~~~~
+
+``Ws = min(W'fabric, W'host)`` is sent. When ``Ws < 4096`` the flow is paced:
+
+* ``(Rs, ps) = rc(Ws)``, ``r = rtt`` for an ACK and ``last_rtt`` for a NACK.
+* ``D = (r x Rs) >> ps``, the delay in ns (at most 36 bits).
+* When ``D < 2048``: exponent 0, mantissa ``D``. Otherwise exponent ``e = floor(log2 D) - 10`` and mantissa ``D >> e``.
+
+A flow read changes no field and computes the pacing delay as a NACK would, from the stored windows and last RTT. That gives exactly the stored value, because every update stores the delay of its own window sent and RTT. The pacing field is therefore never taken from the forwarding path.
+
+The largest delay, 2^24 ns of RTT over a window of 1/4096, is below 2^36 ns, so the exponent stays at or below 25 and the format never saturates. The format is the pacing field of the rate update and of state word B. When ``Ws >= 4096`` the delay is 0.
+
+Units and pipeline
+------------------
+
+==================  ======================================================================================
+Unit                Function
+==================  ======================================================================================
+cc_engine           top level
+cc_intake           skid buffer, flow command merge, hold rules, bank decode, parameter snapshot
+cc_delay            delay split
+cc_target           per-ACK terms of the target and the decrease
+cc_bank             two SRAMs, read capture, write-back queue of 4 with forwarding (one per bank)
+cc_sram             wrapper of fakeram_256x64; chip enable low during scan shift
+cc_forward          forwarding select against the loop output and the central forwarding buffer
+cc_datapath         per-ACK terms, loop and pacing as one fixed-latency pipeline from cycle 1 to cycle 18
+cc_update           the update loop for one window, instantiated for fabric and host
+cc_recip            leading-one detection and reciprocal table
+cc_pacing           window sent and pacing delay
+cc_out_fifo         24-entry rate update FIFO
+cc_axi_slave        AXI4-Lite slave, axi_clk domain
+cc_regs             parameters, flow commands, counters, clk domain
+cc_sweep            initialization sweep after rst_n
+cc_clock_gate       wrapper of the ASAP7 ICG cell with its test enable on scan_en
+==================  ======================================================================================
+
+Cycle ``k`` is the cycle after the ``k``-th rising edge that follows issue. The descriptor register, loaded when the ACK is accepted, is cycle 0 when nothing holds it.
+
+========  ===========================================================================================
+Cycle     Work
+========  ===========================================================================================
+0         descriptor register, hold rules, bank and row decode
+1         delay split; bank address register, straight to the SRAM pins, which register it
+2         SRAM access; read data captured beside the bank and merged with the newest queued write
+3         transport south, bank select; per-ACK terms finish
+4         loop entry: forwarding select across the loop output and the central buffer
+5 to 13   the loop: reciprocal of W, multiply, compare, clamp, multiply, clamp
+14 to 17  pacing: reciprocal of the window sent, multiply by RTT, normalize
+18        write-back register (both words issued north); output register, which is the FIFO head
+19        ``rate_valid`` first sampled high
+========  ===========================================================================================
+
+One cycle of the 20-cycle latency limit is spare.
+
+The loop holds two multiplies in series (``A x Rw`` and ``W x (4096 - f)``). Every product that needs no flow state is made before the loop, and the products are split into registered stages in the RTL. Synthesis does no retiming.
+
+Parameters
+~~~~~~~~~~
+
+A parameter write holds the intake until every operation already issued has left the loop (cycle 13), then takes effect, and issue resumes. Every operation therefore works with one set of parameters from issue to write-back, and in the rate stream there is exactly one point at which a new value starts to apply. A write costs about 14 cycles of issue, which is negligible for a configuration access. The datapath reads the parameter registers directly and needs no per-operation copy.
+
+Forwarding
+~~~~~~~~~~
+
+Operations on one flow are issued at least 10 cycles apart, so an operation reaches the loop entry no earlier than the cycle in which its predecessor's result sits in the loop output register. The write-back words enter the bank's queue at the end of cycle 18. An operation issued ``s`` cycles after its predecessor compares the bank queue in its cycle 2, which is the predecessor's cycle ``s + 2``, so it sees the predecessor there when ``s >= 17``. For ``10 <= s <= 17`` it must find the predecessor at loop entry, in the predecessor's cycles 14 to 21. The central forwarding buffer is therefore the post-loop pipeline from cycle 14 to 21, eight entries that each hold a handle, a valid bit and both words. The youngest match wins, then the queued write, then the SRAM data.
+
+Write-back queue
+~~~~~~~~~~~~~~~~
+
+Each bank queues its writes in order and writes the oldest to both SRAMs in any cycle in which no read uses the port. The intake counts, for every bank, the writes that are issued and not yet in the SRAM, from its own issue history: a write arrives exactly 19 cycles after issue and leaves in the first cycle after its arrival in which the bank has no read and it is the oldest. An operation is held while its bank already has 4 such writes. The queue therefore never overflows, and 4 entries carry one ACK a cycle spread over six banks.
+
+Rate FIFO
+~~~~~~~~~
+
+An entry is reserved at issue and returned to the intake two cycles after the scheduler takes the update. With the scheduler always ready an entry is held for 19 cycles of pipeline, one in the FIFO head and 2 of return, so 22 entries give one ACK a cycle. The FIFO has 24.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 941.176 ps and ``axi_clk`` at twice that, in phase, from the same source. Every path between the two is timed at one ``clk`` period, with no synchronizer. The ``clk`` domain finds the phase from a toggle register in the ``axi_clk`` domain: a ``clk`` register samples it every cycle, and when the two are equal the current ``clk`` cycle ends on an ``axi_clk`` edge. Values for the ``axi_clk`` domain are launched only in such a cycle and then hold for two ``clk`` cycles. A request from the slave is a level, answered by an acknowledge level (four-phase), so each request is taken once. No phase register in the ``clk`` domain is used, because ``rst_n`` can be released on either phase.
+
+Each domain has its reset input and one registered copy. Ready registers are cleared while either the input or the copy is low, and the rest of the domain by the copy. This keeps a one-cycle reset from showing a port ready in the cycle in which the logic behind it is reset.
+
+Scan shift runs both clocks at 100 MHz in phase with ``scan_en`` high. The SRAM chip enables are held low and every clock gate is open.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge to the south. The twelve SRAMs form one row along the north edge in mirrored pairs, one pair a bank, each pair's pins facing a shared channel of about 2 um between its two macros. Pin channels hold no standard cells. The macros obstruct M1 to M4, so the SRAM pins escape upward and north pins and long wires cross the macros on M5 to M7. Each bank's capture registers, write-back queue and SRAM input registers sit in a strip south of its pair. The loop sits in the middle of the south band, the intake under the ACK pins at the south-west, the output FIFO under the rate pins at the south-east, and the AXI slave and registers north-centre below the SRAM row.
+
+Utilization is the area of standard cells (fill, decap and taps aside) over the core area less the macro area: 50% for the base revision and about 54% for the final RTL drop in the same outline.
