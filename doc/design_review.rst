@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through it. Each fault below was shown with a failing case. The plan was corrected as listed, and each entry names the test or run that covers it. Bench runs are named by their plusargs (see the cc_engine testbench in tb/).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Same-flow ACKs 13 to 16 cycles apart. The earlier update has left the loop but has not reached its bank queue when the later one compares the queue, and it had also left the forwarding buffer. The later ACK starts from stale state, and a second decrease within one RTT follows.
+     - high
+     - The central forwarding buffer is the post-loop pipeline from cycle 14 to 21, so an update stays visible until three cycles after it enters its bank queue. The youngest match wins.
+     - Bench run with same-flow spacings 10 to 20 against the model; the bank pipeline model.
+   * - R2
+     - A burst of ACKs to one bank, one a cycle. Reads win the port, write-backs arrive one a cycle, and a late "queue nearly full" signal lets a fifth write into a 4-entry queue. An update is lost.
+     - high
+     - The intake counts the writes to each bank that are issued and not yet in the SRAM, from its own issue history, and holds an operation while its bank has 4.
+     - Bench runs of a 40-ACK burst to one bank and of random-bank traffic with every flow's final state read back; the bank pipeline model; an RTL assertion on queue overflow.
+   * - R3
+     - Sustained ACKs with the scheduler always ready. A FIFO entry reserved at acceptance returns to the intake about 23 cycles later, so N entries give N/23 ACKs a cycle and 16 give 0.70.
+     - medium
+     - The rate FIFO has 24 entries, counted in the cell estimate.
+     - The workload run's figure acks_per_cycle (limit 1.0); a run with rate_ready low for 100 cycles in mid-traffic.
+   * - R4
+     - A flow initialization between two ACKs of that flow. The later ACK forwards the earlier ACK's result built on the old state, or the earlier write-back erases the initialization.
+     - high
+     - A flow initialization is a pipeline operation issued in order with ACKs under the same-flow hold, and its loop stage replaces the state. The order is stated in the interface document.
+     - Bench run of initializations interleaved with ACKs of the same flow at spacings 0 to 20; the flow operations model.
+   * - R5
+     - RTT 20,000 ns at W = 0.25 needs 80,000 ns of pacing, over a 16-bit integer field. At W = 0.01 the delay is 30 times too short.
+     - medium
+     - The pacing delay is a floating-point value in state word B and in the rate update (see S2 for its final format).
+     - Bench cases at the smallest window and the largest RTT against the model.
+   * - R6
+     - The clk domain cannot tell which clk edge is an axi_clk edge. A one-cycle response falls between two axi_clk samples, or a one-axi-cycle request is seen twice. A clk-domain phase register inverts when rst_n is released on an odd edge.
+     - medium
+     - The phase comes from a toggle register in the axi_clk domain. clk-domain values are launched in the cycle that ends on an axi_clk edge and hold two cycles. Requests are four-phase levels.
+     - Bench runs with rst_n released on both axi_clk phases during AXI traffic; assertions in the register block.
+   * - R7
+     - (a) An ACK offered in the first cycle of rst_n is accepted on the edge that clears the pipeline. (b) An AXI request handed to the clk domain before rst_n is lost, and no response comes. (c) After a short axi_rst_n, an old write's completion answers a new write.
+     - high
+     - Ready registers clear from the raw reset and its registered copy. A pending request answers SLVERR when the clk domain enters reset. After axi_rst_n the slave accepts nothing until no request is pending, and discards that response.
+     - Bench runs of each reset alone in mid-traffic with accesses in the cycle before, at and after each reset edge.
+   * - R8
+     - A flow initialization of handle 1536 decodes to row 256, truncated to row 0, and overwrites flow 0.
+     - medium
+     - Handles are checked against 256 x NUM_BANKS. A command answers SLVERR and writes nothing. An ACK is consumed and counted.
+     - Bench cases for handles 1535, 1536 and 2047 by ACK and by initialization.
+   * - R9
+     - The core was sized from the netlist before scan insertion and routing growth. A 230 x 115 um outline lands at 59 to 68% for the base. The SRAM row left 4.9 um per pin channel, and seven banks did not fit.
+     - high
+     - Utilization is measured on the final layout. The trial core is sized from the scan netlist times the expected growth, and the outline is fixed at RTL freeze from the first routed area. Pin channels are about 2 um, with SRAM pins escaping to M5 to M7 over the macros.
+     - Trial global route of the SRAM row with no overflow; the utilization check on every routed run.
+   * - R10
+     - Pacing needs 4 cycles, not 3, so rate_valid came at cycle 20 with nothing spare.
+     - medium
+     - The SRAM address is driven straight from the decode stage, the loop runs in cycles 4 to 13, pacing in 14 to 17, and the output register is the FIFO head. rate_valid is sampled high at the 19th edge.
+     - The workload run's figure latency_cycles (limit 20).
+   * - R11
+     - A 30 to 50 ps SRAM clock lead at SS shrinks to 15 to 25 ps at FF, where 55 ps of derated hold plus 8 ps uncertainty leaves all 888 SRAM inputs short: thousands of hold buffers.
+     - medium
+     - The SRAM clock pins lead their input registers by at least 50 ps at FF, about 100 ps at SS, and the bank strips keep room for the remaining hold buffers.
+     - Clock-tree run with the SRAM clock arrivals and the hold-buffer count at FF and SS.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A paced flow at W = 1/256 with one packet acked below target gains step x 1 / (1/256) = 256 packets, and pacing stops. At W = 1/4096 the window saturates.
+     - high
+     - The increase divides by the larger of W and 1.0, so a paced flow gains the step times packets acked.
+     - Bench cases of the increase just below and above W = 1.0 against the model.
+   * - S2
+     - A 4-bit exponent and 12-bit mantissa reach at most 134 ms, but RTT 100 us at W = 1/4096 needs 409.6 ms, and the longest RTT over the smallest window needs 2^36 ns.
+     - medium
+     - The pacing delay is a 5-bit exponent and an 11-bit mantissa in ns, which holds 2^36 ns without saturation.
+     - Bench cases at the smallest window with RTTs of 100 us, 1 ms and the largest, against the model.
+   * - S3
+     - With a 24-bit last-decrease time, a flow whose RTT reaches 17 ms is almost never decreased again, and a paced flow whose ACKs come 16.8 ms apart sees elapsed time of about 16 us and is refused.
+     - high
+     - The last-decrease time is kept at 32 bits (the upper 8 bits in state word A) and compared with the unsaturated 32-bit RTT.
+     - Bench cases with RTT above 2^24 ns and with ACKs 2^24 ns apart.
+   * - S4
+     - The NACK bit had no defined effect, so a NACK below target raised the window.
+     - medium
+     - A NACK never increases. It applies the capped decrease to both windows under the once-per-RTT rule, timed with the stored last RTT, and keeps the last RTT.
+     - Bench cases of NACKs below and above target, inside and outside one RTT.
+   * - S5
+     - A one-cycle rst_n pulse: the ready register, cleared by the raw reset, loads 1 on the edge at which the rest of the domain resets and the sweep starts, and an ACK is accepted during the sweep.
+     - high
+     - Ready registers are cleared while either the raw reset or its registered copy is low, in both domains, and ack_ready stays low until the sweep ends.
+     - Bench run with one-cycle rst_n and axi_rst_n pulses in mid-traffic.
