@@ -128,7 +128,6 @@ Offset   Name              Type  Reset       Function
 =======  ================  ====  ==========  ==================================================================
 0x000    ID                RO    0x43430100  block identifier and revision
 0x004    CONFIG            RO    see text    [3:0] NUM_BANKS, [15:4] flows (256 x NUM_BANKS)
-0x008    STATUS            RO    0           [0] a flow command is in progress
 0x010    FABRIC_BASE       RW    8000        [23:0] fabric base target, ns
 0x014    HOP_STEP          RW    500         [15:0] fabric target step per hop, ns
 0x018    TARGET_RANGE      RW    10000       [23:0] largest window term of the fabric target, ns
