@@ -146,7 +146,7 @@ Offset   Name              Type  Reset       Function
 0x050    FLOW_STATE_B_HI   RO    0           state word B [63:32]
 0x060    ACK_COUNT         RO    0           accepted ACKs, every handle, wraps
 0x064    RANGE_DROPS       RO    0           accepted ACKs whose handle was out of range, wraps
-0x068    DECREASES         RO    0           updates with bit 53 set, wraps
+0x068    DECREASES         RO    0           updates with bit 53 set taken by the scheduler, wraps
 =======  ================  ====  ==========  ==================================================================
 
 The CONFIG value of the base revision is 0x00006006.

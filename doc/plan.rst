@@ -156,7 +156,9 @@ Cycle     Work
 3         transport south, bank select; per-ACK terms finish
 4         loop entry: forwarding select across the loop output and the central buffer
 5 to 13   the loop: reciprocal of W, multiply, compare, clamp, multiply, clamp
-14 to 17  pacing: reciprocal of the window sent, multiply by RTT, normalize
+13        window sent and its reciprocal
+14 to 16  pacing: multiply by RTT, sum and shift, normalize
+17        rate update formed and pushed towards the FIFO
 18        write-back register (both words issued north); output register, which is the FIFO head
 19        ``rate_valid`` first sampled high
 ========  ===========================================================================================
@@ -178,7 +180,7 @@ Operations on one flow are issued at least 10 cycles apart, so an operation reac
 Write-back queue
 ~~~~~~~~~~~~~~~~
 
-Each bank queues its writes in order and writes the oldest to both SRAMs in any cycle in which no read uses the port. The intake counts, for every bank, the writes that are issued and not yet in the SRAM, from its own issue history: a write arrives exactly 19 cycles after issue and leaves in the first cycle after its arrival in which the bank has no read and it is the oldest. An operation is held while its bank already has 4 such writes. The queue therefore never overflows, and 4 entries carry one ACK a cycle spread over six banks.
+Each bank queues its writes in order and writes the oldest to both SRAMs in any cycle in which no read uses the port. A write that arrives while the port is free and the queue is empty goes straight to the SRAM input registers. The cycle-2 merge therefore compares the write held in the SRAM input registers as well as the queue, and the newest match wins. The intake counts, for every bank, the writes that are issued and not yet in the SRAM input registers, from its own issue history: a write arrives exactly 19 cycles after issue and leaves in the first cycle from its arrival in which the bank has no read and it is the oldest. An operation is held while its bank already has 4 such writes. The queue therefore never overflows, and 4 entries carry one ACK a cycle spread over six banks.
 
 Rate FIFO
 ~~~~~~~~~

@@ -25,7 +25,7 @@ module cc_datapath (
   output logic [3:0][63:0]  forward_b,
   output logic [63:0]       state_a_c18,
   output logic [63:0]       state_b_c18,
-  output logic [63:11]      rate_c18
+  output logic [63:11]      rate_c17
 );
 
   // operation kind by cycle
@@ -307,23 +307,24 @@ module cc_datapath (
     .delay_c17         (delay_c17)
   );
 
-  // write-back words and rate update
+  // rate update
+  logic [23:0] sent_c17;
+
+  assign sent_c17 = host_smaller_c17 ? word_a_stage[17][47:24] : word_a_stage[17][23:0];
+  assign rate_c17 = {8'd0, nack_stage[17], host_smaller_c17, decrease_stage[17], init_stage[17], paced_c17, delay_c17, sent_c17};
+
+  // write-back words
   logic [63:0] word_a_c18;
   logic [47:0] word_b_c18;
   logic [15:0] delay_c18;
-  logic [23:0] sent_c18;
-  logic [4:0]  flags_c18;
 
   always_ff @(posedge clk) begin
     word_a_c18 <= word_a_stage[17];
     word_b_c18 <= word_b_stage[17];
     delay_c18 <= delay_c17;
-    sent_c18 <= host_smaller_c17 ? word_a_stage[17][47:24] : word_a_stage[17][23:0];
-    flags_c18 <= {nack_stage[17], host_smaller_c17, decrease_stage[17], init_stage[17], paced_c17};
   end
 
   assign state_a_c18 = word_a_c18;
   assign state_b_c18 = {delay_c18, word_b_c18};
-  assign rate_c18 = {8'd0, flags_c18, delay_c18, sent_c18};
 
 endmodule

@@ -83,20 +83,17 @@ module cc_pacing (
     end
   end
 
-  logic [35:0] delay_full_c17;
-  logic [4:0]  exponent_c17;
+  // mantissa
+  logic [4:0]  exponent;
+  logic [10:0] mantissa;
+
+  assign exponent = (top == 6'd0) ? 5'd0 : 5'(top - 6'd10);
+  assign mantissa = 11'(delay_full_c16 >> exponent);
 
   always_ff @(posedge clk) begin
-    delay_full_c17 <= delay_full_c16;
-    exponent_c17 <= (top == 6'd0) ? 5'd0 : 5'(top - 6'd10);
+    delay_c17 <= paced_c16 ? {exponent, mantissa} : 16'd0;
     host_smaller_c17 <= host_smaller_c16;
     paced_c17 <= paced_c16;
   end
-
-  // mantissa
-  logic [10:0] mantissa;
-
-  assign mantissa = 11'(delay_full_c17 >> exponent_c17);
-  assign delay_c17 = paced_c17 ? {exponent_c17, mantissa} : 16'd0;
 
 endmodule
