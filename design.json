@@ -31,7 +31,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=spacing", "+test=banks", "+test=backpressure", "+test=init_order",
+                 "+test=arithmetic", "+test=registers", "+test=core_reset", "+test=axi_reset",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cc_model_pkg.sv",

@@ -155,8 +155,8 @@ Cycle     Work
 2         SRAM access; read data captured beside the bank and merged with the newest queued write
 3         transport south, bank select; per-ACK terms finish
 4         loop entry: forwarding select across the loop output and the central buffer
-5 to 13   the loop: reciprocal of W, multiply, compare, clamp, multiply, clamp
-13        window sent and its reciprocal
+5 to 12   the loop: reciprocal of W, multiply, compare, clamp, multiply, clamp
+13        new state words; window sent and its reciprocal
 14 to 16  pacing: multiply by RTT, sum and shift, normalize
 17        rate update formed and pushed towards the FIFO
 18        write-back register (both words issued north); output register, which is the FIFO head
