@@ -1,0 +1,54 @@
+LAYOUT_EXE := $(shell command -v laypnr)
+
+# the tools that this machine provides and no registry serves
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy signoff openroad verilator; do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+comma := ,
+space := $(subst ,, )
+
+# synthesis: NETLIST REPORTS STAGES SDC TOP SOURCES..
+SYNTH = DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_PARAMETERS='$(PARAMETERS)' \
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# layout: the stock flow's make, and plain scripts
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+LAYOUT = $(LAYOUT_EXE) -exit -no_init -threads 8
+
+# constraints that name nothing, as the timer reports them: LOG
+UNMATCHED = grep -h -E '\[WARNING STA-036[0-9]\].* not found'
+
+# equivalence of the placed netlist with the RTL
+# The job runs in the real folder behind the build link, with its inputs one
+# folder below, and the scan outputs leave both sides.
+define EQUIV_RECIPE
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+gatesyn ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) --threads 8 \
+	$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
+	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
+perl -0pe 's/,\s*scan_out\b(?=\s*[,)])|\bscan_out\s*,\s*//; s/^(\s*)output(\s.*\bscan_out;)/$$1wire$$2/m' \
+	$(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQUIV_LIBS),'$(l)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'axi_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, axi_rst_n: 0}"; \
+  echo "reset_cycles: 4"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: 8"; \
+  echo "budget_wall_s: 1200"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml
+endef
