@@ -131,7 +131,7 @@ cc_engine           top level
 cc_intake           skid buffer, flow command merge, hold rules, bank decode, parameter snapshot
 cc_delay            delay split
 cc_target           per-ACK terms of the target and the decrease
-cc_bank             two SRAMs, read capture, write-back queue of 4 with forwarding (one per bank)
+cc_bank             two SRAMs, read capture, write-back queue of 2 with forwarding (one per bank)
 cc_sram             wrapper of fakeram_256x64; chip enable low during scan shift
 cc_forward          forwarding select against the loop output and the central forwarding buffer
 cc_datapath         per-ACK terms, loop and pacing as one fixed-latency pipeline from cycle 1 to cycle 18
@@ -175,12 +175,12 @@ A parameter write holds the intake until every operation already issued has left
 Forwarding
 ~~~~~~~~~~
 
-Operations on one flow are issued at least 10 cycles apart, so an operation reaches the loop entry no earlier than the cycle in which its predecessor's result sits in the loop output register. The write-back words enter the bank's queue at the end of cycle 18. An operation issued ``s`` cycles after its predecessor compares the bank queue in its cycle 2, which is the predecessor's cycle ``s + 2``, so it sees the predecessor there when ``s >= 17``. For ``10 <= s <= 17`` it must find the predecessor at loop entry, in the predecessor's cycles 14 to 21. The central forwarding buffer is therefore the post-loop pipeline from cycle 14 to 21, eight entries that each hold a handle, a valid bit and both words. The youngest match wins, then the queued write, then the SRAM data.
+Operations on one flow are issued at least 10 cycles apart, so an operation reaches the loop entry no earlier than the cycle in which its predecessor's result sits in the loop output register. The write-back words reach the bank at the end of cycle 18, into the queue or straight into the SRAM input registers. An operation issued ``s`` cycles after its predecessor compares the queue and the SRAM input registers in its cycle 2, which is the predecessor's cycle ``s + 2``, so it sees the predecessor there when ``s >= 17``. For ``10 <= s <= 16`` it must find the predecessor at loop entry, in the predecessor's cycles 14 to 20. The central forwarding buffer is therefore the post-loop pipeline from cycle 14 to 20, seven entries that each hold a handle, a valid bit and both words. The youngest match wins, then the queued write, then the SRAM data. The bank pipeline model (see the protocol models document) shows that a buffer ending at cycle 19 gives a stale read and that one ending at 20 is enough.
 
 Write-back queue
 ~~~~~~~~~~~~~~~~
 
-Each bank queues its writes in order and writes the oldest to both SRAMs in any cycle in which no read uses the port. A write that arrives while the port is free and the queue is empty goes straight to the SRAM input registers. The cycle-2 merge therefore compares the write held in the SRAM input registers as well as the queue, and the newest match wins. The intake counts, for every bank, the writes that are issued and not yet in the SRAM input registers, from its own issue history: a write arrives exactly 19 cycles after issue and leaves in the first cycle from its arrival in which the bank has no read and it is the oldest. An operation is held while its bank already has 4 such writes. The queue therefore never overflows, and 4 entries carry one ACK a cycle spread over six banks.
+Each bank queues its writes in order and writes the oldest to both SRAMs in any cycle in which no read uses the port. A write that arrives while the port is free and the queue is empty goes straight to the SRAM input registers. The cycle-2 merge therefore compares the write held in the SRAM input registers as well as the queue, and the newest match wins. The intake counts, for every bank, the writes that are issued and not yet in the SRAM input registers, from its own issue history: a write arrives exactly 19 cycles after issue and leaves in the first cycle from its arrival in which the bank has no read and it is the oldest. An operation is held while its bank already has 4 such writes. Every read that keeps a write waiting belongs to an operation that also counts as pending, so at most 2 writes ever wait in the queue, and the queue has 2 entries. The bank pipeline model confirms the bound, and a queue of 1 overflows in it. A limit of 4 pending writes carries one ACK a cycle spread over six banks.
 
 Rate FIFO
 ~~~~~~~~~
@@ -199,6 +199,54 @@ Scan shift runs both clocks at 100 MHz in phase with ``scan_en`` high. The SRAM 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with the long edge to the south. The twelve SRAMs form one row along the north edge in mirrored pairs, one pair a bank, each pair's pins facing a shared channel of about 2 um between its two macros. Pin channels hold no standard cells. The macros obstruct M1 to M4, so the SRAM pins escape upward and north pins and long wires cross the macros on M5 to M7. Each bank's capture registers, write-back queue and SRAM input registers sit in a strip south of its pair. The loop sits in the middle of the south band, the intake under the ACK pins at the south-west, the output FIFO under the rate pins at the south-east, and the AXI slave and registers north-centre below the SRAM row.
+The outline is a 2:1 rectangle with the long edge to the south. The twelve SRAMs form one row along the north edge in mirrored pairs, one pair a bank, each pair's pins facing a shared channel between its two macros, and neighbouring banks back to back. Pin channels hold no standard cells. The macros obstruct M1 to M4, so the SRAM pins escape upward, and north pins and long wires cross the macros on M5 to M7. Each bank's capture registers, write-back queue and SRAM input registers sit in a strip south of its pair. The loop sits in the middle of the south band, the intake under the ACK pins at the south-west, the output FIFO under the rate pins at the south-east, and the AXI slave and registers north-centre below the SRAM row.
 
 Utilization is the area of standard cells (fill, decap and taps aside) over the core area less the macro area: 50% for the base revision and about 54% for the final RTL drop in the same outline.
+
+Outline
+~~~~~~~
+
+The outline follows from the standard-cell area of the scan netlist, the expected growth to the routed layout, and the SRAM row:
+
+=====================================================  ==============
+Item                                                   Value
+=====================================================  ==============
+standard cells after synthesis (48,217 cells)          7,658 um2
+after the scan swap                                    8,630 um2
+growth to the routed layout (8 to 24% in this kit)     16%, 10,010 um2
+free core area at 50%                                  20,020 um2
+SRAMs, 12 x 16.72 x 42.0 um                            8,427 um2
+core area                                              28,450 um2
+die, 2:1                                               246 x 123 um
+core                                                   (2.16, 2.16) to (243.594, 119.88) um
+SRAM row, 12 macros and 6 channels of 2.16 um          213.6 um
+=====================================================  ==============
+
+The cell figures come from the first placement run (runs/floorplan_trial.rst). The row leaves 30 um of the core's width for the pins' fan-out at both ends. The outline is fixed at RTL freeze from the first routed layout's measured area.
+
+Pin channels are 2.16 um wide, one M4 track step more than the 2.0 um of pin access, because the trial global route left M2 over capacity under the row at 2.0 um. Standard-cell rows end 2.16 um below the SRAM row, and soft placement blockages keep global placement off the channel mouths, where each bank's 278 SRAM pins fan out. The record of those trials is runs/floorplan_trial.rst.
+
+Pins
+~~~~
+
+The south edge holds 260 pins on M5 in port-list order from the west: ``ack_valid``, ``ack_ready``, ``ack_desc[0]`` to ``[191]``, ``rate_valid``, ``rate_ready``, ``rate_data[0]`` to ``[63]``. The north edge holds the AXI4-Lite ports, the clocks, the resets and the scan ports on M7, above the SRAM row. Both revisions keep these positions and layers.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the follow-pin rails. M9 straps 1.6 um wide at a 10.8 um pitch cover the die and are the block's supply pins. Each rail meets M9 through a stacked via. Over the SRAM row, M5 straps at a 2.4 um pitch cross the macros' M4 supply pins, and M8 straps under M9 complete the mesh there. The stacks from M5 to M8 are two cuts tall so that M6 stays free for the wires that cross the macros. M8 is left off the logic area. The static drop is at most 2% of the supply on each rail, with 3 mW for each SRAM.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` drives one tree from a root near the centre of its sinks. The SRAM clock pins hang on the register tree and lead their input registers by at least 50 ps at FF, about 100 ps at SS. The SRAM holds for 50 ps, derated by 10% to 55 ps, and 8 ps of uncertainty adds to it, so a lead of 50 ps at FF leaves about 13 ps of hold to buffer on each SRAM input. The input paths lose the lead from their setup slack, and the read path gains it. Registers on port paths stay within 30 ps of the mean arrival. ``axi_clk`` is balanced against ``clk`` at the crossing registers.
+
+Scan
+~~~~
+
+Every flip-flop is a scan flop. Synthesis maps only to flip-flops that have scan twins, and the twins are swapped in after the floorplan. After global placement the flops are stitched into 16 chains by location, with lengths within 5% of each other (819 or 820 flops in the first placement). A chain that passes from one clock domain to the other does so through a lockup latch. Stitching by location after placement follows Post-placement scan chain reordering, sections 2 and 3: neighbouring flops in a chain shorten the scan wires and remove most of the hold fixing that a logical order would need. Clock gates are ICG cells behind ``cc_clock_gate`` with their test enable on ``scan_en``.
+
+Retiming
+~~~~~~~~
+
+Synthesis does no retiming, and every pipeline register stands in the RTL where the cycle table puts it. Retiming in synthesis, sections 4 and 5, gives the reasons that apply here: moved registers change the reset behaviour of the first cycles and leave the equivalence check without register pairs. Where a stage needs balancing, the register is moved by hand in the RTL, and every netlist stays provably equal to the RTL with synchronous resets.

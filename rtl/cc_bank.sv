@@ -23,10 +23,14 @@ module cc_bank (
   localparam logic [63:0] SWEEP_B = 64'd0;
 
   // write-back queue
-  logic [3:0]         entry_valid;
-  logic [3:0][135:0]  entry_word;
-  logic [1:0]         head;
-  logic [1:0]         tail;
+  // The intake holds a bank at 4 pending writes, and each read that blocks the
+  // port belongs to one of them, so at most 2 writes ever wait here.
+  localparam int DEPTH = 2;
+
+  logic [DEPTH-1:0]         entry_valid;
+  logic [DEPTH-1:0][135:0]  entry_word;
+  logic                     head;
+  logic                     tail;
   logic               queued;
   logic               push;
   logic               pop;
@@ -43,28 +47,28 @@ module cc_bank (
       head <= '0;
       tail <= '0;
     end else begin
-      for (int index = 0; index < 4; index++) begin
-        if (push && tail == 2'(index)) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (push && tail == 1'(index)) begin
           entry_valid[index] <= 1'b1;
-        end else if (pop && head == 2'(index)) begin
+        end else if (pop && head == 1'(index)) begin
           entry_valid[index] <= 1'b0;
         end
       end
       if (push) begin
-        tail <= tail + 2'd1;
+        tail <= !tail;
       end
       if (pop) begin
-        head <= head + 2'd1;
+        head <= !head;
       end
     end
   end
 
-  for (genvar index = 0; index < 4; index++) begin : g_entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic         enable;
     logic         gated_clk;
     logic [135:0] word;
 
-    assign enable = push && tail == 2'(index);
+    assign enable = push && tail == 1'(index);
 
     cc_clock_gate u_gate (
       .clk         (clk),
@@ -171,10 +175,10 @@ module cc_bank (
   always_comb begin
     queue_hit = 1'b0;
     queue_word = head_word[127:0];
-    for (int age = 0; age < 4; age++) begin
-      if (entry_valid[2'(head + 2'(age))] && entry_word[2'(head + 2'(age))][135:128] == read_row_c2) begin
+    for (int age = 0; age < DEPTH; age++) begin
+      if (entry_valid[1'(head + 1'(age))] && entry_word[1'(head + 1'(age))][135:128] == read_row_c2) begin
         queue_hit = 1'b1;
-        queue_word = entry_word[2'(head + 2'(age))][127:0];
+        queue_word = entry_word[1'(head + 1'(age))][127:0];
       end
     end
   end

@@ -184,8 +184,8 @@ module cc_engine #(
   logic [7:0]           hops_c1;
   logic [15:0]          acked_c1;
   logic [10:0]          handle_c3;
-  logic [7:0]           forward_valid;
-  logic [7:0][10:0]     forward_handle;
+  logic [6:0]           forward_valid;
+  logic [6:0][10:0]     forward_handle;
   logic [NUM_BANKS-1:0] write_back;
   logic [7:0]           write_back_row;
   logic                 update_valid;

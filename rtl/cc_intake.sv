@@ -38,8 +38,8 @@ module cc_intake #(
   output logic [15:0]           acked_c1,
 
   output logic [10:0]           handle_c3,
-  output logic [7:0]            forward_valid,
-  output logic [7:0][10:0]      forward_handle,
+  output logic [6:0]            forward_valid,
+  output logic [6:0][10:0]      forward_handle,
 
   output logic [NUM_BANKS-1:0]  write_back,
   output logic [7:0]            write_back_row,
@@ -229,8 +229,8 @@ module cc_intake #(
   end
 
   // operation history, cycles 1 to 20
-  logic [20:1] stage_valid;
-  logic [10:0] stage_handle [1:20];
+  logic [19:1] stage_valid;
+  logic [10:0] stage_handle [1:19];
   logic [2:0]  stage_bank [1:18];
   logic [7:0]  stage_row [1:18];
   logic [1:0]  stage_kind [1:18];
@@ -240,7 +240,7 @@ module cc_intake #(
     if (!rst_q_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[19:1], issue};
+      stage_valid <= {stage_valid[18:1], issue};
     end
   end
 
@@ -249,7 +249,7 @@ module cc_intake #(
     stage_bank[1] <= bank;
     stage_row[1] <= row;
     stage_kind[1] <= command_pending ? (command_read_q ? READ : INIT) : ACK;
-    for (int cycle = 2; cycle <= 20; cycle++) begin
+    for (int cycle = 2; cycle <= 19; cycle++) begin
       stage_handle[cycle] <= stage_handle[cycle - 1];
     end
     for (int cycle = 2; cycle <= 18; cycle++) begin
@@ -375,7 +375,7 @@ module cc_intake #(
   // taps for forwarding, write-back and the rate FIFO
   assign handle_c3 = stage_handle[3];
 
-  for (genvar index = 0; index < 8; index++) begin : g_forward
+  for (genvar index = 0; index < 7; index++) begin : g_forward
     assign forward_valid[index] = stage_valid[13 + index];
     assign forward_handle[index] = stage_handle[13 + index];
   end
