@@ -108,3 +108,33 @@ Second round
      - high
      - Ready registers are cleared while either the raw reset or its registered copy is low, in both domains, and ack_ready stays low until the sweep ends.
      - Bench run with one-cycle rst_n and axi_rst_n pulses in mid-traffic.
+
+Protocol models
+---------------
+
+The bank pipeline and flow operations models were run against the corrected plan. Their results changed the architecture, and each change is listed here with its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A flow initialization reaches the FIFO head at the edge at which rst_n is first sampled low. The scheduler takes its update one cycle later, while the acknowledge is cleared by the reset, so software gets SLVERR for an initialization that the scheduler has seen.
+     - low
+     - The interface allows it: an initialization answered SLVERR because of rst_n may have sent its update, and the flow state is the sweep's in either case.
+     - Flow operations model, and its variant that forbids the update, which must fail; bench cases F1a to F1d of the protocol models document.
+   * - M1
+     - A forwarding buffer over cycles 14 to 21 holds an eighth entry that no operation can match, because one 17 cycles behind its predecessor already finds it in the bank in its cycle 2.
+     - low
+     - The buffer covers cycles 14 to 20. A buffer ending at cycle 19 gives a stale read in the model.
+     - Bank pipeline model and its variants; bench run with same-flow spacings 10 to 20.
+   * - M2
+     - A 4-entry write-back queue never holds more than 2 writes under the hold at 4 pending writes, so half of each bank's queue registers serve nothing.
+     - low
+     - The queue has 2 entries. With a write limit of 5 the model overflows it.
+     - Bank pipeline model and its variants; the queue-overflow assertion in the bank RTL under the 40-ACK burst.
