@@ -119,7 +119,8 @@ function:
 
 # protocol models, outside CI
 model:
-	scripts/run_models
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+	scripts/run_models --mutants
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
