@@ -197,9 +197,9 @@ The two resets are independent. Either may be asserted alone, at any time, for o
 
 ``rst_n`` (clk domain)
 
-* The cycle in which ``rst_n`` is first sampled low: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped, and no update for them appears. ``rate_valid`` falls one cycle later.
+* The cycle in which ``rst_n`` is first sampled low: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped. ``rate_valid`` falls one cycle later, so the update at the FIFO head may still be taken at the edge after the first low sample, and no other update appears.
 * While ``rst_n`` is low and one cycle after: every ``clk``-domain register returns to its reset value, parameters included.
-* After that: the initialization sweep writes the reset value of every flow (both windows ``INIT_WINDOW``'s reset value 40960, all other fields 0) into every row of every bank in 256 cycles. ``ack_ready`` rises in the cycle after the sweep ends. A one-cycle ``rst_n`` pulse gives the same sequence.
+* After that: the initialization sweep writes the reset value of every flow (both windows ``INIT_WINDOW``'s reset value 40960, all other fields 0) into every row of every bank in 256 cycles. ``ack_ready`` rises in the cycle after the sweep ends. When ``rst_n`` is first sampled low at edge L and high again at edge L + n, ``ack_ready`` is first sampled high at edge L + n + 258. A one-cycle ``rst_n`` pulse gives the same sequence.
 * An AXI access that reaches the ``clk`` domain while it is in reset or sweeping completes with SLVERR and has no effect. So does one that was handed over and not yet answered when ``rst_n`` fell. An access answered before that completes normally.
 * A flow initialization that was issued before ``rst_n`` fell and is answered SLVERR may still have sent its rate update (bit 52), because the update can leave the FIFO before the answer is launched. The flow state is the sweep's in either case, and the scheduler must take the reset as re-initializing every flow.
 
