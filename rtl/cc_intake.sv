@@ -228,7 +228,7 @@ module cc_intake #(
     end
   end
 
-  // operation history, cycles 1 to 20
+  // operation history, cycles 1 to 19
   logic [19:1] stage_valid;
   logic [10:0] stage_handle [1:19];
   logic [2:0]  stage_bank [1:18];
