@@ -22,11 +22,12 @@ export SYNTH_NETLIST_FILES = build/synth/cc_engine.v
 export SDC_FILE = constraints/flow.sdc
 
 # floorplan
-# A 2:1 outline of 246 um by 123 um, sized for 50% after routing from about
-# 8,600 um2 of cells in the scan netlist and 16% growth. The rows end 0.12 um
-# above the SRAM row, on the grid of rows and M4 tracks.
-export DIE_AREA = 0 0 246 123
-export CORE_AREA = 2.16 2.16 243.594 119.88
+# A 2:1 outline of 228 um by 114 um, for 50% after routing: the first routed
+# layout held 8,098 um2 of cells. The rows end on the grid of rows and M4
+# tracks 0.12 um above the SRAM row, which (213.6 um) fits with 5 um to spare
+# at each end.
+export DIE_AREA = 0 0 228 114
+export CORE_AREA = 2.16 2.16 225.828 111.24
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
