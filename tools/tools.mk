@@ -52,3 +52,6 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
   echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml
 endef
+
+# four-state simulation: the top module follows, then sources and plusargs
+SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top
