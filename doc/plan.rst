@@ -206,23 +206,22 @@ Utilization is the area of standard cells (fill, decap and taps aside) over the 
 Outline
 ~~~~~~~
 
-The outline follows from the standard-cell area of the scan netlist, the expected growth to the routed layout, and the SRAM row:
+The first outline, 246 x 123 um, was sized before any layout from the scan netlist and the kit's expected growth. The first routed layout in it held 8,098 um2 of standard cells (40.5%), after the forwarding buffer and the write-back queue had been cut to the sizes that the bank model bounds. The outline was then set from that measured area:
 
 =====================================================  ==============
 Item                                                   Value
 =====================================================  ==============
-standard cells after synthesis (48,217 cells)          7,658 um2
-after the scan swap                                    8,630 um2
-growth to the routed layout (8 to 24% in this kit)     16%, 10,010 um2
-free core area at 50%                                  20,020 um2
+standard cells, first routed layout                    8,098 um2
+free core area at 50%                                  16,196 um2
 SRAMs, 12 x 16.72 x 42.0 um                            8,427 um2
-core area                                              28,450 um2
-die, 2:1                                               246 x 123 um
-core                                                   (2.16, 2.16) to (243.594, 119.88) um
-SRAM row, 12 macros and 6 channels of 2.16 um          213.6 um
+core area needed                                       24,623 um2
+die, 2:1                                               228 x 114 um
+core                                                   (2.16, 2.16) to (225.828, 111.24) um
+core area less SRAMs                                   15,971 um2
+SRAM row, 12 macros and 6 channels of 2.16 um          213.6 um of 223.7 um
 =====================================================  ==============
 
-The cell figures come from the first placement run (runs/floorplan_trial.rst). The row leaves 30 um of the core's width for the pins' fan-out at both ends. The outline is fixed at RTL freeze from the first routed layout's measured area.
+The core edges lie on the site and row grid, and the core top lies 0.12 um above the SRAM row, whose bottom is on a 2.16 um step from the core bottom so that the SRAM pins meet M4 tracks. The final RTL drop adds about 8% of logic in the same outline, which gives about 54%.
 
 Pin channels are 2.16 um wide, one M4 track step more than the 2.0 um of pin access, because the trial global route left M2 over capacity under the row at 2.0 um. Standard-cell rows end 2.16 um below the SRAM row, and soft placement blockages keep global placement off the channel mouths, where each bank's 278 SRAM pins fan out. The record of those trials is runs/floorplan_trial.rst.
 
