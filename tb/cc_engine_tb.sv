@@ -449,6 +449,7 @@ module cc_engine_tb;
   int rready_delay;
   longint axi_cycle;
   bit axi_rst_low_prev;
+  bit axi_readys_back;
   longint axi_first_low;
   longint axi_last_low;
   bit in_axi_reset;
@@ -512,10 +513,15 @@ module cc_engine_tb;
         if (axi_rvalid && !ar_taken) fail("read response with no read outstanding");
       end
 
-      // one transfer a channel until the transaction is answered
+      // one transfer a channel until the transaction is answered, ready again from the answer on
       if (aw_taken && axi_awready) fail("axi_awready high while a write is outstanding");
       if (w_taken && axi_wready) fail("axi_wready high while a write is outstanding");
       if (ar_taken && axi_arready) fail("axi_arready high while a read is outstanding");
+      if (axi_readys_back && !low_now) begin
+        if (!aw_taken && !axi_awready) fail("axi_awready low with no write outstanding");
+        if (!w_taken && !axi_wready) fail("axi_wready low with no write outstanding");
+        if (!ar_taken && !axi_arready) fail("axi_arready low with no read outstanding");
+      end
 
       // responses held until taken
       if (bvalid_prev && !bready_prev && !axi_rst_low_prev && !low_now) begin
@@ -541,7 +547,10 @@ module cc_engine_tb;
       if (axi_wvalid && axi_wready) w_taken = 1'b1;
       if (axi_arvalid && axi_arready) ar_taken = 1'b1;
     end
+    // after axi_rst_n the readys rise together, once a request handed over earlier has finished
+    if (!low_now && axi_awready && axi_wready && axi_arready) axi_readys_back = 1'b1;
     if (low_now) begin
+      axi_readys_back = 1'b0;
       if (!in_axi_reset || !axi_rst_low_prev) axi_first_low = axi_cycle;
       in_axi_reset = 1'b1;
       axi_last_low = axi_cycle;
@@ -1233,6 +1242,13 @@ module cc_engine_tb;
     for (int i = 0; i < 40; i++) void'(offer_ack(random_ack(6 * i, now_ns() + 32'(100 + i)), t));
     drain();
 
+    // the same burst on every other bank
+    for (int bank = 1; bank < 6; bank++) begin
+      t = cycle + 3;
+      for (int i = 0; i < 80; i++) void'(offer_ack(random_ack(6 * (40 + i % 40) + bank, now_ns() + 32'(i)), t));
+      drain();
+    end
+
     // bank 3 again with a write burst from initializations in between
     t = cycle + 3;
     for (int i = 0; i < 20; i++) begin
@@ -1516,6 +1532,110 @@ module cc_engine_tb;
     drain();
     set_param(REG_DECREASE_CAP, 2048);
     for (int i = 0; i < 24; i += 4) check_flow(100 + i);
+
+    fabric_cut_groups();
+    decrease_gain_groups();
+  endtask
+
+  // proportional decreases of windows of 4 packets and more, over delays of every exponent up to 2^24 ns,
+  // the fabric and the host side in turn. Near a zero target the factor moves by one or more for every
+  // step of the gain over the delay, and a window that large shows each step of the factor.
+  task automatic decrease_gain_groups();
+    logic [31:0] lr;
+    set_param(REG_DECREASE_CAP, 4095);
+    lr = 32'h1000_0000;
+    for (int group = 0; group < 16; group++) begin
+      int base, host_base;
+      base = $urandom_range(0, 64);
+      host_base = $urandom_range(0, 64);
+      set_param(REG_DECREASE_GAIN, $urandom_range(1, 4095));
+      set_param(REG_FABRIC_BASE, base);
+      set_param(REG_HOST_TARGET, host_base);
+      set_param(REG_TARGET_ALPHA, ($urandom_range(0, 3) == 0) ? $urandom_range(1, 4096) : 0);
+      for (int round = 0; round < 6; round++) begin
+        longint t;
+        t = cycle + 3;
+        for (int k = 0; k < 48; k++) begin
+          int handle, exponent, delay, fabric, host, packets;
+          handle = 1300 + k;
+          exponent = ($urandom_range(0, 3) == 0) ? 23 : $urandom_range(5, 23);
+          delay = (1 << exponent) | ($urandom & ((1 << exponent) - 1));
+          packets = 0;
+          if (flows[handle].fabric_window < 24'd16384 || flows[handle].host_window < 24'd16384) begin
+            fabric = 0;
+            host = 0;
+            packets = $urandom_range(8, 64);
+          end else if (k % 2) begin
+            fabric = delay;
+            host = $urandom_range(0, host_base);
+          end else begin
+            fabric = $urandom_range(0, base);
+            host = delay;
+          end
+          // each flow's local time moves 48 x 40 ms between its ACKs, more than any RTT here
+          void'(offer_ack(ack_at(handle, lr, 32'(fabric + host), 32'(host), 0, packets), t + k));
+          lr += 32'd40_000_000;
+        end
+        drain();
+      end
+    end
+    set_param(REG_DECREASE_GAIN, 3277);
+    set_param(REG_DECREASE_CAP, 2048);
+    set_param(REG_FABRIC_BASE, 8000);
+    set_param(REG_HOST_TARGET, 5000);
+    set_param(REG_TARGET_ALPHA, 5000);
+    for (int k = 0; k < 48; k += 11) check_flow(1300 + k);
+  endtask
+
+  // proportional cuts of fabric windows of about 1/4 to 16 packets, with fabric delays of 32 to 255 ns
+  // over a small target. The cut over the window then stays below the range product, and its low bits
+  // survive the shift by the delay's exponent into the factor.
+  task automatic fabric_cut_groups();
+    logic [31:0] lr;
+    set_param(REG_DECREASE_CAP, 4095);
+    set_param(REG_HOST_TARGET, 3000);
+    lr = 32'h4000_0000;
+    for (int group = 0; group < 16; group++) begin
+      int base;
+      base = $urandom_range(0, 24);
+      set_param(REG_FABRIC_BASE, base);
+      set_param(REG_HOP_STEP, $urandom_range(0, 6));
+      set_param(REG_TARGET_ALPHA, $urandom_range(1, 160));
+      set_param(REG_TARGET_RANGE, (group % 2) ? 24'hFF_FFFF : $urandom_range(1000, 200000));
+      set_param(REG_DECREASE_GAIN, $urandom_range(1, 4095));
+      set_param(REG_INCREASE_STEP, $urandom_range(256, 8192));
+      for (int round = 0; round < 6; round++) begin
+        longint t;
+        t = cycle + 3;
+        // the model state is current here, so small windows are steered back up
+        for (int k = 0; k < 24; k++) begin
+          int handle, fabric, host, packets;
+          logic [23:0] window;
+          handle = 1200 + k;
+          window = flows[handle].fabric_window;
+          host = $urandom_range(0, 3000);
+          packets = 0;
+          if (window < 24'd1024 || (window < 24'd65536 && $urandom_range(0, 4) == 0)) begin
+            fabric = $urandom_range(0, base);
+            packets = $urandom_range(1, 6);
+          end else begin
+            fabric = $urandom_range(32, 63) << $urandom_range(0, 2);
+          end
+          void'(offer_ack(ack_at(handle, lr, 32'(fabric + host), 32'(host), $urandom_range(0, 3), packets), t + k));
+          lr += 32'd1_000_000;
+        end
+        drain();
+      end
+    end
+    set_param(REG_FABRIC_BASE, 8000);
+    set_param(REG_HOP_STEP, 500);
+    set_param(REG_TARGET_ALPHA, 5000);
+    set_param(REG_TARGET_RANGE, 10000);
+    set_param(REG_DECREASE_GAIN, 3277);
+    set_param(REG_DECREASE_CAP, 2048);
+    set_param(REG_INCREASE_STEP, 4096);
+    set_param(REG_HOST_TARGET, 5000);
+    for (int k = 0; k < 24; k += 5) check_flow(1200 + k);
   endtask
 
   // register map, strobes, responses, channel order, parameter switch points
@@ -1693,6 +1813,46 @@ module cc_engine_tb;
     check_counters();
     check_flow(6 * 3 + 3);
     check_flow(1535);
+
+    reset_at_answer();
+    sweep_every_row();
+  endtask
+
+  // one-cycle rst_n pulses at every cycle around the answer of a parameter write, each followed by a
+  // read inside the sweep, which must be refused. The write carries the reset value, so either answer
+  // leaves the parameters as the reset sets them.
+  task automatic reset_at_answer();
+    for (int delay = 0; delay < 20; delay++) begin
+      logic [1:0] resp;
+      fork
+        reg_write(REG_HOP_STEP, 500, 4'hF, ORDER_TOGETHER, 0, resp);
+        begin
+          clk_step();
+          while (!(aw_taken && w_taken)) clk_step();
+          repeat (delay) clk_step();
+          core_reset_pulse(1);
+        end
+      join
+      read_check(REG_ID);
+      wait_ready_after_reset();
+      read_check(REG_HOP_STEP);
+    end
+  endtask
+
+  // every flow away from the sweep value, a reset, then one update from every row checked against the
+  // sweep value
+  task automatic sweep_every_row();
+    longint t;
+    drain();
+    t = cycle + 3;
+    for (int h = 0; h < FLOWS; h++) void'(offer_ack(ack_at(h, now_ns() + 32'(h), 30000, 2000, 1, 1), t + h));
+    drain();
+    core_reset_pulse(1);
+    wait_ready_after_reset();
+    t = cycle + 3;
+    for (int h = 0; h < FLOWS; h++) void'(offer_ack(ack_at(h, now_ns() + 32'(h), 6000, 1000, 1, 2), t + h));
+    drain();
+    check_counters();
   endtask
 
   // the AXI reset alone: pulses idle, during each kind of transaction, beside ACK traffic
