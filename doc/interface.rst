@@ -170,7 +170,7 @@ State word A holds the fabric window in [23:0], the host window in [47:24], the 
 Transactions
 ~~~~~~~~~~~~
 
-The slave handles one transaction at a time. Each of the AW, W and AR channels takes one transfer and then keeps its ready low until that transaction has been answered. AW and W may arrive in either order or together. When a complete write (address and data) and a read are both waiting, the write is carried out first. Responses stay valid until the master takes them.
+The slave handles one transaction at a time. Each of the AW, W and AR channels takes one transfer and then keeps its ready low until that transaction has been answered. Outside reset, a channel's ready is high whenever that channel holds no transfer. AW and W may arrive in either order or together. When a complete write (address and data) and a read are both waiting, the write is carried out first. Responses stay valid until the master takes them.
 
 Ordering
 --------
