@@ -249,3 +249,14 @@ Retiming
 ~~~~~~~~
 
 Synthesis does no retiming, and every pipeline register stands in the RTL where the cycle table puts it. Retiming in synthesis, sections 4 and 5, gives the reasons that apply here: moved registers change the reset behaviour of the first cycles and leave the equivalence check without register pairs. Where a stage needs balancing, the register is moved by hand in the RTL, and every netlist stays provably equal to the RTL with synchronous resets.
+
+RTL freeze
+----------
+
+The RTL of the base revision is frozen as of commit 1b0d136, the last change to ``rtl/``. At that point every testbench run passed, coverage stood at 99.7% of lines and branches, and the first whole sign-off on the 228 x 114 um outline passed every check but the record of its figures. The freeze fixes, for both revisions:
+
+* the die, 228 x 114 um, and the core, (2.16, 2.16) to (225.828, 111.24) um;
+* the pins: the south edge on M5 and the north edge on M7, in the order and at the positions that the pin script gives from the port list;
+* the SRAM row and its pin channels.
+
+A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with it.
