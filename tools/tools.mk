@@ -16,6 +16,7 @@ SYNTH = DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_PARAMETERS='$(PARAMETERS)' \
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 LAYOUT = $(LAYOUT_EXE) -exit -no_init -threads 8
+LAYOUT_VIEWS = $(LAYOUT_EXE) -exit -no_init -threads 4
 
 # constraints that name nothing, as the timer reports them: LOG
 UNMATCHED = grep -h -E '\[WARNING STA-036[0-9]\].* not found'
