@@ -43,3 +43,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_checks.tcl
+
+# corners
+# From the clock tree on, and in the ECO on the routed design, every repair
+# times the slow and the fast corner together, and the SRAM has its typical
+# view in both. Synthesis, floorplan and placement time the slow corner alone.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ifneq ($(filter do-4% do-5% do-6% do-cts do-grt do-route do-finish run,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+endif
+
+# clock tree
+# The SRAM clock pins leave the tree builder's view and are hung on the
+# register tree afterwards. The timing repair after the tree runs in the
+# hook, once the port budgets are taken again from the built tree.
+export FLOW_SDC = constraints/flow.sdc
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_finish.tcl
+export SRAM_CLOCK_LEAD_SLOW = 100
+export SRAM_CLOCK_LEAD_FAST = 50
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export FASTROUTE_TCL = flow/fastroute.tcl
+
+# detailed route and finish
+export POST_FINAL_REPORT_TCL = flow/final_checks.tcl

@@ -77,7 +77,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_$chain\_$lockups]
+      # A netlist reader refuses a net named as a cell, so the output differs.
+      set net [odb::dbNet_create $block scan_lockup_$chain\_$lockups\_q]
       [$latch findITerm Q] connect $net
       incr lockups
     }

@@ -5,8 +5,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/cc_engine.v"
-def = "build/flow/results/asap7/cc_engine/base/6_final.def"
-gds = "build/flow/results/asap7/cc_engine/base/6_final.gds"
+def = "build/flow/results/asap7/cc_engine/eco/6_final.def"
+gds = "build/flow/results/asap7/cc_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,3 @@
+# The trial route of the floorplan used the same margin and layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25

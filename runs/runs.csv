@@ -1,0 +1,17 @@
+run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,utilization %,date,commit
+cts-1,clock tree (stopped: no SRAM tap),,,,,,,,2026-12-20,b9b0c72
+cts-2,clock tree (stopped: no SRAM tap),,,,,,,,2026-12-20,b9b0c72
+cts-3,clock tree,+26.1,0,+5.2,,,,,2026-12-20,b9b0c72
+cts-4,clock tree,+19.3,0,+5.1,,,,,2026-12-20,b9b0c72
+route-1,GDS,+28.7,0,+2.1,0,0,8097.9,40.5,2026-12-20,35a7c5d
+signoff-1,sign-off (stopped: netlist read),,,,,,,,2026-12-20,35a7c5d
+route-2,GDS,+28.7,0,+2.1,0,0,8097.9,40.5,2026-12-20,1b0d136
+signoff-2,sign-off (FAIL: structure and record),+35.9,0,+2.9,0,0,8097.9,40.5,2026-12-20,1b0d136
+route-3,clock tree (stopped: SRAM lead),,,,,,,,2026-12-20,098eef9
+route-4,GDS,+27.8,0,+1.6,3,0,8085.7,50.6,2026-12-20,b49f6b4
+eco-1,ECO (stock hold repair),+27.8,0,+7.9,3,0,8152.8,51.0,2026-12-20,b49f6b4
+eco-2,ECO GDS,+27.8,0,+5.0,3,0,8086.6,50.6,2026-12-20,b49f6b4
+signoff-3,sign-off (FAIL: record only),+32.1,0,+4.2,3,0,8086.6,50.6,2026-12-20,b49f6b4
+eco-3,ECO GDS,+27.8,0,+5.0,3,0,8086.0,50.6,2026-12-20,b49f6b4
+signoff-4,sign-off (FAIL: record only),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,b49f6b4
+signoff-5,sign-off (PASS; figures recorded),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,b49f6b4
