@@ -1,4 +1,8 @@
 run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,utilization %,date,commit
+synth-1,synthesis (48217 cells at NUM_BANKS 6),+4,,,,,7658,,2026-12-20,78d71de
+place-1,placement and trial global route (246 x 123 um),+17.4,0,,0,,,44.8,2026-12-20,78d71de
+synth-2,synthesis at NUM_BANKS 4 to 7 (42836 cells at 6),+4,,,,,6475,,2026-12-20,fe71954
+place-2,placement (228 x 114 um; CI run),+19.5,0,,,,7746,48.5,2026-12-20,8fdf368
 cts-1,clock tree (stopped: no SRAM tap),,,,,,,,2026-12-20,b9b0c72
 cts-2,clock tree (stopped: no SRAM tap),,,,,,,,2026-12-20,b9b0c72
 cts-3,clock tree,+26.1,0,+5.2,,,,,2026-12-20,b9b0c72
