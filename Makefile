@@ -32,7 +32,7 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/eco
 ECO_SPEF ?= $(RESULTS)/6_final.spef
 
-.PHONY: all ci synth floorplan place groute-trial cts route finish eco signoff final-checks equiv early check-floorplan check-vt bench function model clean FORCE
+.PHONY: all ci synth floorplan place groute-trial cts route finish eco signoff final-checks equiv early check-floorplan check-vt bench bench-4state function model clean FORCE
 .DELETE_ON_ERROR:
 all: check-floorplan equiv early check-vt
 
@@ -176,6 +176,10 @@ check-vt: $(PLACED_DEF)
 # the testbench on the RTL, every run, in the simulator that sign-off uses
 bench:
 	scripts/run_bench
+
+# the same runs in the four-state simulator
+bench-4state:
+	BENCH_BUILD=$(CURDIR)/build/tb4 BENCH_SIMULATOR='$(SIMULATE)' scripts/run_bench
 
 # sign-off's function checks: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
