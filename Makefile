@@ -132,6 +132,8 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: 
 	@cat $(FLOW_DIR)/reports/asap7/$(TOP)/eco/7_eco.rpt $(FLOW_DIR)/reports/asap7/$(TOP)/eco/6_timing.rpt
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=runs/cc_engine_routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=runs/cc_engine_small.png PICTURE_WIDTH=640 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_small.log 2>&1
 
 # The whole sign-off: the layout from a clean checkout through the ECO, the
 # sign-off command with its log under build/signoff, then the project's own

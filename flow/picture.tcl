@@ -4,4 +4,4 @@ foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7
 read_def $::env(PICTURE_DEF)
 
 # supply wires hide the cells, so they are left out
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
