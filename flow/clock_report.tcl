@@ -100,6 +100,11 @@ proc crossing_registers {from to} {
   dict values $found
 }
 
+# how far the axi_clk crossing registers arrive after those of clk, in ps
+proc axi_clk_lag {clk_pins axi_pins corner} {
+  expr {[mean [arrivals $axi_pins $corner]] - [mean [arrivals $clk_pins $corner]]}
+}
+
 proc sram_hold_buffers {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

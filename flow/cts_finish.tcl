@@ -106,10 +106,7 @@ estimate_parasitics -placement
 # delay its whole tree until its crossing registers meet those of clk.
 set clk_crossing [crossing_registers axi_clk clk]
 set axi_crossing [crossing_registers clk axi_clk]
-proc crossing_gap {clk_pins axi_pins corner} {
-  expr {[mean [arrivals $clk_pins $corner]] - [mean [arrivals $axi_pins $corner]]}
-}
-set gap [crossing_gap $clk_crossing $axi_crossing $slow]
+set gap [expr {-[axi_clk_lag $clk_crossing $axi_crossing $slow]}]
 set step 15.0
 set count 0
 while {$gap > $step / 2} {
@@ -117,13 +114,13 @@ while {$gap > $step / 2} {
     -buffer_name axi_clock_delay_$count -net_name axi_clock_delay_$count]
   set_dont_touch $buffer
   estimate_parasitics -placement
-  set next [crossing_gap $clk_crossing $axi_crossing $slow]
+  set next [expr {-[axi_clk_lag $clk_crossing $axi_crossing $slow]}]
   set step [expr {max($gap - $next, 1.0)}]
   set gap $next
   incr count
 }
 utl::info FLW 963 [format "axi_clk delayed by %d buffers: clk arrives %.1f ps after it at %s, %.1f ps at %s" \
-  $count $gap $slow [crossing_gap $clk_crossing $axi_crossing $fast] $fast]
+  $count $gap $slow [expr {-[axi_clk_lag $clk_crossing $axi_crossing $fast]}] $fast]
 
 # port budgets from the built tree
 set ::clock_tree_built 1

@@ -69,15 +69,12 @@ set rerouted [dict create]
 set slow [lindex $corners 0]
 set clk_crossing [crossing_registers axi_clk clk]
 set axi_crossing [crossing_registers clk axi_clk]
-proc crossing_gap {clk_pins axi_pins corner} {
-  expr {[mean [arrivals $axi_pins $corner]] - [mean [arrivals $clk_pins $corner]]}
-}
-set first_gap [crossing_gap $clk_crossing $axi_crossing $slow]
+set first_gap [axi_clk_lag $clk_crossing $axi_crossing $slow]
 set delays [get_cells -quiet axi_clock_delay_*]
 if {[llength $delays]} { unset_dont_touch $delays }
 set removed 0
 while {1} {
-  set gap [crossing_gap $clk_crossing $axi_crossing $slow]
+  set gap [axi_clk_lag $clk_crossing $axi_crossing $slow]
   set port_net [[$block findBTerm axi_clk] getNet]
   set delay ""
   foreach iterm [$port_net getITerms] {
@@ -102,7 +99,7 @@ while {1} {
 set delays [get_cells -quiet axi_clock_delay_*]
 if {[llength $delays]} { set_dont_touch $delays }
 puts $report [format "\naxi_clk delay buffers taken out: %d; axi_clk crossing registers %.1f ps after clk's at %s before, %.1f after" \
-  $removed $first_gap $slow [crossing_gap $clk_crossing $axi_crossing $slow]]
+  $removed $first_gap $slow [axi_clk_lag $clk_crossing $axi_crossing $slow]]
 
 # setup, slew and load where they fail, then hold
 repair_design
@@ -171,6 +168,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 timing_summary $report "\nafter the ECO, extracted again"
 foreach corner $corners {
   puts $report [format "  axi_clk crossing registers %.1f ps after clk's at %s" \
-    [crossing_gap $clk_crossing $axi_crossing $corner] $corner]
+    [axi_clk_lag $clk_crossing $axi_crossing $corner] $corner]
 }
 close $report
