@@ -88,3 +88,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: 228 x 114 um, 2:1, for 50% utilization of the
+# base and about 54% after the final RTL drop in the same outline
+[[goal]]
+figure = "die_area_um2"
+max = 25992
