@@ -210,3 +210,66 @@ The two resets are independent. Either may be asserted alone, at any time, for o
 * An access offered in the cycle in which ``axi_rst_n`` is first sampled low is not accepted.
 
 Counters keep counting through ``axi_rst_n`` and return to 0 on ``rst_n``.
+
+Final RTL drop
+--------------
+
+The final RTL drop has the same ports, descriptor, rate update, ordering and resets as the base revision, with the changes in this section. It adds eight traffic-class profiles, each holding the parameters of the window update that vary by class.
+
+Traffic class
+~~~~~~~~~~~~~
+
+``ack_desc[165:163]`` is the ACK's traffic class, 0 to 7. It selects the profile whose parameters the ACK's update uses: the base target and hop step of the fabric target, the increase step, and the decrease gain and cap of both windows. ``HOST_TARGET``, ``TARGET_RANGE``, ``TARGET_ALPHA``, ``WINDOW_MIN``, ``WINDOW_MAX`` and ``INIT_WINDOW`` stay global. The class has no other effect: hold rules, ordering, forwarding and latency are those of the base, and a flow's ACKs may change class from one to the next. The rate update carries no class.
+
+Register map of the drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop's register map is the base's, with the changes below. Profile ``p`` (0 to 7) occupies the 32 bytes from ``0x100 + 0x20 x p``:
+
+=============  =====================  ====  ==========  ================================================================
+Offset         Name                   Type  Reset       Function
+=============  =====================  ====  ==========  ================================================================
++0x00          PROFILE_BASE_TARGET    RW    8000        [23:0] fabric base target, ns
++0x04          PROFILE_HOP_STEP       RW    500         [15:0] fabric target step per hop, ns
++0x08          PROFILE_INCREASE_STEP  RW    4096        [15:0] additive increase, Q4.12 packets per packet acked
++0x0C          PROFILE_DECREASE_GAIN  RW    3277        [11:0] decrease gain, Q0.12
++0x10          PROFILE_DECREASE_CAP   RW    2048        [11:0] largest decrease in one step, Q0.12
++0x14 to 0x1C  .                      .     .           not decoded
+=============  =====================  ====  ==========  ================================================================
+
+Profile 0 is at 0x100 to 0x110 and profile 7 at 0x1E0 to 0x1F0. The profile registers honour ``axi_wstrb`` and follow every rule of the base's read-write parameter registers.
+
+The other changes:
+
+=======  ==============  ====  ==========  ==================================================================
+Offset   Name            Type  Reset       Function in the drop
+=======  ==============  ====  ==========  ==================================================================
+0x000    ID              RO    0x43430200  block identifier and revision
+0x004    CONFIG          RO    see text    [3:0] NUM_BANKS, [15:4] flows, [19:16] profiles (8)
+0x010    FABRIC_BASE     RW    8000        write: BASE_TARGET of all eight profiles; read: profile 0's
+0x014    HOP_STEP        RW    500         write: HOP_STEP of all eight profiles; read: profile 0's
+0x024    INCREASE_STEP   RW    4096        write: INCREASE_STEP of all eight profiles; read: profile 0's
+0x028    DECREASE_GAIN   RW    3277        write: DECREASE_GAIN of all eight profiles; read: profile 0's
+0x02C    DECREASE_CAP    RW    2048        write: DECREASE_CAP of all eight profiles; read: profile 0's
+=======  ==============  ====  ==========  ==================================================================
+
+The CONFIG value of the drop is 0x00086006. In the base, bits [19:16] read 0, so software tells the revisions apart by CONFIG or ID. Every other offset that the base lists keeps its function. Every offset that neither the base's map nor the profiles list, including +0x14 to +0x1C of each profile and everything from 0x200, answers SLVERR with no effect and read data 0, as in the base.
+
+Because every profile resets to the base's reset values, and a write to a base offset reaches every profile, software written for the base revision sees the drop behave exactly as the base, for every class. A profile written through its own offsets differs from the others until the next write to the base offset of that parameter.
+
+Profile accesses
+~~~~~~~~~~~~~~~~
+
+A write to a profile register, or to a base offset that reaches all profiles, is a parameter write under the base's rule: it holds the intake until every issued operation has left the loop, takes effect, and then issue resumes. An ACK uses the values of its own profile at its issue, from the first parameter it uses to the last, so in the rate stream of each class there is exactly one point at which the new value starts to apply. A read of a profile register does not hold the intake.
+
+========================================================  ==================================================================
+Requests that meet                                        Outcome
+========================================================  ==================================================================
+profile write and ACKs of that class                      the ACKs issued before the write completes use the old value, those issued after it the new one; the write's place among ACKs accepted while it is pending is free
+profile write and ACKs of other classes                   no effect on them, beyond the hold of the intake
+write to a base offset that reaches all profiles          as a profile write, for every class at once
+profile read and a pending profile write                  the slave handles one transaction at a time, so the read returns the value before or after the write in the order the slave took them
+one flow's ACKs changing class                            each ACK uses its own class's profile, and starts from the state that the previous ACK of the flow left
+========================================================  ==================================================================
+
+Resets are as in the base. ``rst_n`` returns every profile to its reset values. A profile access that reaches the ``clk`` domain while it is in reset or sweeping, or that was handed over and not yet answered when ``rst_n`` fell, completes with SLVERR and has no effect. A profile write handed over before ``axi_rst_n`` completes in the ``clk`` domain and takes effect, and its response is discarded. An access offered in the first cycle after the sweep ends is carried out normally.

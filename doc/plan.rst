@@ -260,3 +260,76 @@ The RTL of the base revision is frozen as of commit 1b0d136, the last change to 
 * the SRAM row and its pin channels.
 
 A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with it.
+
+Final RTL drop
+--------------
+
+The final RTL drop adds eight traffic-class profiles. Each ACK carries a class in ``ack_desc[165:163]``, which the base revision ignores, and the class selects the profile whose parameters the ACK's update uses. Everything else in this plan holds for the drop unchanged: the flow state, the arithmetic, the cycle table, the hold rules, the forwarding, the resets and the floorplan. The registers of the drop are given in the interface document, section Final RTL drop.
+
+Profiles
+~~~~~~~~
+
+A profile holds five parameters, which replace the base's single registers of the same function in the arithmetic:
+
+==================  ======  =========================================  ==============================
+Profile parameter   Width   Replaces, in the section Arithmetic         First used in cycle
+==================  ======  =========================================  ==============================
+BASE_TARGET         24      ``FABRIC_BASE`` in ``t0``                  1
+HOP_STEP            16      ``HOP_STEP`` in ``t0``                     1
+DECREASE_GAIN       12      ``DECREASE_GAIN`` in ``g``, both windows   3
+INCREASE_STEP       16      ``INCREASE_STEP`` in ``I``                 4
+DECREASE_CAP        12      ``DECREASE_CAP`` in ``f`` and for a NACK   9
+==================  ======  =========================================  ==============================
+
+``HOST_TARGET``, ``TARGET_RANGE`` and ``TARGET_ALPHA`` (the window-shrink term of the fabric target), ``WINDOW_MIN``, ``WINDOW_MAX`` and ``INIT_WINDOW`` stay global. The decrease gain of the selected profile applies to the host window as well as to the fabric window, as the single gain does in the base. A flow initialization and a flow read use no profile parameter, so their class is 0 and has no effect.
+
+Every profile resets to the base revision's reset values. With every profile left at its reset value, the drop produces exactly the base revision's rate updates and state for any traffic, whatever the classes.
+
+Select
+~~~~~~
+
+The class is registered with the descriptor in cycle 0 and travels with the operation in a 3-bit pipeline register to cycle 8. Each parameter is selected from the eight profile registers by the class of the cycle before its use and registered, so every use reads a register, as it reads the parameter register in the base:
+
+========  =====================================================  =======================================
+Cycle     Select (class of this cycle, 8-to-1, registered)       Register read in the next cycle
+========  =====================================================  =======================================
+0         BASE_TARGET, HOP_STEP                                  cycle 1: ``t0`` sum
+2         DECREASE_GAIN                                          cycle 3: ``g`` partial products
+3         INCREASE_STEP                                          cycle 4: ``I`` partial products
+8         DECREASE_CAP                                           cycle 9: clamp of ``f``
+========  =====================================================  =======================================
+
+The loop's recurrence runs from the loop output register (cycle 13) through the forwarding select (cycle 4) to cycle 13 again. The only profile parameter inside that span is DECREASE_CAP, which enters the clamp of cycle 9 from its own register. The class select therefore adds no logic to any path of the recurrence, and the 10-cycle spacing of one flow's operations and the 19-cycle latency stay as in the base. The select of cycle 8 is a path from the class register and the profile registers to the cap register, outside the loop.
+
+A profile is selected from registers that cannot change while the operation is in flight. A profile write follows the base's parameter rule: it holds the intake until every issued operation has left cycle 13, then takes effect. Every select and every use lies in cycles 0 to 9, so an operation uses one profile's values from issue to write-back, and those are the values at its issue. Without the rule, a write in the cycles between an operation's cycle-0 and cycle-8 selects would give it a target from one value set and a cap from another.
+
+A write to one of the base's parameter offsets that became a profile parameter (``FABRIC_BASE``, ``HOP_STEP``, ``INCREASE_STEP``, ``DECREASE_GAIN``, ``DECREASE_CAP``) writes that parameter of all eight profiles at once. Software written for the base revision therefore drives the drop exactly as it drives the base. A read of such an offset returns profile 0's value.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+================================================  ==============
+Item                                              Estimate
+================================================  ==============
+profile registers, 7 profiles more of 80 bits     560 flip-flops
+selected parameters, registered                   80 flip-flops
+class pipeline, cycles 1 to 8                     24 flip-flops
+clock gates, one per byte of each profile word    77 more
+select multiplexers, 80 bits 8-to-1               about 600 cells
+read multiplexer and decode of 40 more registers  about 1,000 cells
+total                                             about 2,500 cells, 6% of 42,824
+================================================  ==============
+
+The requirements expect about 8% more logic. The estimate is lower because only five parameters become per-profile and the selects need no arithmetic. The drop is synthesized as it is written: it is neither padded nor cut to reach a figure, and the measured count is recorded in the run records.
+
+The profile registers sit with the register block north-centre, below the SRAM row. The selected parameter registers feed the per-ACK terms and the loop in the south band, so each select is a register-to-register path across about 60 um in a whole cycle. The cap register is loaded in cycle 8 and read in cycle 9, at the clamp, with no logic between the register and the compare beyond that of the base.
+
+Layout
+~~~~~~
+
+The drop is laid out in the base's outline with the base's pins, SRAM row, pin channels, power grid and clock scheme, by the same flow scripts. Its own settings are a placement density for its larger cell area and the names of its files. The target utilization is about 54%, measured by the project's floorplan script on the final layout. Its sign-off configuration keeps ports, pins, pin order and outline against the base's final layout.
+
+Build
+~~~~~
+
+The base's RTL, reference model, testbench and design file stay as they are, and make rebuilds the base from them. The drop's changes to each are patches in ``eco/drop`` that make applies to a copy under ``build/drop/src``, from which the drop is synthesized, laid out and signed off.
