@@ -138,3 +138,33 @@ The bank pipeline and flow operations models were run against the corrected plan
      - low
      - The queue has 2 entries. With a write limit of 5 the model overflows it.
      - Bank pipeline model and its variants; the queue-overflow assertion in the bank RTL under the 40-ACK burst.
+
+Final RTL drop
+--------------
+
+The plan of the final RTL drop was reviewed before its RTL in the same way, from the requirements and the plan alone, working cases through the class select, the loop, the resets, the register map and the area and timing budgets. The area estimate (53 to 55% after the kit's growth) and the select's place outside the loop's recurrence held. Three faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The base's cycle table said the per-ACK terms finish in cycle 3, while the drop's select table put the gain's first use in cycle 3 and the increase step's in cycle 4. Had the terms been formed one cycle earlier than the select table assumed, an ACK issued one cycle after an ACK of another class would take that ACK's increase step and gain. Equal profiles hide it.
+     - high
+     - The plan gives the cycle of every per-ACK term as the pipeline has it (target 1, gain 3, products and increase 4 and 5), and each select is made in the cycle before its use from the class of the operation in that cycle.
+     - Drop bench: the workload run with eight different profiles and the class changing on back-to-back ACKs, the arithmetic run over every profile, all against the model; the drop's mutants.
+   * - D2
+     - A profile write that lands at the edge at which the first held ACK is issued. The ACK's cycle-0 select captures the old base target and hop step at that edge, and its later selects read the new gain, increase step and cap. With base software writing FABRIC_BASE, the drop would differ from the base.
+     - medium
+     - The plan states the rule for the drop: the edge at which a parameter takes its new value is never an issue edge, and the first operation after the write issues at a later edge. The RTL asserts it.
+     - Drop bench: profile writes, through a profile offset and through a base offset, with an ACK of the written class held behind each, against the model; the RTL assertion in every run.
+   * - D3
+     - The drop's ordering table said that ACKs issued before a profile write completes use the old value. The base applies a parameter before the write response, so ACKs issued between the change and BVALID use the new value, and a bench reading "completes" as the response would flag correct behaviour.
+     - low
+     - The table says "before the write takes effect" and gives the window in which the change can land, as the base's table does.
+     - Drop bench: mid-traffic profile writes checked against the model at the issue of each ACK.

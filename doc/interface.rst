@@ -265,7 +265,7 @@ A write to a profile register, or to a base offset that reaches all profiles, is
 ========================================================  ==================================================================
 Requests that meet                                        Outcome
 ========================================================  ==================================================================
-profile write and ACKs of that class                      the ACKs issued before the write completes use the old value, those issued after it the new one; the write's place among ACKs accepted while it is pending is free
+profile write and ACKs of that class                      the ACKs issued before the write takes effect use the old value, those issued after it the new one. The change takes effect between the write's AW and W handshakes and its write response, as for the base's parameters, and the write's place among ACKs accepted while it is pending is free
 profile write and ACKs of other classes                   no effect on them, beyond the hold of the intake
 write to a base offset that reaches all profiles          as a profile write, for every class at once
 profile read and a pending profile write                  the slave handles one transaction at a time, so the read returns the value before or after the write in the order the slave took them

@@ -61,7 +61,7 @@ With the descriptor's four timestamps, all differences modulo 2^32:
 Per-ACK terms
 ~~~~~~~~~~~~~
 
-These need no flow state and are computed beside the SRAM read. The parameters are those captured when the operation is issued.
+These need no flow state. They are computed in cycles 1 to 5, beside the SRAM read and the forwarding select: the target in cycle 1, the reciprocals of the delays in cycle 2, ``g`` in cycle 3, and ``P``, ``Q``, ``A`` and ``I`` in two registered halves in cycles 4 and 5. The loop takes ``I`` in cycle 6 and meets ``Q`` and ``A`` with the window's reciprocal in cycles 6 to 8. The parameters are those in force when the operation is issued.
 
 For the fabric window: ``d = fabric``, ``t0 = sat24(FABRIC_BASE + HOP_STEP x hops)``, ``range = TARGET_RANGE``, ``alpha = TARGET_ALPHA``.
 For the host window: ``d = host``, ``t0 = HOST_TARGET``, ``range = 0``, ``alpha = 0``.
@@ -153,7 +153,7 @@ Cycle     Work
 0         descriptor register, hold rules, bank and row decode
 1         delay split; bank address register, straight to the SRAM pins, which register it
 2         SRAM access; read data captured beside the bank and merged with the newest queued write
-3         transport south, bank select; per-ACK terms finish
+3         transport south, bank select; gain over the delays
 4         loop entry: forwarding select across the loop output and the central buffer
 5 to 12   the loop: reciprocal of W, multiply, compare, clamp, multiply, clamp
 13        new state words; window sent and its reciprocal
@@ -301,7 +301,9 @@ Cycle     Select (class of this cycle, 8-to-1, registered)       Register read i
 
 The loop's recurrence runs from the loop output register (cycle 13) through the forwarding select (cycle 4) to cycle 13 again. The only profile parameter inside that span is DECREASE_CAP, which enters the clamp of cycle 9 from its own register. The class select therefore adds no logic to any path of the recurrence, and the 10-cycle spacing of one flow's operations and the 19-cycle latency stay as in the base. The select of cycle 8 is a path from the class register and the profile registers to the cap register, outside the loop.
 
-A profile is selected from registers that cannot change while the operation is in flight. A profile write follows the base's parameter rule: it holds the intake until every issued operation has left cycle 13, then takes effect. Every select and every use lies in cycles 0 to 9, so an operation uses one profile's values from issue to write-back, and those are the values at its issue. Without the rule, a write in the cycles between an operation's cycle-0 and cycle-8 selects would give it a target from one value set and a cap from another.
+The use cycles are those of the per-ACK terms in the section Arithmetic: the target sum in cycle 1, the gain products in cycle 3 and the increase products in cycle 4. Each select is made in the cycle before, from the class of the operation in that cycle, so an operation never reads a register selected for its neighbour, however the classes of back-to-back ACKs differ.
+
+A profile is selected from registers that cannot change while the operation is in flight. A profile write follows the base's parameter rule: it holds the intake until every issued operation has left cycle 13, then takes effect, and issue resumes. The cycle-0 select is loaded at the issue edge, one edge earlier than any parameter is read in the base, so the rule is stated for the drop as follows: the edge at which a parameter register takes its new value is never an issue edge, and the first operation issued after the write is issued at a later edge. An operation held in cycle 0 reselects at every edge, and only the select of its issue edge counts. Every select and every use then lies in cycles 0 to 9 of an operation that was issued either wholly before or wholly after the write, so an operation uses one profile's values from issue to write-back, and those are the values at its issue. Without the rule, a write landing at an issue edge would give that operation the old target and the new gain, increase step and cap.
 
 A write to one of the base's parameter offsets that became a profile parameter (``FABRIC_BASE``, ``HOP_STEP``, ``INCREASE_STEP``, ``DECREASE_GAIN``, ``DECREASE_CAP``) writes that parameter of all eight profiles at once. Software written for the base revision therefore drives the drop exactly as it drives the base. A read of such an offset returns profile 0's value.
 
@@ -322,7 +324,7 @@ total                                             about 2,500 cells, 6% of 42,82
 
 The requirements expect about 8% more logic. The estimate is lower because only five parameters become per-profile and the selects need no arithmetic. The drop is synthesized as it is written: it is neither padded nor cut to reach a figure, and the measured count is recorded in the run records.
 
-The profile registers sit with the register block north-centre, below the SRAM row. The selected parameter registers feed the per-ACK terms and the loop in the south band, so each select is a register-to-register path across about 60 um in a whole cycle. The cap register is loaded in cycle 8 and read in cycle 9, at the clamp, with no logic between the register and the compare beyond that of the base.
+The profile registers sit with the register block north-centre, below the SRAM row. The class of cycle 0 comes from the intake's issue register at the south-west, and the selected parameters feed the per-ACK terms and the loop in the south band, so the cycle-0 select can run from the south-west to the north-centre and back, about 150 to 200 um, through an 8-to-1 multiplexer in a whole cycle. Its slack is read at placement. The later selects start from the class pipeline beside the datapath. The cap register is loaded in cycle 8 and read in cycle 9, at the clamp, with no logic between the register and the compare beyond that of the base.
 
 Layout
 ~~~~~~
