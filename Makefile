@@ -235,14 +235,20 @@ $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 	IN_DEF=$(PLACED_DEF) OUT_DEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_init -threads 4 $< > $(@D)/build.log 2>&1 || { tail -5 $(@D)/build.log; exit 1; }
 
-# hand-off views of the routed block
-# The views are read from the final database as it stands, that of the ECO
-# unless VIEW_RESULTS names another, and the layout is never rebuilt for them:
-# a missing file of the final stage fails the target, and so does one that
-# changes while the views are written.
-VIEWS_DIR = build/views
+# hand-off views of the routed block, for each revision
+# The views of a revision are read from its final database as it stands, that
+# of its ECO unless VIEW_RESULTS names another, and the layout is never rebuilt
+# for them: a missing file of the final stage fails the target, and so does one
+# that changes while the views are written. make views builds both revisions,
+# make views REVISION=base (or views-base, views-drop) one of them.
+REVISION ?= base
+FINAL_RESULTS_base = $(ECO_RESULTS)
+FINAL_RESULTS_drop = $(FLOW_DIR)/results/asap7/$(TOP)/drop_eco
+VIEWS_DIR = build/views/$(REVISION)
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
-VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_RESULTS ?= $(FINAL_RESULTS_$(REVISION))
+VIEW_CONSTRAINTS ?= constraints
+VIEW_CHAINS = $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 VIEW_ODB = $(VIEW_RESULTS)/6_final.odb
 VIEW_GDS = $(VIEW_RESULTS)/6_final.gds
 VIEW_SPEF = $(VIEW_RESULTS)/6_final.spef
@@ -252,14 +258,20 @@ view_libs = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz
 VIEW_PLATFORM_LEFS = $(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef,$(PLATFORM_DIR)/lef/$(lef))
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(PLATFORM_DIR)
-.PHONY: views
+.PHONY: views views-base views-drop view-revision
 
 # Liberty of one corner in a session of its own: CORNER LIBRARY_CORNER
 define view_timing
 $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(2))' VIEW_SDC=$(VIEW_SDC) $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 
-views:
+views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop))
+
+views-base views-drop: views-%:
+	@$(MAKE) --no-print-directory view-revision REVISION=$*
+
+view-revision:
+	@[ -n "$(filter base drop,$(REVISION))" ] || { echo "views: REVISION is base or drop, not '$(REVISION)'"; exit 1; }
 	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
 		[ -f $$file ] || { echo "views: $$file is missing, the final stage has not run"; exit 1; }; done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -268,17 +280,28 @@ views:
 # copies of the layout, the parasitics and the sign-off constraints
 	cp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds
 	if [ -f $(VIEW_SPEF) ]; then cp $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).spef; fi
-	cp constraints/func.sdc constraints/shift.sdc constraints/flow.sdc $(VIEWS_DIR)
+	cp $(VIEW_CONSTRAINTS)/func.sdc $(VIEW_CONSTRAINTS)/shift.sdc $(VIEW_CONSTRAINTS)/flow.sdc $(VIEWS_DIR)
 
 # abstract, netlist, and parasitics where the flow wrote none
 	$(VIEW_ENV) VIEW_STEP=layout $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 
+# scan chain order for test pattern generation, traced on the final database
+# and compared with the chains that a shift simulation of the netlist view
+# flushes
+	SCAN_ODB=$(VIEW_ODB) SCAN_CHAINS=$(VIEW_CHAINS) $(LAYOUT_VIEWS) flow/scan_chains.tcl \
+		> $(VIEWS_DIR)/logs/scan_chains.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/scan_chains.log; exit 1; }
+	python3 scripts/scan_shift --netlist $(VIEWS_DIR)/$(TOP).v --simulator '$(SIMULATE)' \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/fakeram_256x64.sv --bench tests/scan_shift_tb.sv \
+		--chain-order $(VIEW_CHAINS) --work build/checks/views_$(REVISION)/scan_shift > $(VIEWS_DIR)/logs/scan_shift.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/logs/scan_shift.log; exit 1; }
+	@grep -h "FLW-0983\|^chain order\|^scan_shift" $(VIEWS_DIR)/logs/scan_chains.log $(VIEWS_DIR)/logs/scan_shift.log
+
 # The Liberty views are timed without driving cells, so that no driver on the
 # clock ports counts into the arcs of the model.
-	{ echo "# Written by make views from constraints/func.sdc, with constraints/flow.sdc"; \
+	{ echo "# Written by make views from $(VIEW_CONSTRAINTS)/func.sdc, with its flow.sdc"; \
 	  echo "# inline and its set_driving_cell lines left out, for the Liberty views."; \
-	  sed -e '/^source .*flow\.sdc\]$$/{r constraints/flow.sdc' -e 'd}' constraints/func.sdc \
+	  sed -e '/^source .*flow\.sdc\]$$/{r $(VIEW_CONSTRAINTS)/flow.sdc' -e 'd}' $(VIEW_CONSTRAINTS)/func.sdc \
 		| grep -v '^set_driving_cell '; } > $(VIEW_SDC)
 	@! grep -v '^ *#' $(VIEW_SDC) | grep -n 'set_driving_cell\|flow\.sdc' \
 		|| { echo "views: $(VIEW_SDC) still sources flow.sdc or sets a driving cell"; exit 1; }
@@ -301,3 +324,4 @@ views:
 	@sha256sum --check --quiet $(VIEWS_DIR)/logs/inputs.sha256 \
 		|| { echo "views: the final database changed while the views were written"; exit 1; }
 	@ls -l $(VIEWS_DIR)
+
