@@ -325,3 +325,18 @@ view-revision:
 		|| { echo "views: the final database changed while the views were written"; exit 1; }
 	@ls -l $(VIEWS_DIR)
 
+# placement by unit, from a revision's final database: the picture goes to
+# runs/, the table of where each unit lies to build/pictures
+UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop,$(REVISION)),_drop)_units.png
+UNIT_WORK = build/pictures/$(REVISION)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: unit-picture
+unit-picture:
+	@[ -f $(VIEW_ODB) ] || { echo "unit-picture: $(VIEW_ODB) is missing, the final stage has not run"; exit 1; }
+	rm -rf $(UNIT_WORK) && mkdir -p $(UNIT_WORK)
+	MAP_ODB=$(VIEW_ODB) UNIT_MAP=$(UNIT_WORK)/units.txt $(LAYOUT_VIEWS) flow/unit_map.tcl > $(UNIT_WORK)/unit_map.log 2>&1 \
+		|| { tail -20 $(UNIT_WORK)/unit_map.log; exit 1; }
+	@grep -h "FLW-0990" $(UNIT_WORK)/unit_map.log
+	$(PICTURE_PYTHON) flow/unit_picture.py $(UNIT_WORK)/units.txt $(UNIT_PICTURE) > $(UNIT_WORK)/placement.txt \
+		|| { cat $(UNIT_WORK)/placement.txt; exit 1; }
+	@cat $(UNIT_WORK)/placement.txt
