@@ -230,6 +230,42 @@ Pins
 
 The south edge holds 260 pins on M5 in port-list order from the west: ``ack_valid``, ``ack_ready``, ``ack_desc[0]`` to ``[191]``, ``rate_valid``, ``rate_ready``, ``rate_data[0]`` to ``[63]``. The north edge holds the AXI4-Lite ports, the clocks, the resets and the scan ports on M7, above the SRAM row. Both revisions keep these positions and layers.
 
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/cc_engine_units.png
+   :width: 100%
+
+The picture shows the final layout of the base revision as signed off in run signoff-6 (commit 8fdf368, the layout of run eco-3), with each unit in its own colour. It was drawn by ``make unit-picture`` at the commit that added it, and ``make unit-picture REVISION=drop`` draws the drop's from its final database. Registers, clock gates and SRAMs keep their hierarchical names in the flat netlist, but combinational cells do not. Each unnamed cell is therefore given the unit of most of its neighbours on nets of at most 16 pins, which placed 31,162 cells and left 54 unassigned. ``cc_recip`` holds no register, so its cells count with the unit that instantiates it. The figures below are the cells' centres, area-weighted, and the span of the middle 80% of them, in um from the die's south-west corner. The SRAM row occupies y 69 to 111, the ACK pins x 3 to 168 on the south edge and the rate pins x 169 to 225.
+
+==========================  ======  ==============  ===========  ==========
+Unit                        Cells   Centre x, y     x span       y span
+==========================  ======  ==============  ===========  ==========
+banks (each pair's strip)   9,763   see text        30 to 198    47 to 65
+cc_intake                   3,414   104, 23         45 to 184    3 to 43
+cc_forward                  691     105, 43         47 to 159    36 to 56
+cc_delay                    515     61, 16          53 to 76     11 to 21
+cc_target                   10,633  55, 23          7 to 158     6 to 49
+cc_update, fabric and host  5,872   159, 19         126 to 189   8 to 30
+cc_datapath registers       5,023   86, 33          40 to 165    22 to 45
+cc_pacing                   1,456   210, 56         203 to 224   47 to 65
+cc_out_fifo                 2,738   211, 24         199 to 223   6 to 42
+cc_axi_slave                357     114, 51         105 to 125   39 to 65
+cc_regs                     2,384   110, 30         90 to 132    19 to 44
+cc_sweep                    53      95, 44          88 to 122    43 to 45
+==========================  ======  ==============  ===========  ==========
+
+Against the floorplan:
+
+* Bank strips lie directly south of the SRAM row, in y 47 to 65. Banks 1 to 4 are centred within 3 um of their SRAM pairs. Bank 0 is centred 24 um east of its pair (x 49 against 25), because ``cc_target`` fills the west end, and bank 5 is centred 18 um west of its pair (x 185 against 203), because ``cc_pacing`` fills the corner under that pair.
+* The loop does not sit in the middle of the south band. ``cc_update`` lies in the south band east of the middle (centre x 159, block centre x 114), the loop's own registers in ``cc_datapath`` spread over x 40 to 165 north of it, and ``cc_pacing`` went to the north-east corner under bank 5's pair, not beside the loop.
+* ``cc_target``, the largest unit, which the floorplan gives no place, fills the west end from the south edge up to the bank strips and part of the south band.
+* The intake is split. Its skid buffer and descriptor registers (328 flops) lie along the south edge at x 46 to 72, under the ACK pins, but the south-west corner itself holds ``cc_target``. Its issue history for the same-flow hold (209 flops of handles) lies at x 185, y 41, next to the output FIFO, and its row and bank stages in the middle of the block.
+* The output FIFO lies at the south-east under the rate pins, as planned.
+* The AXI slave lies north-centre directly below the SRAM row, as planned. ``cc_regs`` lies about 20 um further south, in the middle of the block between the bank strips and the loop, rather than beside the slave.
+
+Placement was left to the timing- and routability-driven global placement with the floorplan's fixed SRAM row, pins, channel keep-outs and density, and no region or group constraint. The layout met every timing target as it stands (see the README), so the departures above cost no timing at the base revision's cell count.
+
 Power grid
 ~~~~~~~~~~
 
