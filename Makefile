@@ -313,6 +313,10 @@ view-revision:
 	$(call view_timing,fast,FF)
 	@! $(UNMATCHED) $(foreach corner,slow typical fast,$(VIEWS_DIR)/logs/$(corner).log) \
 		|| { echo "views: the constraints name objects that the netlist lacks"; exit 1; }
+	@grep -h "FLW-0976" $(foreach corner,slow typical fast,$(VIEWS_DIR)/logs/$(corner).log) | sed 's/^.*FLW-0976\] //' \
+		> $(VIEWS_DIR)/logs/crossing.txt
+	@[ $$(wc -l < $(VIEWS_DIR)/logs/crossing.txt) -eq 12 ] || { echo "views: crossing slack missing at a corner"; exit 1; }
+	@cat $(VIEWS_DIR)/logs/crossing.txt
 
 # read-back
 	$(VIEW_ENV) VIEW_STEP=check VIEW_CORNERS='slow typical fast' VIEW_LIBS='$(call view_libs,SS)' \

@@ -41,6 +41,17 @@ if {$step eq "timing"} {
   set_propagated_clock [all_clocks]
   report_checks -path_delay min_max -format slack_only
 
+  # The paths between clk and axi_clk stay inside the model, so their slack
+  # is reported here: it bounds the phase of the two clocks at the ports.
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    foreach {delay check} {max setup min hold} {
+      set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+      if {$path eq ""} { utl::error FLW 977 "no $check path from $from to $to" }
+      utl::info FLW 976 [format "%s crossing %s to %s, %s slack %.1f ps at %s" $corner $from $to $check \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+
   write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 }
 
