@@ -242,7 +242,7 @@ $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 # that changes while the views are written. make views builds both revisions,
 # make views REVISION=base (or views-base, views-drop) one of them.
 REVISION ?= base
-FINAL_RESULTS_base = $(ECO_RESULTS)
+FINAL_RESULTS_base = $(FLOW_DIR)/results/asap7/$(TOP)/eco
 FINAL_RESULTS_drop = $(FLOW_DIR)/results/asap7/$(TOP)/drop_eco
 VIEWS_DIR = build/views/$(REVISION)
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
