@@ -1,29 +1,239 @@
 Integration notes
 =================
 
-cc_engine is delivered as a hard block with its own outline, pins and power grid. This document gives what chip integration needs beyond the interface document.
+cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. Both have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves either. This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
+
+Status
+------
+
+=================  ====================================================================================
+Revision           State
+=================  ====================================================================================
+base               signed off, run signoff-6 (``SIGNOFF PASS``, commit 8fdf368)
+final RTL drop     being laid out in the base's outline and pins; not signed off
+=================  ====================================================================================
+
+Figures in this document are from the base revision's final layout as signed off in run signoff-6, whose layout is that of run eco-3, unless another run is named. The drop's figures come from its own sign-off.
+
+Pins
+----
+
+The pins are identical in both revisions. The south edge carries the transport engine's and scheduler's ports on M5 in port-list order from the west, at a pitch of about 0.86 um. The north edge carries the AXI4-Lite, clock, reset and scan ports on M7 at a pitch of 0.768 um, centred over the register block. Positions are pin centres in um from the die's south-west corner.
+
+==============  =====  =====  ======  =====  ===================  ===========================================
+Port            Dir    Width  Edge    Layer  x                    Function
+==============  =====  =====  ======  =====  ===================  ===========================================
+ack_valid       in     1      south   M5     2.988                descriptor valid
+ack_ready       out    1      south   M5     3.852                descriptor ready (registered)
+ack_desc        in     192    south   M5     4.716 to 168.444     ACK descriptor, bit 0 at the west
+rate_valid      out    1      south   M5     169.308              rate update valid (registered)
+rate_ready      in     1      south   M5     170.124              scheduler ready
+rate_data       out    64     south   M5     170.988 to 224.988   rate update, bit 0 at the west
+scan_en         in     1      north   M7     59.472               scan shift enable
+scan_in         in     16     north   M7     60.240 to 71.760     scan chain inputs, bit 0 at the west
+axi_awaddr      in     12     north   M7     72.528 to 80.976     AXI4-Lite write address
+axi_awvalid     in     1      north   M7     81.744
+axi_awready     out    1      north   M7     82.512
+axi_wdata       in     32     north   M7     83.280 to 107.088
+axi_wstrb       in     4      north   M7     107.856 to 110.160
+axi_wvalid      in     1      north   M7     110.928
+axi_wready      out    1      north   M7     111.696
+axi_bresp       out    2      north   M7     112.464 to 113.232
+axi_bvalid      out    1      north   M7     114.000
+axi_bready      in     1      north   M7     114.768
+clk             in     1      north   M7     115.536              core clock
+axi_clk         in     1      north   M7     116.304              AXI4-Lite clock
+rst_n           in     1      north   M7     117.072              core reset, active low
+axi_rst_n       in     1      north   M7     117.840              AXI4-Lite reset, active low
+axi_araddr      in     12     north   M7     118.608 to 127.056
+axi_arvalid     in     1      north   M7     127.824
+axi_arready     out    1      north   M7     128.592
+axi_rdata       out    32     north   M7     129.360 to 153.168
+axi_rresp       out    2      north   M7     153.936 to 154.704
+axi_rvalid      out    1      north   M7     155.472
+axi_rready      in     1      north   M7     156.240
+scan_out        out    16     north   M7     157.008 to 168.528   scan chain outputs, bit 0 at the west
+==============  =====  =====  ======  =====  ===================  ===========================================
+
+Signals route on M1 to M7 inside the block. M8 and M9 carry power, and the block's M9 straps cover the whole die.
+
+Pins of both revisions (frozen check)
+-------------------------------------
+
+The drop's sign-off configuration holds a ``[frozen]`` table whose start is the base revision's final layout (the DEF of its ECO stage) and which keeps ports, pins, pin order and outline. The sign-off's ``frozen`` check compares the drop's final layout against it. In the base revision's own sign-off this check is not applicable, because its configuration freezes nothing (run signoff-6). The drop has not been signed off, so no result of the check exists yet.
 
 Clocks
 ------
 
-``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` at half the frequency and its rising edges aligned with every other rising edge of ``clk``. The block times every path between the two domains at one ``clk`` period and contains no synchronizer, so the two clocks must never be driven from unrelated sources. In scan shift both clock ports run at 100 MHz in phase.
+==========  ====================  ==================================================  ====================
+Clock       Period                Relation                                            Mean insertion, SS / FF
+==========  ====================  ==================================================  ====================
+clk         941.176 ps            1.0625 GHz                                          261.8 / 150.5 ps
+axi_clk     1882.352 ps           clk divided by two, from the same source            263.9 / 151.3 ps
+shift       10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1      .
+==========  ====================  ==================================================  ====================
+
+The insertion delays are the sign-off's mean arrivals at the registers in run signoff-5, on the layout that signoff-6 rebuilt.
+
+A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free: the block finds the phase itself after every reset. Inside the block the ``axi_clk`` tree is balanced against the ``clk`` tree at the crossing registers, so the phase that counts is the one at the two clock ports.
+
+The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner. With both clocks ideal and aligned at the ports, and the block's uncertainty and 5% OCV applied, run views-1 gave:
+
+==============================  =========  =========  =========
+Path, worst slack (ps)          SS         TT         FF
+==============================  =========  =========  =========
+clk to axi_clk, setup           357.9      386.2      399.8
+clk to axi_clk, hold            69.3       42.7       32.0
+axi_clk to clk, setup           114.6      342.3      437.9
+axi_clk to clk, hold            66.8       43.7       28.6
+==============================  =========  =========  =========
+
+An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The chip's clock network must therefore deliver ``axi_clk`` between 28.6 ps ahead of and 32.0 ps behind the coincident ``clk`` edge at the ports, at every corner, including its own skew and jitter between the two.
+
+Port budgets, drivers and loads
+-------------------------------
+
+The budgets are the specification's. Input and output delays are given against the mean arrival of the clock at the block's registers, so they do not include the block's insertion delay. The Liberty views are timed from the clock ports through the built tree, so their arcs do.
+
+=================================================  ==========  =============  =============  ======
+Ports                                              Clock       Input delay    Output delay   Mode
+=================================================  ==========  =============  =============  ======
+``ack_valid``, ``ack_desc``, ``rate_ready``        clk         376 ps, min 0  .              func
+``ack_ready``, ``rate_valid``, ``rate_data``       clk         .              376 ps, min 0  func
+``axi_*`` inputs, ``axi_rst_n``                    axi_clk     940 ps, min 0  .              func
+``axi_*`` outputs                                  axi_clk     .              940 ps, min 0  func
+``rst_n``, ``scan_en``, ``scan_in``                clk         376 ps, min 0  .              func
+``scan_out``                                       clk         .              376 ps, min 0  func
+every port                                         its clock   4 ns, min 0    4 ns, min 0    shift
+=================================================  ==========  =============  =============  ======
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between (the sign-off's port buffer item, run signoff-5). The registers on port paths lie within 6.0 ps of the mean arrival at SS for ``clk`` (run signoff-6) and within 0.8 ps for ``axi_clk`` (run signoff-5), against 30 ps. The tightest port path is the hold of ``axi_araddr[10]`` at FF, +4.2 ps with the minimum input delay of 0, so an AXI input must hold its value until the ``axi_clk`` edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the same input paths read -7.9 ps (``axi_clk``) and -6.7 ps (``clk``) of hold at FF (run views-1). A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are synchronous to their clocks and active low. Each may be asserted alone. After ``rst_n`` the block sweeps its flow state for 256 cycles and keeps ``ack_ready`` low until the sweep ends. The scheduler must treat an ``rst_n`` of the block as a re-initialization of every flow.
+Both resets are synchronous to their own clock and active low, and either may be asserted alone for one cycle or more. No port accepts a transfer while the logic behind it is in reset. The interface document gives the outcome of an access in the cycle before, the cycle of and the first cycle after each reset edge.
 
-Scan
-----
+=============  ===============================================================================================
+Reset          Effect when asserted alone
+=============  ===============================================================================================
+``rst_n``      Clears the ``clk`` domain, parameters and counters included, and drops every ACK in the pipeline and the rate FIFO. An initialization sweep then writes the reset state into every flow, 256 cycles in all banks at once. ``ack_ready`` is low from the first low sample until the sweep ends and is first sampled high at edge L + n + 258, for ``rst_n`` sampled low at edge L and high again at L + n. An AXI access that reaches the ``clk`` domain in reset or during the sweep, or was handed over and not answered when ``rst_n`` fell, ends with SLVERR and has no effect. The scheduler must take the reset as a re-initialization of every flow.
+``axi_rst_n``  Clears the AXI4-Lite slave only. Parameters, counters and flow state are kept. A request already handed to the ``clk`` domain completes there and its response is discarded; the slave's ready outputs stay low until it has finished.
+=============  ===============================================================================================
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location after placement. ``scan_en`` high selects shift. The SRAM chip enables are held low during shift, and the clock gates are open. Scan flops are QN-only on ASAP7, so the chain order and polarity come from the flow's scan report and not from the RTL.
+Both revisions behave alike, and in the drop ``rst_n`` also returns every profile to its reset values.
 
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide at a 10.8 um pitch. The static drop inside the block is held to 2% of the supply at the workload's power with 3 mW for each SRAM. The drop of the chip-level grid adds to it, so the chip's budget must leave room for the block's share.
+The supply pins are VDD and VSS, as straps on M9 1.6 um wide that run the full height of the die. Straps of one net stand 10.8 um apart, and the two nets alternate 5.4 um apart: VSS at x = 3.36 + 10.8 k um and VDD at x = 8.76 + 10.8 k um (left edges, k = 0 to 20). Inside the block M1 and M2 carry the follow-pin rails, M5 and M8 straps over the SRAM row reach the SRAMs' M4 supply pins, and every rail meets M9 through stacked vias. The chip grid must connect to every M9 strap.
+
+The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%.
+
+==========================  ===========  =========================================  ===========
+Figure                      Limit        Measured                                   Run
+==========================  ===========  =========================================  ===========
+static drop, VDD            2%           1.12% (7.84 mV), at bank 3's SRAM B        signoff-6
+static drop, VSS            2%           0.99% (6.96 mV), at bank 0's SRAM A        signoff-6
+power at the workload       none         94.7 mW, typical corner                    signoff-6
+==========================  ===========  =========================================  ===========
+
+The places of the worst drop are from the report of run signoff-5, on the same layout. Both lie at an SRAM, where the drop rests on the assumed 3 mW, so both drop figures are estimates.
+
+Estimates from the SRAM's typical view
+--------------------------------------
+
+The fakeram_256x64 macro has a typical timing view only and no power data of its own. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
+
+* the slack of every path into and out of an SRAM, at every corner;
+* the SRAM clock lead, 56.9 ps at FF on the extracted wires against the 50 ps that the plan asks for (run signoff-6);
+* the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view;
+* the SRAM's power, which is the assumed 3 mW each, and the static drop near the SRAMs, where both worst points lie.
+
+The worst setup path (+32.1 ps at SS, in ``cc_update``) and the worst hold path (+4.2 ps at FF, an AXI input) do not pass through an SRAM.
+
+Scan
+----
+
+Every flip-flop is a scan flop, 11,335 in the base revision, in 16 chains of 708 or 709 flops from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by location after global placement, so their order follows the layout and not the RTL. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because each ICG cell's test enable is tied to ``scan_en``, and the SRAM chip enables are held low so that the SRAM contents are kept. The ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+
+The chain order for test pattern generation is ``build/views/REVISION/cc_engine_scan_chains.txt``, written by ``make views`` from the final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference.
+
+The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing; no separate test-capture mode is constrained.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block under ``build/views``: GDS, LEF, Liberty for the slow, typical and fast corners, the routed netlist, SPEF and the sign-off SDCs. Each Liberty view is written in a session with one corner loaded, from a copy of the functional SDC without its driving cells. With two corners loaded in one session, the fast view was seen to take the slow corner's minimum period. The three views share the one SPEF of the final layout, because the kit has one set of RC rules. The SDCs source the port-budget procedures of the sign-off command (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back and its pins compared with the netlist's ports before the target passes.
+``make views`` writes the views of both revisions, each from its own final database, under ``build/views/base`` and ``build/views/drop``. ``make views-base``, ``make views-drop`` or ``make views REVISION=base`` write one revision, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
+
+=========================  ===============================  ====================================================================
+View                       File                             Source
+=========================  ===============================  ====================================================================
+GDS                        ``cc_engine.gds``                copy of the ECO stage's GDS (``make eco``)
+LEF abstract               ``cc_engine.lef``                written from the ECO stage's final database
+Liberty, SS, TT and FF     ``cc_engine_slow.lib`` and so    written from the final database and SPEF, one corner per session,
+                           on                               with the functional SDC less its driving cells
+netlist                    ``cc_engine.v``                  written from the final database, without fill, decap and tap cells
+SPEF                       ``cc_engine.spef``               copy of the ECO stage's extraction for its final report
+SDC                        ``func.sdc``, ``shift.sdc``,     copies of the constraints, one file for each mode and the one that
+                           ``flow.sdc``                     both source
+scan chain order           ``cc_engine_scan_chains.txt``    traced on the final database, checked by shift simulation
+crossing slack             ``logs/crossing.txt``            the Liberty sessions, one line for each path group and corner
+placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture``; ``runs/cc_engine_drop_units.png`` with
+                                                            ``REVISION=drop``
+=========================  ===============================  ====================================================================
+
+Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. For the base revision, run views-1 wrote every view, with 403 signal pins in each and the LEF at 228.000 by 114.000 um with supply pins VDD and VSS.
+
+Registers
+---------
+
+The register maps of both revisions sit in the ``clk`` domain and answer over AXI4-Lite. The interface document gives the bits and rules of each register, and its section Final RTL drop those of the drop.
+
+===============  ====================  ==========  ==========================================================
+Offset           Name                  Reset       Drop
+===============  ====================  ==========  ==========================================================
+0x000            ID                    0x43430100  0x43430200
+0x004            CONFIG                0x00006006  0x00086006, with the profile count (8) in [19:16]
+0x010            FABRIC_BASE           8000        a write sets BASE_TARGET of all eight profiles, a read returns profile 0's
+0x014            HOP_STEP              500         a write sets all eight profiles, a read returns profile 0's
+0x018            TARGET_RANGE          10000       as base
+0x01C            TARGET_ALPHA          5000        as base
+0x020            HOST_TARGET           5000        as base
+0x024            INCREASE_STEP         4096        a write sets all eight profiles, a read returns profile 0's
+0x028            DECREASE_GAIN         3277        a write sets all eight profiles, a read returns profile 0's
+0x02C            DECREASE_CAP          2048        a write sets all eight profiles, a read returns profile 0's
+0x030            WINDOW_MIN            1           as base
+0x034            WINDOW_MAX            0xFFFFFF    as base
+0x038            INIT_WINDOW           40960       as base
+0x040            FLOW_CMD              0           as base
+0x044 to 0x050   FLOW_STATE_A/B_LO/HI  0           as base
+0x060            ACK_COUNT             0           as base
+0x064            RANGE_DROPS           0           as base
+0x068            DECREASES             0           as base
+0x100 to 0x1F0   profiles              .           profile p at 0x100 + 0x20 p: BASE_TARGET (+0x00), HOP_STEP (+0x04), INCREASE_STEP (+0x08), DECREASE_GAIN (+0x0C), DECREASE_CAP (+0x10), reset as the base's registers; SLVERR in the base
+===============  ====================  ==========  ==========================================================
+
+Every other offset answers SLVERR with no effect in both revisions, and so do +0x14 to +0x1C of each profile in the drop. Software tells the revisions apart by ID or CONFIG. Because every profile resets to the base's values and a write to a base offset reaches all eight, software written for the base drives the drop exactly as it drives the base, for every class. A profile write holds the intake as a base parameter write does.
+
+Known limits
+------------
+
+* The SRAM is modelled by a typical view only. Every figure listed under Estimates from the SRAM's typical view is an estimate.
+* The kit has no antenna rules, so the sign-off's antenna check is not applicable and antennas are unchecked.
+* The kit has one set of RC rules, so the SS, TT and FF views share one SPEF and no RC corner is timed.
+* No test-capture mode is constrained. Capture is covered only by the functional mode's timing.
+* Input hold at FF holds only with the specified port driver (see Port budgets, drivers and loads).
+* Placement departs from the floorplan for the loop, ``cc_target``, the intake, ``cc_pacing`` and ``cc_regs`` (the plan's section Placement by unit). The layout met every timing target as it stands.
+* The testbench's own limits (counters not run to their wrap, the two resets not asserted together) are listed in the verification document.
+
+Open items
+----------
+
+==================================================  =============================================================================
+Item                                                Reason
+==================================================  =============================================================================
+drop's sign-off, and its frozen check result        its layout is being built; the results come from its own sign-off run
+drop's views and placement picture                  they are written from the drop's final database, which does not exist yet
+drop's register map                                 it waits on the storage customer's approval of the profile register map
+==================================================  =============================================================================

@@ -65,6 +65,7 @@ Check                             What it does
 ``make clock-report``             insertion delay and skew per corner at the port and crossing registers, and the SRAM clock lead at FF
 ``make check-floorplan``          utilization, keep-outs, pin sides, order and layers, macro orientation, chains and routing layers
 ``scripts/check_vt``              SLVT share against 28% of cells, LVT and SLVT only
+``make views``, chain order       traces every chain on the final database and compares the order file with the chains of the netlist view, which the scan shift then flushes
 ================================  ================================================================================================
 
-Each of these is seen to fail on a bad input kept in ``tests/cases``.
+Each of these is seen to fail on a bad input kept in ``tests/cases``. For the scan chain order, ``flow/scan_chains.tcl`` fails on ``scan_chains_broken.def``, where the third flop of chain 1 takes its scan input from the tie-low net, with three findings (that flop's input, the chain's end and one flop on no chain). ``scripts/scan_shift --chain-order`` fails on ``scan_chains_misordered.txt`` against the netlist ``scan_shift_gated.v``, naming chain 3's first position.

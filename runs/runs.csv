@@ -20,3 +20,4 @@ eco-3,ECO GDS,+27.8,0,+5.0,3,0,8086.0,50.6,2026-12-20,b49f6b4
 signoff-4,sign-off (FAIL: record only),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,b49f6b4
 signoff-5,sign-off (PASS; figures recorded),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,b49f6b4
 signoff-6,sign-off from a clean checkout (PASS),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,8fdf368
+views-1,hand-off views of the base (signoff-6 layout),,,,,,,,2026-12-20,b168de7
