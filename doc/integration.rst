@@ -10,7 +10,7 @@ Status
 Revision           State
 =================  ====================================================================================
 base               signed off, run signoff-6 (``SIGNOFF PASS``, commit 8fdf368)
-final RTL drop     being laid out in the base's outline and pins; not signed off
+final RTL drop     being laid out in the base's outline and pins, not yet signed off
 =================  ====================================================================================
 
 Figures in this document are from the base revision's final layout as signed off in run signoff-6, whose layout is that of run eco-3, unless another run is named. The drop's figures come from its own sign-off.
@@ -18,7 +18,7 @@ Figures in this document are from the base revision's final layout as signed off
 Pins
 ----
 
-The pins are identical in both revisions. The south edge carries the transport engine's and scheduler's ports on M5 in port-list order from the west, at a pitch of about 0.86 um. The north edge carries the AXI4-Lite, clock, reset and scan ports on M7 at a pitch of 0.768 um, centred over the register block. Positions are pin centres in um from the die's south-west corner.
+The pins are identical in both revisions. The south edge carries the transport engine's and scheduler's ports on M5 in port-list order from the west, at a pitch of about 0.86 um. The north edge carries the AXI4-Lite, clock, reset and scan ports on M7 at a pitch of 0.768 um, centred over the register block. Positions are pin centres in um from the die's south-west corner. South pins sit on y = 0 and north pins on y = 114.
 
 ==============  =====  =====  ======  =====  ===================  ===========================================
 Port            Dir    Width  Edge    Layer  x                    Function
@@ -73,9 +73,9 @@ axi_clk     1882.352 ps           clk divided by two, from the same source      
 shift       10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1      .
 ==========  ====================  ==================================================  ====================
 
-The insertion delays are the sign-off's mean arrivals at the registers in run signoff-5, on the layout that signoff-6 rebuilt.
+The insertion delays are the sign-off's mean clock arrivals, to which the port budgets are referenced, in run signoff-5 on the layout that signoff-6 rebuilt.
 
-A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free: the block finds the phase itself after every reset. Inside the block the ``axi_clk`` tree is balanced against the ``clk`` tree at the crossing registers, so the phase that counts is the one at the two clock ports.
+A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free, because the block finds the phase itself from a toggle register in the ``axi_clk`` domain. Inside the block the ``axi_clk`` tree is balanced against the ``clk`` tree at the crossing registers, so the phase that counts is the one at the two clock ports.
 
 The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner. With both clocks ideal and aligned at the ports, and the block's uncertainty and 5% OCV applied, run views-1 gave:
 
@@ -118,7 +118,7 @@ Both resets are synchronous to their own clock and active low, and either may be
 Reset          Effect when asserted alone
 =============  ===============================================================================================
 ``rst_n``      Clears the ``clk`` domain, parameters and counters included, and drops every ACK in the pipeline and the rate FIFO. An initialization sweep then writes the reset state into every flow, 256 cycles in all banks at once. ``ack_ready`` is low from the first low sample until the sweep ends and is first sampled high at edge L + n + 258, for ``rst_n`` sampled low at edge L and high again at L + n. An AXI access that reaches the ``clk`` domain in reset or during the sweep, or was handed over and not answered when ``rst_n`` fell, ends with SLVERR and has no effect. The scheduler must take the reset as a re-initialization of every flow.
-``axi_rst_n``  Clears the AXI4-Lite slave only. Parameters, counters and flow state are kept. A request already handed to the ``clk`` domain completes there and its response is discarded; the slave's ready outputs stay low until it has finished.
+``axi_rst_n``  Clears the AXI4-Lite slave only. Parameters, counters and flow state are kept. A request already handed to the ``clk`` domain completes there and its response is discarded. The slave's ready outputs stay low until it has finished.
 =============  ===============================================================================================
 
 Both revisions behave alike, and in the drop ``rst_n`` also returns every profile to its reset values.
@@ -145,9 +145,9 @@ Estimates from the SRAM's typical view
 
 The fakeram_256x64 macro has a typical timing view only and no power data of its own. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
 
-* the slack of every path into and out of an SRAM, at every corner;
-* the SRAM clock lead, 56.9 ps at FF on the extracted wires against the 50 ps that the plan asks for (run signoff-6);
-* the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view;
+* the slack of every path into and out of an SRAM, at every corner
+* the SRAM clock lead, 56.9 ps at FF on the extracted wires against the 50 ps that the plan asks for (run signoff-6)
+* the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view
 * the SRAM's power, which is the assumed 3 mW each, and the static drop near the SRAMs, where both worst points lie.
 
 The worst setup path (+32.1 ps at SS, in ``cc_update``) and the worst hold path (+4.2 ps at FF, an AXI input) do not pass through an SRAM.
@@ -155,11 +155,11 @@ The worst setup path (+32.1 ps at SS, in ``cc_update``) and the worst hold path 
 Scan
 ----
 
-Every flip-flop is a scan flop, 11,335 in the base revision, in 16 chains of 708 or 709 flops from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by location after global placement, so their order follows the layout and not the RTL. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because each ICG cell's test enable is tied to ``scan_en``, and the SRAM chip enables are held low so that the SRAM contents are kept. The ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, 11,335 in the base revision, in 16 chains of 708 or 709 flops from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by location after global placement, so their order follows the layout and not the RTL. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. The ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
 The chain order for test pattern generation is ``build/views/REVISION/cc_engine_scan_chains.txt``, written by ``make views`` from the final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference.
 
-The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing; no separate test-capture mode is constrained.
+The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing, and no separate test-capture mode is constrained.
 
 Views
 -----
@@ -179,7 +179,7 @@ SDC                        ``func.sdc``, ``shift.sdc``,     copies of the constr
                            ``flow.sdc``                     both source
 scan chain order           ``cc_engine_scan_chains.txt``    traced on the final database, checked by shift simulation
 crossing slack             ``logs/crossing.txt``            the Liberty sessions, one line for each path group and corner
-placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture``; ``runs/cc_engine_drop_units.png`` with
+placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture``, and ``runs/cc_engine_drop_units.png`` with
                                                             ``REVISION=drop``
 =========================  ===============================  ====================================================================
 
@@ -211,7 +211,7 @@ Offset           Name                  Reset       Drop
 0x060            ACK_COUNT             0           as base
 0x064            RANGE_DROPS           0           as base
 0x068            DECREASES             0           as base
-0x100 to 0x1F0   profiles              .           profile p at 0x100 + 0x20 p: BASE_TARGET (+0x00), HOP_STEP (+0x04), INCREASE_STEP (+0x08), DECREASE_GAIN (+0x0C), DECREASE_CAP (+0x10), reset as the base's registers; SLVERR in the base
+0x100 to 0x1F0   profiles              .           profile p at 0x100 + 0x20 p: BASE_TARGET (+0x00), HOP_STEP (+0x04), INCREASE_STEP (+0x08), DECREASE_GAIN (+0x0C), DECREASE_CAP (+0x10), reset as the base's registers (SLVERR in the base)
 ===============  ====================  ==========  ==========================================================
 
 Every other offset answers SLVERR with no effect in both revisions, and so do +0x14 to +0x1C of each profile in the drop. Software tells the revisions apart by ID or CONFIG. Because every profile resets to the base's values and a write to a base offset reaches all eight, software written for the base drives the drop exactly as it drives the base, for every class. A profile write holds the intake as a base parameter write does.
@@ -233,7 +233,7 @@ Open items
 ==================================================  =============================================================================
 Item                                                Reason
 ==================================================  =============================================================================
-drop's sign-off, and its frozen check result        its layout is being built; the results come from its own sign-off run
+drop's sign-off, and its frozen check result        its layout is being built, and the results come from its own sign-off run
 drop's views and placement picture                  they are written from the drop's final database, which does not exist yet
 drop's register map                                 it waits on the storage customer's approval of the profile register map
 ==================================================  =============================================================================
