@@ -1,0 +1,64 @@
+diff --git a/design.json b/design.json
+index 66b2ffe..2134d9b 100644
+--- a/design.json
++++ b/design.json
+@@ -1,22 +1,22 @@
+ {
+   "top": "cc_engine",
+   "files": [
+-    "rtl/cc_clock_gate.sv",
+-    "rtl/cc_sram.sv",
+-    "rtl/cc_recip.sv",
+-    "rtl/cc_delay.sv",
+-    "rtl/cc_target.sv",
+-    "rtl/cc_update.sv",
+-    "rtl/cc_pacing.sv",
+-    "rtl/cc_datapath.sv",
+-    "rtl/cc_intake.sv",
+-    "rtl/cc_bank.sv",
+-    "rtl/cc_forward.sv",
+-    "rtl/cc_out_fifo.sv",
+-    "rtl/cc_sweep.sv",
+-    "rtl/cc_axi_slave.sv",
+-    "rtl/cc_regs.sv",
+-    "rtl/cc_engine.sv"
++    "build/drop/src/rtl/cc_clock_gate.sv",
++    "build/drop/src/rtl/cc_sram.sv",
++    "build/drop/src/rtl/cc_recip.sv",
++    "build/drop/src/rtl/cc_delay.sv",
++    "build/drop/src/rtl/cc_target.sv",
++    "build/drop/src/rtl/cc_update.sv",
++    "build/drop/src/rtl/cc_pacing.sv",
++    "build/drop/src/rtl/cc_datapath.sv",
++    "build/drop/src/rtl/cc_intake.sv",
++    "build/drop/src/rtl/cc_bank.sv",
++    "build/drop/src/rtl/cc_forward.sv",
++    "build/drop/src/rtl/cc_out_fifo.sv",
++    "build/drop/src/rtl/cc_sweep.sv",
++    "build/drop/src/rtl/cc_axi_slave.sv",
++    "build/drop/src/rtl/cc_regs.sv",
++    "build/drop/src/rtl/cc_engine.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -27,16 +27,17 @@
+   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+   "bench": {
+     "top": "cc_engine_tb",
+-    "files": ["model/cc_model_pkg.sv", "tb/cc_engine_tb.sv"],
++    "files": ["build/drop/src/model/cc_model_pkg.sv", "build/drop/src/tb/cc_engine_tb.sv"],
+     "inc": [],
+     "data": [],
+     "seconds": 40,
+     "plusargs": ["+test=workload", "+test=spacing", "+test=banks", "+test=backpressure", "+test=init_order",
+                  "+test=arithmetic", "+test=registers", "+test=core_reset", "+test=axi_reset",
+-                 "+test=random +seed=1", "+test=random +seed=2"]
++                 "+test=random +seed=1", "+test=random +seed=2",
++                 "+test=profile_writes"]
+   },
+   "spec": "doc/plan.rst",
+-  "model": "model/cc_model_pkg.sv",
++  "model": "build/drop/src/model/cc_model_pkg.sv",
+   "macros": ["fakeram_256x64"],
+   "platform": "asap7",
+   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
