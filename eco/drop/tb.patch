@@ -1,8 +1,8 @@
 diff --git a/tb/cc_engine_tb.sv b/tb/cc_engine_tb.sv
-index ebcb9cb..3f9cef4 100644
+index ebcb9cb..91bd532 100644
 --- a/tb/cc_engine_tb.sv
 +++ b/tb/cc_engine_tb.sv
-@@ -146,11 +146,26 @@ module cc_engine_tb;
+@@ -146,11 +146,28 @@ module cc_engine_tb;
    // parameter versions: the stream moves from one to the next exactly once
    params_t versions [$];
    longint version_deadline [$];
@@ -12,6 +12,8 @@ index ebcb9cb..3f9cef4 100644
 +
 +  // issue edges, known while the scheduler is always ready, and the gaps between them
 +  bit exact_issue;
++  int first_after_write;
++  int first_after_write_differs;
 +  longint last_issued_at;
 +  longint gap_first [$];
 +  longint gap_end [$];
@@ -29,7 +31,7 @@ index ebcb9cb..3f9cef4 100644
    logic [31:0] model_ack_count;
    logic [31:0] model_range_drops;
    logic [31:0] model_decreases;
-@@ -195,15 +210,20 @@ module cc_engine_tb;
+@@ -195,15 +212,20 @@ module cc_engine_tb;
      end
      versions.delete();
      version_deadline.delete();
@@ -50,7 +52,7 @@ index ebcb9cb..3f9cef4 100644
      expected.delete();
      // an initialization cut by the reset may still run after the sweep, if it reached the clk domain only then
      foreach (inits[i]) inits[i].optional = 1'b1;
-@@ -226,6 +246,7 @@ module cc_engine_tb;
+@@ -226,6 +248,7 @@ module cc_engine_tb;
      int          hops;
      int          packets;
      bit          nack;
@@ -58,7 +60,7 @@ index ebcb9cb..3f9cef4 100644
    } ack_fields_t;
  
    typedef struct {
-@@ -288,18 +309,45 @@ module cc_engine_tb;
+@@ -288,18 +311,53 @@ module cc_engine_tb;
      ops_accepted[handle]++;
    endfunction
  
@@ -71,6 +73,8 @@ index ebcb9cb..3f9cef4 100644
 +
 +  function automatic void track_issue(bit on);
 +    exact_issue = on;
++    first_after_write = 0;
++    first_after_write_differs = 0;
 +    last_issued_at = -1;
 +    gap_first.delete();
 +    gap_end.delete();
@@ -102,12 +106,18 @@ index ebcb9cb..3f9cef4 100644
 +          lowest = v;
 +      end
 +      highest = lowest;
++      // the first operation after a write: would the values before it give another update
++      if (lowest > current_version) begin
++        ack_step(versions[lowest - 1], flows[handle], desc, candidate, want);
++        first_after_write++;
++        if (want != actual) first_after_write_differs++;
++      end
 +    end
 +    for (int v = lowest; v <= highest; v++) begin
        if (is_init) init_step(versions[v], handle, hops, candidate, want);
        else ack_step(versions[v], flows[handle], desc, candidate, want);
        if (v == lowest) want_first = want;
-@@ -330,13 +378,14 @@ module cc_engine_tb;
+@@ -330,13 +388,14 @@ module cc_engine_tb;
          fail($sformatf("init update with no flow initialization pending: %s", update_text(actual)));
          return;
        end
@@ -123,7 +133,7 @@ index ebcb9cb..3f9cef4 100644
        ops_done[handle]++;
        return;
      end
-@@ -347,15 +396,28 @@ module cc_engine_tb;
+@@ -347,15 +406,28 @@ module cc_engine_tb;
      begin
        pending_ack_t a;
        logic [10:0] want_handle;
@@ -153,7 +163,7 @@ index ebcb9cb..3f9cef4 100644
        ops_done[want_handle]++;
        if (want[53]) model_decreases++;
        if (want[53]) decreases_seen++;
-@@ -436,7 +498,7 @@ module cc_engine_tb;
+@@ -436,7 +508,7 @@ module cc_engine_tb;
        f = ack_plan[0].fields;
        ack_valid <= 1'b1;
        ack_desc <= make_desc(11'(f.handle), f.sent, f.remote_receive, f.remote_send, f.local_receive, 8'(f.hops),
@@ -162,7 +172,7 @@ index ebcb9cb..3f9cef4 100644
        ack_shown = 1'b1;
      end else if (!ack_shown && ack_garbage) begin
        ack_desc <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-@@ -795,12 +857,22 @@ module cc_engine_tb;
+@@ -795,12 +867,22 @@ module cc_engine_tb;
      end
      if (want_resp == SLVERR) begin
        if (r.data !== 32'd0) fail($sformatf("read of 0x%03h with SLVERR: data 0x%08h, expected 0", addr, r.data));
@@ -186,7 +196,7 @@ index ebcb9cb..3f9cef4 100644
    function automatic logic [1:0] write_response_wanted(logic [11:0] addr, logic [31:0] data);
      if (reg_kind(addr) != REG_RW) return SLVERR;
      if ({addr[11:2], 2'b00} == REG_FLOW_CMD && data[10:0] >= FLOWS) return SLVERR;
-@@ -815,6 +887,7 @@ module cc_engine_tb;
+@@ -815,6 +897,7 @@ module cc_engine_tb;
      access_class_t c;
      bit is_param, is_cmd;
      int version;
@@ -194,7 +204,7 @@ index ebcb9cb..3f9cef4 100644
      int init_serial;
      logic [10:0] handle;
      is_cmd = ({addr[11:2], 2'b00} == REG_FLOW_CMD);
-@@ -822,6 +895,7 @@ module cc_engine_tb;
+@@ -822,6 +905,7 @@ module cc_engine_tb;
      want = write_response_wanted(addr, data);
      handle = data[10:0];
      version = -1;
@@ -202,7 +212,7 @@ index ebcb9cb..3f9cef4 100644
      init_serial = -1;
  
      fork
-@@ -834,7 +908,9 @@ module cc_engine_tb;
+@@ -834,7 +918,9 @@ module cc_engine_tb;
            if (is_param) begin
              versions.push_back(param_write(newest_params(), addr, data, strobe));
              version_deadline.push_back(-1);
@@ -212,7 +222,7 @@ index ebcb9cb..3f9cef4 100644
            end else if (is_cmd && !data[24]) begin
              pending_init_t p;
              p.handle = handle;
-@@ -846,6 +922,10 @@ module cc_engine_tb;
+@@ -846,6 +932,10 @@ module cc_engine_tb;
              init_serial = p.serial;
              inits.push_back(p);
              ops_accepted[handle]++;
@@ -223,7 +233,7 @@ index ebcb9cb..3f9cef4 100644
            end
          end
        end
-@@ -856,7 +936,11 @@ module cc_engine_tb;
+@@ -856,7 +946,11 @@ module cc_engine_tb;
      if (c == CLASS_SLVERR || (c == CLASS_EITHER && r.resp == SLVERR)) want = SLVERR;
      if (r.resp !== want) fail($sformatf("write of 0x%08h to 0x%03h strobe %b: response %b, expected %b",
                                          data, addr, strobe, r.resp, want));
@@ -236,7 +246,7 @@ index ebcb9cb..3f9cef4 100644
      foreach (inits[i]) if (inits[i].serial == init_serial) inits[i].answered = 1'b1;
      if (init_serial >= 0 && r.resp != OKAY) begin
        // a refused initialization must leave no trace
-@@ -871,6 +955,7 @@ module cc_engine_tb;
+@@ -871,6 +965,7 @@ module cc_engine_tb;
          end
        end
      end
@@ -244,7 +254,7 @@ index ebcb9cb..3f9cef4 100644
      if (r.resp == OKAY && is_cmd) begin
        flow_cmd_reg = data & reg_mask(REG_FLOW_CMD);
        if (data[24]) begin
-@@ -884,6 +969,7 @@ module cc_engine_tb;
+@@ -884,6 +979,7 @@ module cc_engine_tb;
          if (waited >= 4000) fail($sformatf("flow read of %0d: operations still outstanding", handle));
          state_a_reg = word_a(flows[handle]);
          state_b_reg = word_b(flows[handle]);
@@ -252,7 +262,7 @@ index ebcb9cb..3f9cef4 100644
          if (read_pacing(flows[handle]) !== flows[handle].pacing)
            fail($sformatf("model: stored pacing of flow %0d differs from its recomputed value", handle));
        end
-@@ -912,10 +998,27 @@ module cc_engine_tb;
+@@ -912,10 +1008,27 @@ module cc_engine_tb;
    // flow read command, then the four state registers
    task automatic do_check_flow(input int handle);
      logic [1:0] resp;
@@ -282,7 +292,7 @@ index ebcb9cb..3f9cef4 100644
    endtask
  
    // tests queue their accesses to one client process, which keeps the simulator build small
-@@ -1002,7 +1105,7 @@ module cc_engine_tb;
+@@ -1002,7 +1115,7 @@ module cc_engine_tb;
  
    // descriptor with given delays, ending at local time lr
    function automatic ack_fields_t ack_at(int handle, logic [31:0] lr, logic [31:0] rtt, logic [31:0] host,
@@ -291,7 +301,7 @@ index ebcb9cb..3f9cef4 100644
      ack_fields_t f;
      f.handle = handle;
      f.remote_receive = $urandom;
-@@ -1012,6 +1115,7 @@ module cc_engine_tb;
+@@ -1012,6 +1125,7 @@ module cc_engine_tb;
      f.hops = hops;
      f.packets = packets;
      f.nack = nack;
@@ -299,7 +309,7 @@ index ebcb9cb..3f9cef4 100644
      return f;
    endfunction
  
-@@ -1114,6 +1218,65 @@ module cc_engine_tb;
+@@ -1114,6 +1228,65 @@ module cc_engine_tb;
      if (waited >= 4000) fail($sformatf("ACK %0d was never accepted", id));
    endtask
  
@@ -365,7 +375,7 @@ index ebcb9cb..3f9cef4 100644
    // tests
  
    // sustained traffic across the banks: throughput, latency and activity
-@@ -1125,6 +1288,7 @@ module cc_engine_tb;
+@@ -1125,6 +1298,7 @@ module cc_engine_tb;
      for (int r = 0; r < 16; r++) rows[r] = (r * 37 + 11) % 256;
  
      set_param(REG_INIT_WINDOW, 24 * 4096);
@@ -373,7 +383,7 @@ index ebcb9cb..3f9cef4 100644
      for (int i = 0; i < 12; i++) init_flow(6 * rows[i % 16] + (i % 6), 1 + i % 5);
      drain();
  
-@@ -1146,11 +1310,12 @@ module cc_engine_tb;
+@@ -1146,11 +1320,12 @@ module cc_engine_tb;
      end
      fork
        begin
@@ -389,7 +399,7 @@ index ebcb9cb..3f9cef4 100644
            wait_cycles(60);
          end
        end
-@@ -1226,6 +1391,37 @@ module cc_engine_tb;
+@@ -1226,6 +1401,37 @@ module cc_engine_tb;
        end
        check_flow(1000);
      end
@@ -427,7 +437,7 @@ index ebcb9cb..3f9cef4 100644
    endtask
  
    // one bank in a burst, then random banks; every touched flow read back
-@@ -1373,7 +1569,7 @@ module cc_engine_tb;
+@@ -1373,7 +1579,7 @@ module cc_engine_tb;
  
    task automatic one_ack(input int handle, input logic [31:0] sent, input logic [31:0] remote_receive,
                           input logic [31:0] remote_send, input logic [31:0] local_receive, input int hops,
@@ -436,7 +446,7 @@ index ebcb9cb..3f9cef4 100644
      ack_fields_t f;
      f.handle = handle;
      f.sent = sent;
-@@ -1383,6 +1579,7 @@ module cc_engine_tb;
+@@ -1383,6 +1589,7 @@ module cc_engine_tb;
      f.hops = hops;
      f.packets = packets;
      f.nack = nack;
@@ -444,7 +454,7 @@ index ebcb9cb..3f9cef4 100644
      void'(offer_ack(f, 0));
      drain();
    endtask
-@@ -1527,7 +1724,7 @@ module cc_engine_tb;
+@@ -1527,7 +1734,7 @@ module cc_engine_tb;
        host = ($urandom_range(0, 3) == 0) ? $urandom : $urandom_range(0, 20000);
        void'(offer_ack('{h, lr2 - rtt, 32'd7, 32'd7 + host, lr2, int'($urandom_range(0, 255)),
                          int'(($urandom_range(0, 3) == 0) ? $urandom_range(0, 65535) : $urandom_range(0, 8)),
@@ -453,7 +463,7 @@ index ebcb9cb..3f9cef4 100644
      end
      drain();
      set_param(REG_DECREASE_CAP, 2048);
-@@ -1535,6 +1732,45 @@ module cc_engine_tb;
+@@ -1535,6 +1742,45 @@ module cc_engine_tb;
  
      fabric_cut_groups();
      decrease_gain_groups();
@@ -499,7 +509,7 @@ index ebcb9cb..3f9cef4 100644
    endtask
  
    // proportional decreases of windows of 4 packets and more, over delays of every exponent up to 2^24 ns,
-@@ -1646,7 +1882,7 @@ module cc_engine_tb;
+@@ -1646,7 +1892,7 @@ module cc_engine_tb;
      logic [11:0] unmapped [10];
      logic [11:0] read_only [9];
      logic [3:0] strobes [7];
@@ -508,7 +518,7 @@ index ebcb9cb..3f9cef4 100644
      read_only = '{REG_ID, REG_CONFIG, REG_FLOW_STATE_A_LO, REG_FLOW_STATE_A_HI, REG_FLOW_STATE_B_LO,
                    REG_FLOW_STATE_B_HI, REG_ACK_COUNT, REG_RANGE_DROPS, REG_DECREASES};
      strobes = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0000, 4'b1111, 4'b0101};
-@@ -1730,7 +1966,8 @@ module cc_engine_tb;
+@@ -1730,7 +1976,8 @@ module cc_engine_tb;
      end
      write_ok(REG_HOST_TARGET, 5000);
  
@@ -518,7 +528,7 @@ index ebcb9cb..3f9cef4 100644
      for (int k = 0; k < 4; k++) begin
        longint t;
        t = cycle + 3;
-@@ -1745,10 +1982,87 @@ module cc_engine_tb;
+@@ -1745,10 +1992,87 @@ module cc_engine_tb;
        else write_ok(REG_HOST_TARGET, (k == 2) ? 4500 : 5500);
        drain();
      end
@@ -606,7 +616,7 @@ index ebcb9cb..3f9cef4 100644
    endtask
  
    // the core reset alone, in mid-traffic, on both axi_clk phases
-@@ -1760,15 +2074,18 @@ module cc_engine_tb;
+@@ -1760,15 +2084,18 @@ module cc_engine_tb;
      stop_axi = 1'b0;
      fork
        begin
@@ -628,7 +638,7 @@ index ebcb9cb..3f9cef4 100644
              3: reg_write(REG_FLOW_CMD, {7'd0, 1'b0, 8'(k), 5'd0, 11'(400 + (k % 30))}, 4'hF, ORDER_TOGETHER, 0, resp);
              4: read_check(REG_CONFIG);
              5: reg_write(REG_ID, 32'h1234, 4'hF, ORDER_W_FIRST, 1, resp);
-@@ -1815,17 +2132,17 @@ module cc_engine_tb;
+@@ -1815,17 +2142,17 @@ module cc_engine_tb;
      check_flow(1535);
  
      reset_at_answer();
@@ -650,7 +660,7 @@ index ebcb9cb..3f9cef4 100644
          begin
            clk_step();
            while (!(aw_taken && w_taken)) clk_step();
-@@ -1835,7 +2152,85 @@ module cc_engine_tb;
+@@ -1835,7 +2162,86 @@ module cc_engine_tb;
        join
        read_check(REG_ID);
        wait_ready_after_reset();
@@ -675,8 +685,9 @@ index ebcb9cb..3f9cef4 100644
 +  end
 +
 +  task automatic profile_writes_at_reset_edges();
++    // the write's way to the clk domain takes some cycles, so the end of the sweep is met from further before
 +    for (int edge_kind = 0; edge_kind < 3; edge_kind++) begin
-+      for (int offset = -3; offset <= 3; offset++) begin
++      for (int offset = -3; offset <= ((edge_kind == 2) ? 9 : 3); offset++) begin
 +        int profile, field, wait_axi, before_reset, low_cycles;
 +        longint start, write_edge, edge_cycle;
 +        logic [1:0] resp;
@@ -737,7 +748,7 @@ index ebcb9cb..3f9cef4 100644
      end
    endtask
  
-@@ -1943,7 +2338,7 @@ module cc_engine_tb;
+@@ -1943,7 +2349,7 @@ module cc_engine_tb;
              begin
                axi_result_t rr;
                axi_read_raw(REG_HOP_STEP, rr);
@@ -746,7 +757,7 @@ index ebcb9cb..3f9cef4 100644
                  fail($sformatf("read at axi_rst_n offset %0d: data %0d response %b", d, rr.data, rr.resp));
              end
              begin
-@@ -1961,6 +2356,58 @@ module cc_engine_tb;
+@@ -1961,6 +2367,58 @@ module cc_engine_tb;
      drain();
      for (int k = 0; k < 3; k++) check_flow(600 + k);
      check_flow(6 * 5 + 5);
@@ -805,7 +816,7 @@ index ebcb9cb..3f9cef4 100644
    endtask
  
    // random traffic, parameters, commands and scheduler stalls
-@@ -1978,6 +2425,17 @@ module cc_engine_tb;
+@@ -1978,6 +2436,17 @@ module cc_engine_tb;
      return f;
    endfunction
  
@@ -823,7 +834,7 @@ index ebcb9cb..3f9cef4 100644
    task automatic test_random();
      int pool [64];
      for (int i = 0; i < 64; i++) pool[i] = $urandom_range(0, FLOWS - 1);
-@@ -1985,6 +2443,11 @@ module cc_engine_tb;
+@@ -1985,6 +2454,11 @@ module cc_engine_tb;
      set_param(REG_HOP_STEP, $urandom_range(0, 2000));
      set_param(REG_DECREASE_CAP, $urandom_range(2000, 4095));
      set_param(REG_DECREASE_GAIN, $urandom_range(2000, 4095));
@@ -835,7 +846,7 @@ index ebcb9cb..3f9cef4 100644
      for (int i = 0; i < 64; i += 4) begin
        set_param(REG_INIT_WINDOW, $urandom_range(1, 30000));
        for (int j = 0; j < 4; j++) init_flow(pool[i + j], $urandom_range(0, 255));
-@@ -2023,10 +2486,88 @@ module cc_engine_tb;
+@@ -2023,10 +2497,159 @@ module cc_engine_tb;
        set_param(REG_INCREASE_STEP, $urandom_range(0, 9000));
        set_param(REG_WINDOW_MIN, $urandom_range(0, 3000));
        set_param(REG_HOST_TARGET, $urandom_range(2000, 9000));
@@ -866,6 +877,41 @@ index ebcb9cb..3f9cef4 100644
 +      7, 8: return ack_at(handle, lr, $urandom_range(6000, 20000), $urandom_range(500, 3000), hops, $urandom_range(0, 3));
 +      default: return ack_at(handle, lr, 20000, 1000, hops, 1, 1'b1);
 +    endcase
++  endfunction
++
++  // an ACK whose update depends on one profile field, for the profiles that program_distinct_profiles sets
++  function automatic ack_fields_t field_ack(int handle, logic [31:0] lr, int field, int traffic_class);
++    int host;
++    host = $urandom_range(500, 1500);
++    case (field)
++      0, 1: return ack_at(handle, lr, host + $urandom_range(9000, 24000), host, $urandom_range(0, 8), 2, 1'b0, traffic_class);
++      2: return ack_at(handle, lr, host + $urandom_range(1000, 3500), host, $urandom_range(0, 4), $urandom_range(1, 8), 1'b0,
++                       traffic_class);
++      3: return ack_at(handle, lr, host + 4000 + 1500 * traffic_class + $urandom_range(2000, 6000), host, 0, 1, 1'b0,
++                       traffic_class);
++      default: return ack_at(handle, lr, 20000, host, $urandom_range(0, 8), 1, 1'b1, traffic_class);
++    endcase
++  endfunction
++
++  // two values of a field far enough apart to change those ACKs
++  function automatic logic [31:0] field_toggle(int field, logic [31:0] current);
++    logic [31:0] low, high;
++    case (field)
++      0: begin low = 2000; high = 30000; end
++      1: begin low = 0; high = 3000; end
++      2: begin low = 0; high = 16000; end
++      3: begin low = 100; high = 4000; end
++      default: begin low = 0; high = 4095; end
++    endcase
++    return (current == low) ? high : low;
++  endfunction
++
++  // the gap in issue that a write's hold leaves in steady traffic
++  function automatic longint hold_length(longint after, longint answered);
++    foreach (gap_first[i]) begin
++      if (gap_first[i] > after && gap_first[i] <= answered) return gap_end[i] - gap_first[i];
++    end
++    return 0;
 +  endfunction
 +
 +  function automatic logic [31:0] traffic_field(int field);
@@ -914,8 +960,44 @@ index ebcb9cb..3f9cef4 100644
 +      end
 +      drain();
 +    end
++
++    $display("info: %0d profile writes in traffic; the first ACK after a write took effect showed it in %0d of %0d",
++             switches, first_after_write_differs, first_after_write);
++    first_after_write = 0;
++    first_after_write_differs = 0;
++
++    // Each field through a profile offset and through its base offset, in a stream of ACKs that depend on
++    // it. Behind a profile offset every ACK is of the written class, so the first ACK held by the write is.
++    for (int f = 0; f < PROFILE_FIELDS; f++) begin
++      for (int via_base = 0; via_base < 2; via_base++) begin
++        int profile, version;
++        logic [11:0] addr;
++        logic [1:0] resp;
++        longint t, hold;
++        logic [31:0] lr;
++        profile = $urandom_range(0, PROFILES - 1);
++        addr = via_base ? base_offset_of_field(12'(4 * f)) : profile_register(profile, f);
++        t = cycle + 3;
++        lr = 32'hA000_0000 + 32'(2 * f + via_base) * 32'd10_000_000;
++        for (int i = 0; i < 80; i++) begin
++          void'(offer_ack(field_ack(6 * rows[(i / 6) % 16] + (i % 6), lr + 32'(i) * 32'd20_000, f,
++                                    via_base ? $urandom_range(0, PROFILES - 1) : profile), t + i));
++        end
++        wait_cycles(20 + $urandom_range(0, 7));
++        reg_write(addr, field_toggle(f, param_read(newest_params(), profile_register(profile, f))), 4'hF,
++                  write_order_t'($urandom_range(0, 2)), $urandom_range(0, 1), resp);
++        version = versions.size() - 1;
++        drain();
++        hold = hold_length(version_start[version], version_deadline[version]);
++        $display("info: write to 0x%03h held issue for %0d cycles", addr, hold);
++        if (hold < 14) fail($sformatf("write to 0x%03h in steady traffic: issue stopped for %0d cycles, expected 14 or more",
++                                      addr, hold));
++      end
++    end
++
++    $display("info: the first ACK after a write in a stream of its field showed it in %0d of %0d",
++             first_after_write_differs, first_after_write);
 +    track_issue(1'b0);
-+    $display("info: %0d profile writes in traffic", switches);
 +    read_every_profile();
 +    for (int i = 0; i < 96; i += 7) check_flow(6 * rows[(i / 6) % 16] + (i % 6));
 +    for (int p = 0; p < PROFILES; p++) profile_probe(p);
@@ -924,7 +1006,7 @@ index ebcb9cb..3f9cef4 100644
    // one process a test keeps each test's code apart in the simulator build
    bit test_started;
    bit test_finished;
-@@ -2041,6 +2582,7 @@ module cc_engine_tb;
+@@ -2041,6 +2664,7 @@ module cc_engine_tb;
    initial begin wait (test_started); if (test_name == "core_reset") begin test_core_reset(); test_finished = 1'b1; end end
    initial begin wait (test_started); if (test_name == "axi_reset") begin test_axi_reset(); test_finished = 1'b1; end end
    initial begin wait (test_started); if (test_name == "random") begin test_random(); test_finished = 1'b1; end end
@@ -932,7 +1014,7 @@ index ebcb9cb..3f9cef4 100644
  
    // main
  
-@@ -2072,6 +2614,10 @@ module cc_engine_tb;
+@@ -2072,6 +2696,10 @@ module cc_engine_tb;
      scan_en = 1'b0;
      scan_in = '0;
      time_base = 32'd1_000_000;
@@ -943,7 +1025,7 @@ index ebcb9cb..3f9cef4 100644
      next_ack_id = 0;
      reset_model();
      for (int h = 0; h < FLOWS; h++) begin
-@@ -2090,7 +2636,7 @@ module cc_engine_tb;
+@@ -2090,7 +2718,7 @@ module cc_engine_tb;
  
      case (test_name)
        "workload", "spacing", "banks", "backpressure", "init_order", "arithmetic", "registers", "core_reset",
