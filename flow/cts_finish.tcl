@@ -129,6 +129,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_structure $::env(REPORTS_DIR)/4_clock_tree.rpt
 
+# scan chains again, now in the order of the built tree
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # repair at both corners
 proc hold_failures {corner} {
   with_output_to_variable text [list report_checks -path_delay min -scene $corner \
