@@ -24,7 +24,7 @@ EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz 
 FLOOR_SCRIPTS = flow/config.mk flow/rc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl flow/scan_reorder.tcl
-ROUTE_SCRIPTS = flow/fastroute.tcl
+ROUTE_SCRIPTS = flow/fastroute.tcl flow/groute_repair.tcl flow/hold_repair.tcl
 FINISH_SCRIPTS = flow/final_checks.tcl flow/clock_report.tcl flow/picture.tcl
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_GDS = $(RESULTS)/6_final.gds
@@ -64,7 +64,7 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(ROUTE_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha $(FINISH_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
-$(STAMPS)/eco.sha: $(STAMPS)/finish.sha flow/eco.tcl FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/finish.sha flow/eco.tcl flow/hold_repair.tcl FORCE
 	$(call digest,$(FLOW) $(ECO_SPEF))
 $(STAMPS)/equivalence.sha: $(PLACED_NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call digest,$(PARAMETERS))

@@ -68,7 +68,12 @@ export SRAM_CLOCK_LEAD_FAST = 50
 export HOLD_SLACK_MARGIN = 5
 
 # global route
+# The stock repair on global-route wires is skipped and the hook repairs in
+# its place, because the stock hold repair pads many endpoints that meet the
+# margin.
 export FASTROUTE_TCL = flow/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/groute_repair.tcl
 
 # detailed route and finish
 export POST_FINAL_REPORT_TCL = flow/final_checks.tcl

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/clock_report.tcl
+source flow/hold_repair.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
@@ -11,25 +12,6 @@ set corners [lmap scene [sta::scenes] { $scene name }]
 # The kit has one set of RC rules, so one extraction serves both corners.
 foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
 
-proc failing {delay corner margin} {
-  with_output_to_variable text [list report_checks -path_delay $delay -scene $corner \
-    -group_path_count 100000 -slack_max $margin -format end]
-  regexp -all -line {\((?:VIOLATED|MET)\)$} $text
-}
-
-proc timing_summary {stream title} {
-  global corners
-  puts $stream $title
-  foreach corner $corners {
-    foreach delay {max min} margin [list 0 $::env(HOLD_SLACK_MARGIN)] {
-      with_output_to_variable text [list report_checks -path_delay $delay -scene $corner -format slack_only]
-      set worst [lmap {line slack} [regexp -all -inline -line {^\S+\s+(-?[\d.]+)$} $text] { set slack }]
-      puts $stream [format "  %s %s: worst %s, endpoints under %s ps: %d" $delay $corner \
-        [tcl::mathfunc::min {*}$worst] $margin [failing $delay $corner $margin]]
-    }
-  }
-}
-
 set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
 timing_summary $report "before the ECO"
 
@@ -37,22 +19,6 @@ timing_summary $report "before the ECO"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Hold endpoints under the margin get a buffer in front of the pin, round by
-# round, because the stock hold repair also pads many endpoints that meet it.
-proc hold_endpoints {margin} {
-  global corners
-  set pins [dict create]
-  foreach corner $corners {
-    with_output_to_variable text [list report_checks -path_delay min -scene $corner \
-      -group_path_count 100000 -slack_max $margin -format end]
-    set pattern {^(\S+/\S+)(?: \(\S+\))?\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \((?:VIOLATED|MET)\)$}
-    foreach {line pin} [regexp -all -inline -line $pattern $text] {
-      dict set pins $pin 1
-    }
-  }
-  dict keys $pins
 }
 
 # incremental work on the routed design
@@ -106,16 +72,7 @@ repair_design
 if {[failing max [lindex $corners 0] 0] || [failing max [lindex $corners 1] 0]} {
   repair_timing -setup -setup_margin 0
 }
-set hold_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-  set pins [hold_endpoints $::env(HOLD_SLACK_MARGIN)]
-  if {![llength $pins]} break
-  foreach pin $pins {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [escape_name $pin]] \
-      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_$hold_buffers
-    incr hold_buffers
-  }
-}
+set hold_buffers [buffer_hold_endpoints $::env(HOLD_SLACK_MARGIN) eco_hold]
 puts $report "\nhold buffers: $hold_buffers, endpoints still under the margin: [llength [hold_endpoints $::env(HOLD_SLACK_MARGIN)]]"
 
 # Only the new and resized cells may move; the rest are locked for the
