@@ -149,7 +149,7 @@ signoff: $(ECO_RESULTS)/6_final.gds
 final-checks: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/check_floorplan --def $(ECO_RESULTS)/6_final.def --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
 	python3 scripts/check_vt $(ECO_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG= SCAN_ORDER=$(REPORTS)/4_scan_chains.txt
 	$(MAKE) --no-print-directory xprop
 	CLOCK_SPEF_SS=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_FF=$(ECO_RESULTS)/6_final.spef \
 		$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def
@@ -200,10 +200,13 @@ FORCE:
 
 # the project's own checks: scan shift, unknown outputs, clock tree
 # Each takes another input by make variable, for example
-# SCAN_NETLIST=build/flow/results/asap7/cc_engine/base/6_final.v.
+# SCAN_NETLIST=build/flow/results/asap7/cc_engine/base/6_final.v. The scan
+# shift compares the chains with the stitch's lengths (STITCH_LOG) and, after
+# the clock tree, with the written order (SCAN_ORDER).
 CHECKS_DIR = build/checks
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 STITCH_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+SCAN_ORDER ?=
 XPROP_PATCH ?=
 CLOCK_DEF ?= $(RESULTS)/4_cts.def
 CLOCK_SDC ?= constraints/func.sdc
@@ -213,7 +216,8 @@ CLOCK_SDC ?= constraints/func.sdc
 scan-shift:
 	python3 scripts/scan_shift --netlist $(SCAN_NETLIST) --simulator '$(SIMULATE)' \
 		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/fakeram_256x64.sv \
-		--bench tests/scan_shift_tb.sv $(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) --work $(CHECKS_DIR)/scan_shift
+		--bench tests/scan_shift_tb.sv $(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) $(if $(SCAN_ORDER),--order $(SCAN_ORDER)) \
+		--work $(CHECKS_DIR)/scan_shift
 
 # no unknown control output after reset, four-state RTL simulation
 xprop:
