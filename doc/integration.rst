@@ -16,7 +16,7 @@ Resets
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location after placement. ``scan_en`` high selects shift. The SRAM chip enables are held low during shift, and the clock gates are open. Scan flops are QN-only on ASAP7, so the chain order and polarity come from the flow's scan report and not from the RTL.
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location after placement and again in the order of the clock tree once it is built. ``scan_en`` high selects shift. The SRAM chip enables are held low during shift, and the clock gates are open. Scan flops are QN-only on ASAP7, so the chain order and polarity come from the flow's scan report (``4_scan_chains.txt`` in the reports of the clock tree stage, flop by flop with the lockup latch) and not from the RTL.
 
 Power
 -----

@@ -60,7 +60,7 @@ Other checks
 Check                             What it does
 ================================  ================================================================================================
 ``make model``                    the two protocol models (see the protocol models document)
-``make scan-shift``               shifts a distinct pattern through every one of the 16 chains of a stitched netlist and checks length and polarity
+``make scan-shift``               shifts a distinct pattern through every one of the 16 chains of a stitched netlist and checks length and polarity, and the order against the written scan order
 ``make xprop``                    four-state simulation of the RTL: no control output unknown after both resets, through idle time, traffic and resets
 ``make clock-report``             insertion delay and skew per corner at the port and crossing registers, and the SRAM clock lead at FF
 ``make check-floorplan``          utilization, keep-outs, pin sides, order and layers, macro orientation, chains and routing layers

@@ -20,3 +20,5 @@ eco-3,ECO GDS,+27.8,0,+5.0,3,0,8086.0,50.6,2026-12-20,b49f6b4
 signoff-4,sign-off (FAIL: record only),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,b49f6b4
 signoff-5,sign-off (PASS; figures recorded),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,b49f6b4
 signoff-6,sign-off from a clean checkout (PASS),+32.1,0,+4.2,3,0,8086.0,50.6,2026-12-20,8fdf368
+hold-1,ECO GDS (chains in clock-tree order; hold repair at global route on endpoints under the margin),+27.5,0,+5.2,4,0,7891.2,49.4,2026-12-20,0799af5
+hold-2,sign-off slack and electrical only (PASS) on hold-1,+35.0,0,+3.3,4,,7891.2,49.4,2026-12-20,0799af5
