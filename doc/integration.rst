@@ -155,7 +155,7 @@ The worst setup path (+32.1 ps at SS, in ``cc_update``) and the worst hold path 
 Scan
 ----
 
-Every flip-flop is a scan flop, 11,335 in the base revision, in 16 chains of 708 or 709 flops from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by location after global placement, so their order follows the layout and not the RTL. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. The ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, 11,335 in the base revision, in 16 chains of 708 or 709 flops from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. The ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
 The chain order for test pattern generation is ``build/views/REVISION/cc_engine_scan_chains.txt``, written by ``make views`` from the final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference.
 
