@@ -69,3 +69,60 @@ Check                             What it does
 ================================  ================================================================================================
 
 Each of these is seen to fail on a bad input kept in ``tests/cases``. For the scan chain order, ``flow/scan_chains.tcl`` fails on ``scan_chains_broken.def``, where the third flop of chain 1 takes its scan input from the tie-low net, with three findings (that flop's input, the chain's end and one flop on no chain). ``scripts/scan_shift --chain-order`` fails on ``scan_chains_misordered.txt`` against the netlist ``scan_shift_gated.v``, naming chain 3's first position.
+
+Final RTL drop
+--------------
+
+The drop's reference model, testbench and design file are the base's with patches in ``eco/drop``, applied with the drop's RTL patch to a copy under ``build/drop/src``. The model holds eight profiles of the five class parameters, picks one by the ACK's class and otherwise computes as the base's model. A write to a base offset of a class parameter writes that parameter in every profile, each profile taking the enabled bytes and keeping its own other bytes, and a read of it returns profile 0. Every ACK carries a random class unless a test sets one, so every run that leaves the profiles at their reset values checks that the drop gives the base's updates and state whatever the classes.
+
+The drop keeps the base's runs and adds one, ``+test=profile_writes``. The table gives what each run adds for the drop.
+
+==========================  ============================================================================================
+Run                         What it adds for the drop
+==========================  ============================================================================================
+``+test=workload``          eight profiles programmed to different values, classes random over all eight on back-to-back ACKs, profile registers and base offsets read beside the 3000 ACKs, which must still be accepted one a cycle
+``+test=spacing``           one flow for each spacing from 10 to 20 whose eight ACKs change class from one to the next, with exact latency and the flow read back
+``+test=banks``             nothing, profiles at their reset values
+``+test=backpressure``      nothing, profiles at their reset values
+``+test=init_order``        nothing, profiles at their reset values
+``+test=arithmetic``        every parameter of every profile at 0, at all ones and at its reset value over three rounds, neighbouring profiles set apart, then a round of random values, each round with ACKs of every class that depend on every parameter
+``+test=registers``         the drop's ID and CONFIG, all 40 profile registers after reset and after writes with every strobe pattern through each alias of address bits [1:0], base offsets against differing profiles, 39 undecoded offsets (+0x14 to +0x1C of each profile, 0x200 and above, gaps below 0x100) read and written with SLVERR and no effect on any register or update, mid-traffic parameter writes placed at each ACK's issue edge
+``+test=core_reset``        profile reads and writes among the accesses across every pulse, a one-cycle ``rst_n`` at every offset of a profile write's answer, and a profile write offered from 3 cycles before to 3 after the first low and the first high sample of ``rst_n`` and from 9 before to 3 after the first high sample of ``ack_ready``, each followed by a read and ACKs of that class
+``+test=axi_reset``         a profile write offered one ``axi_clk`` cycle before, at and after the first low sample of ``axi_rst_n`` and at, one and two cycles after its first high sample, each read back and followed by ACKs of that class
+``+test=random``            profiles at random values, some at the limits of their fields, and strobed writes to profile and base offsets between the phases
+``+test=profile_writes``    48 profile writes through profile and base offsets, some strobed, in three bursts of 1200 ACKs, then each field written through its own and its base offset in a stream of ACKs that depend on it, all of the written class behind a profile offset
+==========================  ============================================================================================
+
+In the registers and profile_writes runs the scheduler is always ready, so the issue edge of an ACK is the edge 19 cycles before ``rate_valid`` first rises with its update. A write's hold is then the one gap in issue after the write's handshakes. An ACK issued at or before the edge of the handshakes must use the old values, and one issued after the gap, or at or after the edge of the write response, the new ones. The switch point of every write in these runs is therefore exact. Issue must also stop for at least 14 cycles behind each write of the field streams, which follows from the hold until every issued operation has left cycle 13. The bench measured 16 cycles behind every one. The first ACK issued after the hold gave an update that the old value would not have given behind 10 of these 10 writes in Verilator and 8 of 10 in the four-state simulator, whose random sequence differs.
+
+A flow read is compared with every state of the flow from the read command's handshakes to the last operation taken before the state registers are read, because its place among the ACKs accepted while it is pending is free.
+
+Results
+~~~~~~~
+
+Before the RTL patch existed, the drop's bench was run against the base RTL. Nine runs failed (workload, spacing, arithmetic, registers, core_reset, axi_reset, both random runs and profile_writes) on profile accesses answered SLVERR and on the base's ID and CONFIG. The banks, backpressure and init_order runs passed, which use no profile and show that the model with every profile at its reset value gives the base's updates for random classes.
+
+With the drop's RTL, all twelve runs pass in Verilator and in the four-state simulator. The figures below are from sign-off's design, bench, coverage and mutants checks on the drop's design file at commit 5c40b5d.
+
+===========================================  ==================================================
+Figure                                       Value
+===========================================  ==================================================
+acks_per_cycle (workload run)                1.0 over 3000 ACKs
+latency_cycles (workload run)                19
+cycles (workload run)                        4552
+runs together (``rtl_simulation_s``)         4.2 s
+lines                                        99.7% (774 of 776)
+branches                                     99.7% (307 of 308)
+mutants, default draw                        28 of 30 over all modules, 19 of 20 in control logic
+===========================================  ==================================================
+
+The lines and the branch not reached are the ``default`` arm of the register block's state case, as in the base. The three survivors of the default draw are the base's own (``sweep_row`` bit 3 in cc_sweep, ``issue_command`` with the pending term at 1 in cc_intake, ``axi_request_write`` held at 1 in cc_axi_slave), on lines that the drop's RTL patch leaves as they are. Their reasons are given under Coverage and mutants. Of the other drawn mutants, one was proved equivalent, one was set aside by sign-off's rule for SRAM pins, and all the rest were caught.
+
+Known limits
+~~~~~~~~~~~~
+
+* Outside the registers and profile_writes runs, the switch point of a write in traffic is found greedily, as in the base. In the core_reset run the profile writes among the accesses therefore carry the value that the register holds, because the window that an update does not send cannot show on which side of a write its operation fell.
+* A write offered while ``axi_rst_n`` is still sampled low is not made, since an AXI master keeps its valids low during reset. The offers at the rising edge start with the first high sample.
+* That a profile read does not hold the intake is checked only through the workload run, in which profile reads beside 3000 ACKs leave them accepted one a cycle.
+* The ACK held behind a write in the field streams is of the written class, but whether its update depends on the written value is left to its random fields, so the select at the first issue edge after a write is seen in most of those writes, not in all.
+* The interface document does not say how a base offset write with a partial strobe treats profiles that differ. The model keeps each profile's bytes outside the strobe, and the drop's RTL agrees.
