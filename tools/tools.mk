@@ -13,7 +13,7 @@ SYNTH = DONT_USE_CELLS='$(DONT_USE_CELLS)' SYNTH_PARAMETERS='$(PARAMETERS)' \
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 
 # layout: the stock flow's make, and plain scripts
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 LAYOUT = $(LAYOUT_EXE) -exit -no_init -threads 8
 LAYOUT_VIEWS = $(LAYOUT_EXE) -exit -no_init -threads 4
