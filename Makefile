@@ -2,18 +2,64 @@ include tools/tools.mk
 
 TOP = cc_engine
 PARAMETERS = NUM_BANKS=6
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DROP_SOURCES = build/drop/src
+DROP_STAMPS = build/drop/stamps
+
+# The revision selects the sources, the settings, the layout variant and the
+# folders. The base revision is signed off and builds from the checkout. The
+# final RTL drop builds from build/drop/src, the base sources with the patches
+# of eco/drop applied by drop-sources, and its targets are the base's with the
+# prefix drop- (make drop-place), which run this file again with
+# REVISION=drop.
+REVISION ?= base
+ifeq ($(REVISION),base)
+DESIGN_JSON = design.json
+FLOW_CONFIG = flow/config.mk
+FLOW_SETTINGS = flow/config.mk
+VARIANT = base
+ECO_VARIANT = eco
+UTILIZATION = 50
+STAMPS = build/stamps
+SYNTH_DIR = build/synth
+EQUIV_DIR = build/equivalence
+FLOW_LOGS = build/flow
+CHECKS_DIR = build/checks
+VIEWS_DIR = build/views
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_DIR = build/signoff
+PICTURES = runs/$(TOP)
+EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml,$(wildcard signoff/*))
+else ifeq ($(REVISION),drop)
+DESIGN_JSON = $(DROP_SOURCES)/design.json
+FLOW_CONFIG = flow/drop.mk
+FLOW_SETTINGS = flow/config.mk flow/drop.mk
+VARIANT = drop
+ECO_VARIANT = drop_eco
+UTILIZATION = 54
+STAMPS = $(DROP_STAMPS)
+SYNTH_DIR = build/drop/synth
+EQUIV_DIR = build/drop/equivalence
+FLOW_LOGS = build/drop/logs
+CHECKS_DIR = build/drop/checks
+VIEWS_DIR = build/drop/views
+SIGNOFF_CONFIG = signoff/$(TOP)_drop.toml
+SIGNOFF_DIR = build/drop/signoff
+PICTURES = runs/$(TOP)_drop
+EARLY_INPUTS = $(filter-out signoff/$(TOP).toml,$(wildcard signoff/*)) $(DESIGN_JSON)
+$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
+else
+$(error REVISION is base or drop, not $(REVISION))
+endif
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 DONT_USE_CELLS = $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow/config.mk)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-STAMPS = build/stamps
-SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
-RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/base
-REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/base
-EQUIV_DIR = build/equivalence
+RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/$(VARIANT)
+REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(VARIANT)
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_NETLIST = $(RESULTS)/3_place.v
@@ -21,7 +67,7 @@ EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz 
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-FLOOR_SCRIPTS = flow/config.mk flow/rc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+FLOOR_SCRIPTS = $(FLOW_SETTINGS) flow/rc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
 ROUTE_SCRIPTS = flow/fastroute.tcl
@@ -29,15 +75,19 @@ FINISH_SCRIPTS = flow/final_checks.tcl flow/clock_report.tcl flow/picture.tcl
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_GDS = $(RESULTS)/6_final.gds
 FINAL_NETLIST = $(RESULTS)/6_final.v
-ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/eco
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_SPEF ?= $(RESULTS)/6_final.spef
 
-.PHONY: all ci synth floorplan place groute-trial cts route finish eco signoff final-checks equiv early check-floorplan check-vt bench bench-4state function model clean FORCE
+.PHONY: all ci synth floorplan place groute-trial cts route finish eco signoff revision-signoff final-checks equiv early \
+	check-floorplan check-vt bench bench-4state function model clean drop-sources FORCE
 .DELETE_ON_ERROR:
 all: check-floorplan equiv early check-vt
 
-# continuous integration: the function checks, then the flow through placement
-ci: tools-present function synth floorplan place equiv early check-floorplan check-vt
+# continuous integration: for each revision the function checks, then the
+# flow through placement
+ci: tools-present function synth floorplan place equiv early check-floorplan check-vt \
+	drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan
 
 # A stage runs again when the content of its inputs changes: each stamp holds
 # a digest of its inputs and is rewritten only when that digest differs. A
@@ -48,9 +98,9 @@ $(file >$@.text,$(1))
 @rm -f $@.text
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-$(shell mkdir -p $(STAMPS))
+$(shell mkdir -p $(STAMPS) $(DROP_STAMPS))
 
-$(STAMPS)/synth.sha: $(RTL) tools/synth.tcl constraints/flow.sdc flow/config.mk FORCE
+$(STAMPS)/synth.sha: $(RTL) tools/synth.tcl constraints/flow.sdc $(FLOW_SETTINGS) FORCE
 	$(call digest,$(SYNTH) $(TOP) $(PARAMETERS))
 $(STAMPS)/floorplan.sha: $(NETLIST) constraints/flow.sdc $(FLOOR_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
@@ -68,10 +118,35 @@ $(STAMPS)/eco.sha: $(STAMPS)/finish.sha flow/eco.tcl FORCE
 	$(call digest,$(FLOW) $(ECO_SPEF))
 $(STAMPS)/equivalence.sha: $(PLACED_NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call digest,$(PARAMETERS))
-$(STAMPS)/early.sha: $(PLACED_DEF) constraints/flow.sdc constraints/func.sdc constraints/shift.sdc $(wildcard signoff/*) FORCE
+$(STAMPS)/early.sha: $(PLACED_DEF) constraints/flow.sdc constraints/func.sdc constraints/shift.sdc $(EARLY_INPUTS) FORCE
 	$(call digest)
-$(STAMPS)/check-floorplan.sha: $(PLACED_DEF) scripts/check_floorplan flow/config.mk FORCE
-	$(call digest)
+$(STAMPS)/check-floorplan.sha: $(PLACED_DEF) scripts/check_floorplan $(FLOW_SETTINGS) FORCE
+	$(call digest,$(UTILIZATION))
+
+# final RTL drop
+# drop-sources copies rtl/, tb/, model/ and design.json to build/drop/src and
+# applies the patches of eco/drop, the four named below in that order and any
+# other after them by name. The design patch makes the copied design file name
+# its sources from the repository root (build/drop/src/rtl/...), so that
+# synthesis, the bench and sign-off read the patched copies, and the copy
+# fails when the design file names a source outside build/drop/src.
+DROP_PATCH_ORDER = design rtl model tb
+DROP_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/drop/$(name).patch)
+DROP_PATCHES = $(wildcard $(DROP_NAMED)) $(sort $(filter-out $(DROP_NAMED),$(wildcard eco/drop/*.patch)))
+BASE_SOURCES = design.json $(sort $(shell find rtl tb model -type f))
+DROP_TARGETS = synth floorplan place groute-trial cts route finish eco equiv early check-floorplan check-vt \
+	function revision-signoff final-checks scan-shift xprop clock-report views
+.PHONY: $(addprefix drop-,$(DROP_TARGETS))
+
+drop-sources: $(DROP_SOURCES)/design.json
+$(DROP_STAMPS)/sources.sha: $(BASE_SOURCES) $(DROP_PATCHES) scripts/drop_sources FORCE
+	$(call digest,$(BASE_SOURCES) $(DROP_PATCHES))
+$(DROP_SOURCES)/design.json: $(DROP_STAMPS)/sources.sha
+	scripts/drop_sources --out $(DROP_SOURCES) $(DROP_PATCHES)
+
+# the drop's targets: the base's, on the patched copy
+$(addprefix drop-,$(DROP_TARGETS)): drop-%: drop-sources
+	@$(MAKE) --no-print-directory REVISION=drop $*
 
 # synthesis
 synth: $(NETLIST)
@@ -83,74 +158,93 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 # floorplan, with the scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
+# Only this revision's variants are cleared, since both share the work folder.
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	rm -rf $(FLOW_DIR) && mkdir -p $(FLOW_DIR)
-	$(FLOW) do-yosys do-1_synth do-floorplan > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
-	@! $(UNMATCHED) $(FLOW_DIR)/floorplan.log || { echo "the constraints name objects that the netlist lacks"; exit 1; }
+	rm -rf $(foreach kind,logs objects reports results,$(foreach variant,$(VARIANT) $(ECO_VARIANT),$(FLOW_DIR)/$(kind)/asap7/$(TOP)/$(variant)))
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW) do-yosys do-1_synth do-floorplan > $(FLOW_LOGS)/floorplan.log 2>&1 || { tail -20 $(FLOW_LOGS)/floorplan.log; exit 1; }
+	@! $(UNMATCHED) $(FLOW_LOGS)/floorplan.log || { echo "the constraints name objects that the netlist lacks"; exit 1; }
 
 # placement, with the scan chains
 place: $(PLACED_DEF)
 $(PLACED_DEF) $(PLACED_NETLIST): $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
-	$(FLOW) do-place > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	$(FLOW) do-place > $(FLOW_LOGS)/place.log 2>&1 || { tail -20 $(FLOW_LOGS)/place.log; exit 1; }
 	@cat $(REPORTS)/3_place_clocks.rpt
 
 # trial global route of the placed design, and its picture
 groute-trial: $(RESULTS)/groute_trial.def
 $(RESULTS)/groute_trial.def: $(STAMPS)/groute-trial.sha | $(PLACED_DEF)
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(LAYOUT) flow/groute_trial.tcl > $(FLOW_DIR)/groute_trial.log 2>&1 || { tail -20 $(FLOW_DIR)/groute_trial.log; exit 1; }
-	@grep -A12 "Final congestion report" $(FLOW_DIR)/groute_trial.log
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=runs/cc_engine_placed.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+		$(LAYOUT) flow/groute_trial.tcl > $(FLOW_LOGS)/groute_trial.log 2>&1 || { tail -20 $(FLOW_LOGS)/groute_trial.log; exit 1; }
+	@grep -A12 "Final congestion report" $(FLOW_LOGS)/groute_trial.log
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(PICTURES)_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 
 # clock tree, SRAM clocks and the repair at both corners
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(PLACED_DEF)
-	$(FLOW) do-cts > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	$(FLOW) do-cts > $(FLOW_LOGS)/cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/cts.log; exit 1; }
 	@cat $(REPORTS)/4_cts_repair.rpt
 
 # global and detailed routing, with fill cells
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/4_cts.odb
-	$(FLOW) do-route > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
-	@grep -h "GRT-0096" -A12 $(FLOW_DIR)/logs/asap7/$(TOP)/base/5_1_grt.log | tail -13
+	$(FLOW) do-route > $(FLOW_LOGS)/route.log 2>&1 || { tail -20 $(FLOW_LOGS)/route.log; exit 1; }
+	@grep -h "GRT-0096" -A12 $(FLOW_DIR)/logs/asap7/$(TOP)/$(VARIANT)/5_1_grt.log | tail -13
 
 # final report, DEF and GDS of the routed design
 finish: $(FINAL_GDS)
 $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST): $(STAMPS)/finish.sha | $(RESULTS)/5_route.odb
-	$(FLOW) do-finish > $(FLOW_DIR)/finish.log 2>&1 || { tail -20 $(FLOW_DIR)/finish.log; exit 1; }
-	$(FLOW) do-gds > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	$(FLOW) do-finish > $(FLOW_LOGS)/finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/finish.log; exit 1; }
+	$(FLOW) do-gds > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 	@cat $(REPORTS)/6_timing.rpt
 
 # ECO on the routed database: repair on its extracted wires, route the
 # touched nets again, then the final report and GDS of the patched layout
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(STAMPS)/eco.sha | $(FINAL_GDS)
-	ECO_SOURCE=$(RESULTS) ECO_SPEF=$(ECO_SPEF) $(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl \
-		> $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(FLOW_DIR)/eco_finish.log 2>&1 || { tail -20 $(FLOW_DIR)/eco_finish.log; exit 1; }
-	@cat $(FLOW_DIR)/reports/asap7/$(TOP)/eco/7_eco.rpt $(FLOW_DIR)/reports/asap7/$(TOP)/eco/6_timing.rpt
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=runs/cc_engine_routed.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=runs/cc_engine_small.png PICTURE_WIDTH=640 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_small.log 2>&1
+	ECO_SOURCE=$(RESULTS) ECO_SPEF=$(ECO_SPEF) $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/eco.tcl \
+		> $(FLOW_LOGS)/eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco.log; exit 1; }
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(FLOW_LOGS)/eco_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/eco_finish.log; exit 1; }
+	@cat $(ECO_REPORTS)/7_eco.rpt $(ECO_REPORTS)/6_timing.rpt
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(PICTURES)_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(PICTURES)_small.png PICTURE_WIDTH=640 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
 
-# The whole sign-off: the layout from a clean checkout through the ECO, the
-# sign-off command with its log under build/signoff, then the project's own
-# checks on the final layout. Every part runs, and any failure fails the
-# target.
-signoff: $(ECO_RESULTS)/6_final.gds
-	mkdir -p build/signoff
-	signoff run signoff/$(TOP).toml --out build/signoff/full -j 8 > build/signoff/full.log 2>&1; \
-		status=$$?; tail -1 build/signoff/full.log; \
+# The whole sign-off of both revisions, one after the other: each layout from
+# a clean checkout through its ECO, the sign-off command with its log under
+# the revision's sign-off folder, then the project's own checks on the final
+# layout. The base goes first, because the drop's frozen table compares the
+# drop with the base's final layout. Every part runs, and any failure fails
+# the target.
+signoff:
+	@status=0; \
+		$(MAKE) --no-print-directory revision-signoff || status=1; \
+		$(MAKE) --no-print-directory drop-revision-signoff || status=1; \
+		exit $$status
+
+revision-signoff: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j 8 > $(SIGNOFF_DIR)/full.log 2>&1; \
+		status=$$?; tail -1 $(SIGNOFF_DIR)/full.log; \
 		$(MAKE) --no-print-directory -k final-checks || status=1; \
 		exit $$status
 
-final-checks: $(ECO_RESULTS)/6_final.gds
-	python3 scripts/check_floorplan --def $(ECO_RESULTS)/6_final.def --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+# the project's own checks on the final layout, each on its own so that -k runs all
+FINAL_CHECKS = final-check-floorplan final-check-vt final-scan-shift final-xprop final-clock-report
+.PHONY: $(FINAL_CHECKS)
+final-checks: $(FINAL_CHECKS)
+final-check-floorplan: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/check_floorplan --def $(ECO_RESULTS)/6_final.def --config $(FLOW_CONFIG) --lef-dir $(PLATFORM_DIR)/lef \
+		--utilization $(UTILIZATION)
+final-check-vt: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/check_vt $(ECO_RESULTS)/6_final.def
+final-scan-shift: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+final-xprop:
 	$(MAKE) --no-print-directory xprop
+final-clock-report: $(ECO_RESULTS)/6_final.gds
 	CLOCK_SPEF_SS=$(ECO_RESULTS)/6_final.spef CLOCK_SPEF_FF=$(ECO_RESULTS)/6_final.spef \
 		$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def
 
@@ -162,13 +256,14 @@ $(EQUIV_DIR)/report.json: $(STAMPS)/equivalence.sha
 # sign-off's early checks on the placed design
 early: $(STAMPS)/early.done
 $(STAMPS)/early.done: $(STAMPS)/early.sha
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 	touch $@
 
 # floorplan and scan targets
 check-floorplan: $(STAMPS)/check-floorplan.done
 $(STAMPS)/check-floorplan.done: $(STAMPS)/check-floorplan.sha
-	python3 scripts/check_floorplan --def $(PLACED_DEF) --config flow/config.mk --lef-dir $(PLATFORM_DIR)/lef
+	python3 scripts/check_floorplan --def $(PLACED_DEF) --config $(FLOW_CONFIG) --lef-dir $(PLATFORM_DIR)/lef \
+		--utilization $(UTILIZATION)
 	touch $@
 
 # threshold-voltage mix of the placed design
@@ -186,24 +281,25 @@ bench-4state:
 # sign-off's function checks: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function -j 8
 
 # protocol models, outside CI
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	scripts/run_models --mutants
 
+# both revisions: the base's folders, the drop's under build/drop, and the
+# layout folder that holds the variants of both
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
+	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) build/drop
 
 FORCE:
 
 # the project's own checks: scan shift, unknown outputs, clock tree
 # Each takes another input by make variable, for example
 # SCAN_NETLIST=build/flow/results/asap7/cc_engine/base/6_final.v.
-CHECKS_DIR = build/checks
 SCAN_NETLIST ?= $(PLACED_NETLIST)
-STITCH_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+STITCH_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/$(VARIANT)/3_3_place_gp.log
 XPROP_PATCH ?=
 CLOCK_DEF ?= $(RESULTS)/4_cts.def
 CLOCK_SDC ?= constraints/func.sdc
@@ -217,7 +313,7 @@ scan-shift:
 
 # no unknown control output after reset, four-state RTL simulation
 xprop:
-	scripts/xprop_check --simulator '$(SIMULATE)' $(if $(XPROP_PATCH),--patch $(XPROP_PATCH)) \
+	scripts/xprop_check --simulator '$(SIMULATE)' --design $(DESIGN_JSON) $(if $(XPROP_PATCH),--patch $(XPROP_PATCH)) \
 		--work $(CHECKS_DIR)/xprop
 
 # clock insertion delay and skew per corner, SRAM clock lead
@@ -240,7 +336,6 @@ $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 # unless VIEW_RESULTS names another, and the layout is never rebuilt for them:
 # a missing file of the final stage fails the target, and so does one that
 # changes while the views are written.
-VIEWS_DIR = build/views
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_ODB = $(VIEW_RESULTS)/6_final.odb

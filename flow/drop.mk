@@ -12,5 +12,7 @@ export SYNTH_NETLIST_FILES = build/drop/synth/cc_engine.v
 
 # placement
 # The drop adds about 8% logic in the base's outline, for about 54% after
-# routing against the base's 50%, so the density rises by the same share.
+# routing against the base's 50%, and the density follows as the base's 0.50
+# does. Where the cells need more, global placement takes its smallest uniform
+# density instead (GPL-0302), as it did for the base in this outline.
 export PLACE_DENSITY = 0.54
