@@ -288,10 +288,10 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	scripts/run_models --mutants
 
-# both revisions: the base's folders, the drop's under build/drop, and the
-# layout folder that holds the variants of both
+# both revisions' builds, and the layout folder that holds the variants of both
 clean:
-	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) build/drop
+	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) \
+		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence
 
 FORCE:
 
