@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 66b2ffe..2134d9b 100644
+index 66b2ffe..008852d 100644
 --- a/design.json
 +++ b/design.json
 @@ -1,22 +1,22 @@
@@ -41,7 +41,7 @@ index 66b2ffe..2134d9b 100644
    ],
    "inc": [],
    "clocks": [
-@@ -27,16 +27,17 @@
+@@ -27,19 +27,20 @@
    "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
    "bench": {
      "top": "cc_engine_tb",
@@ -61,4 +61,8 @@ index 66b2ffe..2134d9b 100644
 +  "model": "build/drop/src/model/cc_model_pkg.sv",
    "macros": ["fakeram_256x64"],
    "platform": "asap7",
-   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
++  "flow": {"config": "flow/drop.mk", "sdc": ["constraints/func.sdc"]},
+   "goal": {"figure": "bench_acks_per_cycle", "claimed": null},
+   "lineage": {"kind": "own", "documents": []}
+ }
