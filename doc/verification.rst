@@ -116,7 +116,7 @@ branches                                     99.7% (307 of 308)
 mutants, default draw                        28 of 30 over all modules, 19 of 20 in control logic
 ===========================================  ==================================================
 
-The lines and the branch not reached are the ``default`` arm of the register block's state case, as in the base. The three survivors of the default draw are the base's own (``sweep_row`` bit 3 in cc_sweep, ``issue_command`` with the pending term at 1 in cc_intake, ``axi_request_write`` held at 1 in cc_axi_slave), on lines that the drop's RTL patch leaves as they are. Their reasons are given under Coverage and mutants. Of the other drawn mutants, one was proved equivalent, one was set aside by sign-off's rule for SRAM pins, and all the rest were caught.
+The lines and the branch not reached are the ``default`` arm of the register block's state case, as in the base. The three survivors of the default draw are the base's own (``sweep_row`` bit 3 in cc_sweep, ``issue_command`` with the pending term at 1 in cc_intake, ``axi_request_write`` held at 1 in cc_axi_slave), on lines that the drop's RTL patch leaves as they are. Their reasons are given under Coverage and mutants. Of the other drawn mutants, one was proved equivalent, one was set aside by sign-off's rule for SRAM pins, and all the rest were caught. A second draw (``--seed 2``, same commit) caught 27 of 30 and 20 of 20. Its three survivors are also the base's (the gain sum bit 4 in cc_target, the descriptor load with its condition at 1 and the ``command_taken`` reset value at 1 in cc_intake), again on lines that the drop leaves as they are.
 
 Known limits
 ~~~~~~~~~~~~
