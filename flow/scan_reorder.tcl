@@ -157,10 +157,43 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set source ""
     foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set source [$iterm getInst] } }
     if {[string match SDF* [[$source getMaster] getName]]} break
+
+    # A buffer whose output also feeds logic belongs to that logic, so the
+    # scan-out path ends below it.
+    set loads [lmap iterm [$input getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || [llength [$input getBTerms]]} break
     set net $input
   }
   lappend tails $cell
 }
+
+# every pin outside the scan links, to prove afterwards that only those moved
+proc pin_nets {block skip} {
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set key "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $skip $key]} continue
+      set net [$iterm getNet]
+      dict set nets $key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $nets
+}
+set scan_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_pins "[$inst getName]/SI" 1
+    dict set scan_pins "[$inst getName]/QN" 1
+  }
+}
+foreach tail $tails { dict set scan_pins "[$tail getName]/A" 1 }
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  foreach pin {D CLK Q} { dict set scan_pins "[$inst getName]/$pin" 1 }
+}
+set nets_before [pin_nets $block $scan_pins]
 
 # scan wire of the stitch
 set old_length 0
@@ -271,6 +304,36 @@ foreach name $loose {
     odb::dbNet_destroy $net
     incr removed
     set net $input
+  }
+}
+
+# Cells removed above drop out of the comparison, and every other pin must
+# sit on the net it had.
+set nets_after [pin_nets $block $scan_pins]
+set moved 0
+dict for {key net} $nets_after {
+  if {[dict exists $nets_before $key] && [dict get $nets_before $key] ne $net} {
+    utl::warn FLW 945 "$key moved from [dict get $nets_before $key] to $net"
+    incr moved
+  }
+}
+if {$moved} { utl::error FLW 946 "the restitch moved $moved pins outside the scan links" }
+
+# A chain's tail may feed nothing but the path to its scan_out port.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[[lindex $tails $chain] findITerm Y] getNet]
+  while {![llength [$net getBTerms]]} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} {
+      utl::error FLW 947 "the tail of chain $chain feeds [llength $loads] pins on [$net getName], not only scan_out\[$chain\]"
+    }
+    set net [[[lindex $loads 0] getInst] findITerm Y]
+    if {$net eq "NULL"} { utl::error FLW 947 "the tail of chain $chain does not reach scan_out\[$chain\]" }
+    set net [$net getNet]
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
+    utl::error FLW 947 "the tail of chain $chain feeds [$net getName], not only scan_out\[$chain\]"
   }
 }
 
