@@ -152,12 +152,53 @@ A second ``make eco`` from the committed scripts rebuilt the layout from the
 clock tree on, and its final DEF, netlist and scan order file are identical
 to those of hold-1.
 
+Equivalence of the restitched layout (signoff-7, hold-3)
+--------------------------------------------------------
+
+The first whole sign-off of the layout of hold-1 (run signoff-7, at the
+merge of this work) failed equivalence. Every other check that finished
+before it was stopped had passed.
+
+::
+
+  FAIL  equiv        5 of 6 items passed, 611 s
+        fail registers: 13 of 11335 registers' next states differ from the synthesised netlist:
+        u_datapath.u_target.host_gain_c4[0], ... and 8 more
+
+The 13 registers (``host_gain_c4[11:0]`` and ``u_regs.clk_read_data[6]``)
+share one input, bit 6 of ``DECREASE_GAIN``. In the placed netlist that
+register's output fed a repair buffer (``rebuffer1619``) whose output drove
+13 gates of the gain products and the register read multiplexer, and also,
+through further buffers, the ``scan_out[3]`` port of the stitch at
+placement. The restitch took the last cell on the way back from each
+``scan_out`` port whose input a flop drives as the chain's tail and moved
+its input to the new last flop of the chain. For chain 3 that cell was the
+shared buffer, so the 13 gates were moved to a rate FIFO flop. The scan
+shift check passed, since the shift paths were right, and the restitch's
+own counts were right too. Only a comparison with the synthesized netlist
+showed it.
+
+The restitch now stops the walk from a ``scan_out`` port at the first net
+that feeds anything else, so a tail drives nothing but the path to its
+port. It also proves its own edits before the repair runs: every pin other
+than the scan inputs and outputs, the tails' inputs and the lockup latches
+must sit on the net it had, and each tail must reach only its
+``scan_out``. With the old tail rule restored, the second proof stops the
+clock tree stage:
+
+::
+
+  [ERROR FLW-0947] the tail of chain 3 feeds 14 pins on net1619, not only scan_out[3]
+
+Run hold-3 rebuilt the base from the clock tree with the corrected
+restitch. The chains and their order are those of hold-1, and the repairs
+after the tree, at global route and in the ECO inserted 504, 37 and 16 hold
+buffers. Utilization is 49.4%, as in hold-1. Its whole sign-off is run
+signoff-8.
+
 Not checked
 -----------
 
-The whole sign-off was not run on this layout, so its equivalence, gate
-simulation, DRC, LVS, IR drop and record checks are open. The sign-off
-record of the base holds the base's figures (cell area, wire length, setup
-and hold), which this layout changes. The order file was read only by the
+The order file was read only by the
 project's scan shift check, since no ATPG tool runs in this flow, and the
 routed DEF carries no SCANCHAINS section.

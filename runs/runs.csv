@@ -23,3 +23,5 @@ signoff-6,sign-off from a clean checkout (PASS),+32.1,0,+4.2,3,0,8086.0,50.6,202
 views-1,hand-off views of the base (signoff-6 layout),,,,,,,,2026-12-20,b168de7
 hold-1,ECO GDS (chains in clock-tree order; hold repair at global route on endpoints under the margin),+27.5,0,+5.2,4,0,7891.2,49.4,2026-12-20,0799af5
 hold-2,sign-off slack and electrical only (PASS) on hold-1,+35.0,0,+3.3,4,,7891.2,49.4,2026-12-20,0799af5
+signoff-7,sign-off of hold-1 (FAIL: equiv; stopped before drc and gatesim),,,,,,,,2026-12-20,0cc4836
+hold-3,ECO GDS (restitch tail below shared buffers),+39.6,0,+5.2,2,0,7892,49.4,2026-12-20,7076ef6
