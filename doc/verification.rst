@@ -118,6 +118,21 @@ mutants, default draw                        28 of 30 over all modules, 19 of 20
 
 The lines and the branch not reached are the ``default`` arm of the register block's state case, as in the base. The three survivors of the default draw are the base's own (``sweep_row`` bit 3 in cc_sweep, ``issue_command`` with the pending term at 1 in cc_intake, ``axi_request_write`` held at 1 in cc_axi_slave), on lines that the drop's RTL patch leaves as they are. Their reasons are given under Coverage and mutants. Of the other drawn mutants, one was proved equivalent, one was set aside by sign-off's rule for SRAM pins, and all the rest were caught. A second draw (``--seed 2``, same commit) caught 27 of 30 and 20 of 20. Its three survivors are also the base's (the gain sum bit 4 in cc_target, the descriptor load with its condition at 1 and the ``command_taken`` reset value at 1 in cc_intake), again on lines that the drop leaves as they are.
 
+Assertions of the parameter rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop's RTL asserts that a parameter register never takes a new value at an issue edge (``parameter_edge_issue`` in cc_intake), that no operation is in cycles 1 to 9 when it does (``parameter_edge_flight``), and that a profile register changes only at its write's apply edge or in reset (cc_regs). Each was seen to fail on a broken copy of the drop's RTL, kept in ``tests/cases`` as a patch for ``patch -p1`` in ``build/drop/src``:
+
+=======================================  =====================================================================================
+Broken copy                              Seen failing
+=======================================  =====================================================================================
+``drop_no_parameter_hold.patch``         the intake ignores the parameter hold: the profile_writes run fails on its check of the hold (``issue stopped for 0 cycles``), and ``parameter_edge_issue`` fails in ``drop_parameter_edge_tb.sv``, a short bench that offers one ACK at every offset from 0 to 47 cycles after a write
+``drop_short_pipeline_busy.patch``       the hold waits only for cycles 1 to 5: ``parameter_edge_flight`` fails in four runs
+``drop_base_write_while_waiting.patch``  a base offset write lands while the intake is still draining: the profile-change assertion fails in eight runs
+=======================================  =====================================================================================
+
+The three patches were run with the drop's bench in Verilator on the RTL of commit 0d9d54f, and the short bench on the first version of the drop's RTL. Neither is part of ``make`` or CI. With the drop's RTL as it is, the short bench sees no issue at an apply edge, and the first issue after a write comes 2 or more edges later.
+
 Known limits
 ~~~~~~~~~~~~
 
