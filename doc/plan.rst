@@ -236,23 +236,23 @@ Placement by unit
 .. image:: ../runs/cc_engine_units.png
    :width: 100%
 
-The picture shows the final layout of the base revision as signed off in run signoff-6 (commit 8fdf368, the layout of run eco-3), with each unit in its own colour. It was drawn by ``make unit-picture`` at the commit that added it, and ``make unit-picture REVISION=drop`` draws the drop's from its final database. Registers, clock gates and SRAMs keep their hierarchical names in the flat netlist, but combinational cells do not. Each unnamed cell is therefore given the unit of most of its neighbours on nets of at most 16 pins, which placed 31,162 cells and left 54 unassigned. ``cc_recip`` holds no register, so its cells count with the unit that instantiates it. The figures below are the cells' centres, area-weighted, and the span of the middle 80% of them, in um from the die's south-west corner. The SRAM row occupies y 69 to 111, the ACK pins x 3 to 168 on the south edge and the rate pins x 169 to 225.
+The picture shows the final layout of the base revision signed off in run signoff-8 (the layout of run hold-3, commit 7076ef6), with each unit in its own colour, drawn by ``make unit-picture``. ``make unit-picture REVISION=drop`` draws the drop's from its final database. Registers, clock gates and SRAMs keep their hierarchical names in the flat netlist, but combinational cells do not. Each unnamed cell is therefore given the unit of most of its neighbours on nets of at most 16 pins, which placed 31,207 cells and left 52 unassigned. ``cc_recip`` holds no register, so its cells count with the unit that instantiates it. The figures below are the cells' centres, area-weighted, and the span of the middle 80% of them, in um from the die's south-west corner. The SRAM row occupies y 69 to 111, the ACK pins x 3 to 168 on the south edge and the rate pins x 169 to 225.
 
 ==========================  ======  ==============  ===========  ==========
 Unit                        Cells   Centre x, y     x span       y span
 ==========================  ======  ==============  ===========  ==========
 banks (each pair's strip)   9,763   see text        30 to 198    47 to 65
-cc_intake                   3,414   104, 23         45 to 184    3 to 43
-cc_forward                  691     105, 43         47 to 159    36 to 56
-cc_delay                    515     61, 16          53 to 76     11 to 21
-cc_target                   10,633  55, 23          7 to 158     6 to 49
-cc_update, fabric and host  5,872   159, 19         126 to 189   8 to 30
-cc_datapath registers       5,023   86, 33          40 to 165    22 to 45
-cc_pacing                   1,456   210, 56         203 to 224   47 to 65
-cc_out_fifo                 2,738   211, 24         199 to 223   6 to 42
-cc_axi_slave                357     114, 51         105 to 125   39 to 65
-cc_regs                     2,384   110, 30         90 to 132    19 to 44
-cc_sweep                    53      95, 44          88 to 122    43 to 45
+cc_intake                   3,380   105, 23         47 to 184    3 to 43
+cc_forward                  673     105, 43         47 to 159    36 to 56
+cc_delay                    516     61, 16          53 to 76     11 to 21
+cc_target                   10,401  53, 24          7 to 156     7 to 49
+cc_update, fabric and host  6,043   158, 19         127 to 189   7 to 30
+cc_datapath registers       4,764   87, 33          43 to 165    22 to 43
+cc_pacing                   1,537   209, 56         204 to 224   47 to 64
+cc_out_fifo                 2,696   211, 24         199 to 223   6 to 41
+cc_axi_slave                398     114, 51         105 to 125   39 to 65
+cc_regs                     2,718   105, 31         33 to 133    17 to 47
+cc_sweep                    55      94, 44          88 to 121    43 to 45
 ==========================  ======  ==============  ===========  ==========
 
 Against the floorplan:
@@ -264,7 +264,14 @@ Against the floorplan:
 * The output FIFO lies at the south-east under the rate pins, as planned.
 * The AXI slave lies north-centre directly below the SRAM row, as planned. ``cc_regs`` lies about 20 um further south, in the middle of the block between the bank strips and the loop, rather than beside the slave.
 
+The figures of the first layout in this outline (run eco-3, before the chains were stitched again after the clock tree) differ from these by a few um and a few per cent of cells, and the departures below were the same there.
+
 Placement was left to the timing- and routability-driven global placement with the floorplan's fixed SRAM row, pins, channel keep-outs and density, and no region or group constraint. The layout met every timing target as it stands (see the README), so the departures above cost no timing at the base revision's cell count.
+
+.. image:: ../runs/cc_engine_drop_units.png
+   :width: 100%
+
+The final RTL drop, in its final layout of run drop-1, places its units as the base does, with one change. ``cc_regs``, which holds the profile registers, grew from 2,718 to 3,685 cells and moved south and west (centre 99, 26, span x 29 to 124 and y 11 to 41), towards ``cc_target`` and the loop registers that its selected parameters feed. The cycle-0 select, whose length the drop's plan put at 150 to 200 um, therefore runs shorter. The drop's timing was met with the same margins as the base's and its global route had no gcell over capacity (run drop-1), so none of the departures was given a region or a change of floorplan.
 
 Power grid
 ~~~~~~~~~~
@@ -279,7 +286,7 @@ Clock tree
 Scan
 ~~~~
 
-Every flip-flop is a scan flop. Synthesis maps only to flip-flops that have scan twins, and the twins are swapped in after the floorplan. After global placement the flops are stitched into 16 chains by location, with lengths within 5% of each other (819 or 820 flops in the first placement). A chain that passes from one clock domain to the other does so through a lockup latch. Stitching by location after placement follows Post-placement scan chain reordering, sections 2 and 3: neighbouring flops in a chain shorten the scan wires and remove most of the hold fixing that a logical order would need. Once the clock tree is built, the chains are stitched again, depth first down each tree, so that neighbours in a chain share a leaf net and the derate of the fast corner leaves their shift paths alone. The stitch by location had left about half the shift paths across branches of the tree, and the hold repair after the tree put 1,312 buffers on them in the signed-off base (signoff-6), against 4 after the second stitch (run hold-1). The ports and the chain lengths stay, and the final order is written to ``4_scan_chains.txt`` for ATPG, following Post-placement scan chain reordering, sections 4 and 5, on handing a new order to ATPG and on a further reorder after the clock tree. Clock gates are ICG cells behind ``cc_clock_gate`` with their test enable on ``scan_en``.
+Every flip-flop is a scan flop. Synthesis maps only to flip-flops that have scan twins, and the twins are swapped in after the floorplan. After global placement the flops are stitched into 16 chains by location, with lengths within 5% of each other (819 or 820 flops in the first placement of the 246 um outline, 708 or 709 in the base revision and 750 or 751 in the drop). A chain that passes from one clock domain to the other does so through a lockup latch. Stitching by location after placement follows Post-placement scan chain reordering, sections 2 and 3: neighbouring flops in a chain shorten the scan wires and remove most of the hold fixing that a logical order would need. Once the clock tree is built, the chains are stitched again, depth first down each tree, so that neighbours in a chain share a leaf net and the derate of the fast corner leaves their shift paths alone. The stitch by location had left about half the shift paths across branches of the tree, and the hold repair after the tree put 1,312 buffers on them in the signed-off base (signoff-6), against 4 after the second stitch (run hold-1). The ports and the chain lengths stay, and the final order is written to ``4_scan_chains.txt`` for ATPG, following Post-placement scan chain reordering, sections 4 and 5, on handing a new order to ATPG and on a further reorder after the clock tree. Clock gates are ICG cells behind ``cc_clock_gate`` with their test enable on ``scan_en``.
 
 Retiming
 ~~~~~~~~
