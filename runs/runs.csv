@@ -25,3 +25,4 @@ hold-1,ECO GDS (chains in clock-tree order; hold repair at global route on endpo
 hold-2,sign-off slack and electrical only (PASS) on hold-1,+35.0,0,+3.3,4,,7891.2,49.4,2026-12-20,0799af5
 signoff-7,sign-off of hold-1 (FAIL: equiv; stopped before drc and gatesim),,,,,,,,2026-12-20,0cc4836
 hold-3,ECO GDS (restitch tail below shared buffers),+39.6,0,+5.2,2,0,7892,49.4,2026-12-20,7076ef6
+signoff-8,sign-off of hold-3 (PASS; figures recorded),+44.6,0,+3.8,2,0,7891.8,49.4,2026-12-20,7076ef6

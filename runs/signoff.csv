@@ -2,15 +2,15 @@ name,figure,value
 cc_engine,bench_acks_per_cycle,1
 cc_engine,bench_cycles,3768
 cc_engine,bench_latency_cycles,19
-cc_engine,cell_area_um2,8086
+cc_engine,cell_area_um2,7891.82
 cc_engine,core_area_um2,14493.7
 cc_engine,die_area_um2,25992
 cc_engine,excepted_endpoints,0
 cc_engine,exceptions,2
-cc_engine,hold_slack_ns,0.004245
+cc_engine,hold_slack_ns,0.003765
 cc_engine,period_ns,0.941176
-cc_engine,power_mw,94.6927
-cc_engine,setup_slack_ns,0.032105
+cc_engine,power_mw,94.6006
+cc_engine,setup_slack_ns,0.044649
 cc_engine,synth_cells,42824
 cc_engine,timed_endpoints,46806
-cc_engine,wire_length_um,331023
+cc_engine,wire_length_um,336090
