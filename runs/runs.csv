@@ -26,3 +26,6 @@ hold-2,sign-off slack and electrical only (PASS) on hold-1,+35.0,0,+3.3,4,,7891.
 signoff-7,sign-off of hold-1 (FAIL: equiv; stopped before drc and gatesim),,,,,,,,2026-12-20,0cc4836
 hold-3,ECO GDS (restitch tail below shared buffers),+39.6,0,+5.2,2,0,7892,49.4,2026-12-20,7076ef6
 signoff-8,sign-off of hold-3 (PASS; figures recorded),+44.6,0,+3.8,2,0,7891.8,49.4,2026-12-20,7076ef6
+drop-place-1,placement and trial global route of the final RTL drop,+20.8,0,,0,,8141,51.0,2026-12-20,0d9d54f
+drop-1,ECO GDS of the final RTL drop,+35.9,0,+5.0,2,0,8286.8,51.9,2026-12-20,7076ef6
+drop-signoff-1,sign-off of drop-1 (PASS; figures recorded; frozen pins and outline),+41.4,0,+1.5,2,0,8286.8,51.9,2026-12-20,7076ef6
