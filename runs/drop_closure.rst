@@ -51,21 +51,21 @@ The chains were stitched again in the order of the clock tree, 16 chains of 750 
 
   [INFO FLW-0943] 12005 flops in 16 chains, 1 lockup latches, 11548 of 11989 shift paths within one leaf net
 
-==================================================  ============  ============
-Figure                                              base (hold-3) drop (drop-1)
-==================================================  ============  ============
-hold buffers after the clock tree                   504           625
-hold buffers at global route                        37            14
-hold buffers in the ECO                             16            20
-global-route edges over adjusted capacity           2             2
-router violations after the ECO                     0             0
-setup WNS, slow corner, flow extraction, ps         +39.6         +35.9
-hold WNS, fast corner, flow extraction, ps          +5.2          +5.0
-cells in the final layout                           46,419        48,140
-cell area, um2                                      7,892         8,287
-utilization (check_floorplan)                       49.4%         51.9%
-SLVT share                                          10.1%         8.0%
-==================================================  ============  ============
+==================================================  =============  =============
+Figure                                              base (hold-3)  drop (drop-1)
+==================================================  =============  =============
+hold buffers after the clock tree                   504            625
+hold buffers at global route                        37             14
+hold buffers in the ECO                             16             20
+global-route edges over adjusted capacity           2              2
+router violations after the ECO                     0              0
+setup WNS, slow corner, flow extraction, ps         +39.6          +35.9
+hold WNS, fast corner, flow extraction, ps          +5.2           +5.0
+cells in the final layout                           46,419         48,140
+cell area, um2                                      7,892          8,287
+utilization (check_floorplan)                       49.4%          51.9%
+SLVT share (check_vt)                               10.3%          8.0%
+==================================================  =============  =============
 
 The in-flow global route, after the tree and its repair, ends with two edges over their adjusted capacity (one on M4, one on M6) and none short of tracks. Detailed routing left no violation.
 
