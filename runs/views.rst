@@ -1,32 +1,76 @@
-Hand-off views of the base revision
-===================================
+Hand-off views
+==============
 
-Run views-1 wrote the hand-off views of the base revision with ``make views REVISION=base`` from the final database of the ECO stage, which is the layout of run eco-3 as rebuilt and signed off in run signoff-6. The target took 75 s on 4 threads and passed.
+The hand-off views of a revision are written by ``make views`` from its final database, and the layout is not rebuilt for them. Runs views-2 and views-3 are the views of the two signed-off layouts. Run views-1 wrote the base's views from an earlier layout, which runs views-2 and views-3 replace.
 
-The LEF and the three Liberty views read back with 403 signal pins each, as the netlist view, and the LEF with an outline of 228.000 by 114.000 um and supply pins VDD and VSS. The scan chain order traced on the final database agreed with the chains of the netlist view, and the shift simulation flushed all 16:
+Both revisions (runs views-2 and views-3)
+-----------------------------------------
+
+``make views`` at commit 0afa63b wrote both revisions one after the other, in 165 s on 4 threads, and passed. Run views-2 is the base revision, read from the ECO stage's final database, which is the layout of run hold-3 as signed off in run signoff-8. Run views-3 is the final RTL drop, read from the drop's ECO stage, which is the layout of run drop-1 as passed by run drop-signoff-1. The digests that the target took of each final database, GDS and SPEF before it started were unchanged at its end.
+
+=====================================  ===============================  ===============================
+Figure                                 views-2 (base)                   views-3 (drop)
+=====================================  ===============================  ===============================
+netlist view                           46,419 cells, 403 ports          48,152 cells, 403 ports
+signal pins, LEF and each Liberty      403, as the netlist              403, as the netlist
+LEF outline and supply pins            228.000 x 114.000 um, VDD VSS    228.000 x 114.000 um, VDD VSS
+scan chains traced                     16 of 708 to 709 flops           16 of 750 to 751 flops
+lockup latches                         1                                1
+shift simulation                       16 chains flushed, 18 s          16 chains flushed, 22 s
+=====================================  ===============================  ===============================
+
+In both revisions the chain order traced on the final database agreed with the chains of the netlist view, flop by flop, with their lengths, polarities and latch.
+
+The Liberty sessions report the worst slack between ``clk`` and ``axi_clk`` with both clocks aligned at their ports. The base (views-2):
 
 ::
 
-  [INFO FLW-0983] 16 chains of 708 to 709 flops, 1 lockup latches, written to build/views/base/cc_engine_scan_chains.txt
-  chain order build/views/base/cc_engine_scan_chains.txt: every chain's flops, length, polarity and latches as traced in the netlist
-  scan_shift: PASS (16 chains flushed, 21 s)
+  slow crossing clk to axi_clk, setup slack 331.4 ps at u_axi_slave.axi_rdata[6]$_DFFE_PP_/SI
+  slow crossing clk to axi_clk, hold slack 58.1 ps at u_axi_slave.axi_rdata[19]$_DFFE_PP_/D
+  slow crossing axi_clk to clk, setup slack 142.0 ps at u_regs.clk_read_data[0]$_SDFFE_PP0P_/D
+  slow crossing axi_clk to clk, hold slack 36.8 ps at u_regs.toggle_seen$_DFF_P_/D
+  typical crossing clk to axi_clk, setup slack 365.7 ps at u_axi_slave.axi_rdata[6]$_DFFE_PP_/SI
+  typical crossing clk to axi_clk, hold slack 34.9 ps at u_axi_slave.axi_rdata[19]$_DFFE_PP_/D
+  typical crossing axi_clk to clk, setup slack 364.3 ps at u_regs.clk_read_data[0]$_SDFFE_PP0P_/D
+  typical crossing axi_clk to clk, hold slack 23.2 ps at u_regs.toggle_seen$_DFF_P_/D
+  fast crossing clk to axi_clk, setup slack 382.7 ps at u_axi_slave.axi_rdata[6]$_DFFE_PP_/SI
+  fast crossing clk to axi_clk, hold slack 25.0 ps at u_axi_slave.axi_rdata[19]$_DFFE_PP_/D
+  fast crossing axi_clk to clk, setup slack 424.5 ps at scan_out[15]
+  fast crossing axi_clk to clk, hold slack 12.8 ps at u_regs.toggle_seen$_DFF_P_/D
 
-The worst slack of the paths between ``clk`` and ``axi_clk``, with both clocks aligned at their ports:
-
-==============================  =========  =========  =========
-Path, worst slack (ps)          SS         TT         FF
-==============================  =========  =========  =========
-clk to axi_clk, setup           357.9      386.2      399.8
-clk to axi_clk, hold            69.3       42.7       32.0
-axi_clk to clk, setup           114.6      342.3      437.9
-axi_clk to clk, hold            66.8       43.7       28.6
-==============================  =========  =========  =========
-
-The Liberty sessions time the ports without driving cells, so that no driver counts into the model's arcs. Their own summary therefore shows hold failing on input port paths, which the sign-off, timing the same layout with the BUFx2_ASAP7_75t_L driver of the specification, passes with +4.2 ps at FF:
+The drop (views-3):
 
 ::
 
-  fast session, hold      axi_clk  -7.88  u_axi_slave.axi_request_data[20]
-                          clk      -6.71  u_intake.skid[5]
+  slow crossing clk to axi_clk, setup slack 319.6 ps at u_axi_slave.read_address_full$_DFF_P_/SI
+  slow crossing clk to axi_clk, hold slack 60.2 ps at u_axi_slave.drain$_DFF_P_/D
+  slow crossing axi_clk to clk, setup slack 123.4 ps at u_regs.clk_read_data[23]$_SDFFE_PP0P_/D
+  slow crossing axi_clk to clk, hold slack 42.7 ps at u_regs.toggle_seen$_DFF_P_/D
+  typical crossing clk to axi_clk, setup slack 352.2 ps at u_axi_slave.read_address_full$_DFF_P_/SI
+  typical crossing clk to axi_clk, hold slack 38.7 ps at u_axi_slave.drain$_DFF_P_/D
+  typical crossing axi_clk to clk, setup slack 351.3 ps at u_regs.clk_read_data[7]$_SDFFE_PP0P_/D
+  typical crossing axi_clk to clk, hold slack 27.2 ps at u_regs.toggle_seen$_DFF_P_/D
+  fast crossing clk to axi_clk, setup slack 369.8 ps at u_axi_slave.read_address_full$_DFF_P_/SI
+  fast crossing clk to axi_clk, hold slack 24.6 ps at u_axi_slave.axi_rdata[16]$_DFFE_PP_/D
+  fast crossing axi_clk to clk, setup slack 421.5 ps at scan_out[15]
+  fast crossing axi_clk to clk, hold slack 15.7 ps at u_regs.toggle_seen$_DFF_P_/D
 
-The integration notes state the resulting condition on the port driver. The drop's views were not written, because its final database does not exist yet.
+The hold slack of the crossings is smaller than in views-1 (12.8 against 28.6 ps from ``axi_clk`` to ``clk`` at FF, 25.0 against 32.0 ps the other way), so the phase window that the integration notes give for the clock ports is narrower. The cause was not traced.
+
+The Liberty sessions time the ports without driving cells, and their summary at FF shows hold failing in both revisions:
+
+======================  =================  =================
+Group, FF, hold (ps)    views-2 (base)     views-3 (drop)
+======================  =================  =================
+axi_clk                 -6.79              -6.62
+clk                     -7.63              -8.38
+======================  =================  =================
+
+A separate session with the same libraries, database, parasitics and constraints listed the two worst hold paths of each group. Each starts at an input port: ``axi_awaddr[4]``, ``axi_wdata[21]``, ``ack_desc[0]`` and ``ack_desc[8]`` in the base, ``axi_wdata[19]``, ``axi_wdata[22]``, ``scan_in[9]`` and ``ack_desc[120]`` in the drop. The sign-off times the same layouts with the specification's BUFx2_ASAP7_75t_L driver at the inputs and passes hold at FF with +3.8 ps (``axi_awaddr[3]``, signoff-8) and +1.5 ps (``ack_desc[136]``, drop-signoff-1).
+
+The Liberty views were read back for their pins only. No run compared their arcs with the sign-off's timing, and no tool for test pattern generation read the chain order files.
+
+Base revision on the earlier layout (run views-1)
+-------------------------------------------------
+
+Run views-1 wrote the base's views with ``make views REVISION=base`` from the layout of run eco-3 as rebuilt and signed off in run signoff-6, in 75 s on 4 threads, and passed with 403 signal pins in every view and the chains of 708 to 709 flops flushed. Its crossing hold slack at FF was 32.0 ps (``clk`` to ``axi_clk``) and 28.6 ps (``axi_clk`` to ``clk``), and its input hold without drivers -7.88 ps (``axi_clk``) and -6.71 ps (``clk``). That layout is no longer the final one.
