@@ -9,11 +9,15 @@ Status
 =================  ====================================================================================
 Revision           State
 =================  ====================================================================================
-base               signed off, run signoff-6 (``SIGNOFF PASS``, commit 8fdf368)
-final RTL drop     being laid out in the base's outline and pins, not yet signed off
+base               signed off, run signoff-8 (``SIGNOFF PASS``, commit 7076ef6) on the layout of
+                   run hold-3
+final RTL drop     passes the sign-off command, run drop-signoff-1 (``SIGNOFF PASS``, commit 7076ef6)
+                   on the layout of run drop-1, and the project's own checks except utilization, which
+                   is 51.9% against about 54% and stands as a listed miss, so the drop is not signed
+                   off in full
 =================  ====================================================================================
 
-Figures in this document are from the base revision's final layout as signed off in run signoff-6, whose layout is that of run eco-3, unless another run is named. The drop's figures come from its own sign-off.
+Every figure in this document names the run that made it. The base's come from the layout of run hold-3, as signed off in run signoff-8 and written out in run views-2, and the drop's from the layout of run drop-1, as passed in run drop-signoff-1 and written out in run views-3. Neither revision was run with the sign-off's release bars (``--release``).
 
 Pins
 ----
@@ -60,35 +64,53 @@ Signals route on M1 to M7 inside the block. M8 and M9 carry power, and the block
 Pins of both revisions (frozen check)
 -------------------------------------
 
-The drop's sign-off configuration holds a ``[frozen]`` table whose start is the base revision's final layout (the DEF of its ECO stage) and which keeps ports, pins, pin order and outline. The sign-off's ``frozen`` check compares the drop's final layout against it. In the base revision's own sign-off this check is not applicable, because its configuration freezes nothing (run signoff-6). The drop has not been signed off, so no result of the check exists yet.
+The drop's sign-off configuration holds a ``[frozen]`` table whose start is the base revision's final layout (the DEF of its ECO stage, the layout of run hold-3) and which keeps ports, pins, pin order and outline. The sign-off's ``frozen`` check compares the drop's final layout against it. In run drop-signoff-1, on the layout of run drop-1, the check passed with no change in any of the four. Its summary line and items, as the sign-off wrote them:
+
+::
+
+  PASS  frozen       4 of 4 items passed, 317 s
+  ports: 0 changes
+  pins: 0 changes
+  pin_order: 0 changes
+  outline: 0 changes
+
+The check also counts the cells and nets that differ from the start (34,750 cells added, 33,017 removed, 100,866 nets routed again). The configuration does not freeze these, because the drop was synthesized and laid out again inside the frozen outline and pins. In the base revision's own sign-off the check is not applicable, because its configuration freezes nothing (run signoff-8).
 
 Clocks
 ------
 
-==========  ====================  ==================================================  ====================
-Clock       Period                Relation                                            Mean insertion, SS / FF
-==========  ====================  ==================================================  ====================
-clk         941.176 ps            1.0625 GHz                                          261.8 / 150.5 ps
-axi_clk     1882.352 ps           clk divided by two, from the same source            263.9 / 151.3 ps
-shift       10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1      .
-==========  ====================  ==================================================  ====================
+==========  ====================  ==================================================
+Clock       Period                Relation
+==========  ====================  ==================================================
+clk         941.176 ps            1.0625 GHz
+axi_clk     1882.352 ps           clk divided by two, from the same source
+shift       10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1
+==========  ====================  ==================================================
 
-The insertion delays are the sign-off's mean clock arrivals, to which the port budgets are referenced, in run signoff-5 on the layout that signoff-6 rebuilt.
+The insertion delays are the sign-off's mean clock arrivals at the registers, to which the port budgets are referenced.
 
-A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free, because the block finds the phase itself from a toggle register in the ``axi_clk`` domain. Inside the block the ``axi_clk`` tree is balanced against the ``clk`` tree at the crossing registers, so the phase that counts is the one at the two clock ports.
+=======================  ==========================  ==========================
+Mean insertion (ps)      base, SS / FF               drop, SS / FF
+                         (signoff-8)                 (drop-signoff-1)
+=======================  ==========================  ==========================
+clk                      256.2 / 147.8               252.4 / 148.1
+axi_clk                  264.8 / 151.6               244.4 / 141.2
+=======================  ==========================  ==========================
 
-The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner. With both clocks ideal and aligned at the ports, and the block's uncertainty and 5% OCV applied, run views-1 gave:
+A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free, because the block finds the phase itself from a toggle register in the ``axi_clk`` domain. Inside the block the ``axi_clk`` tree is built against the ``clk`` tree at the crossing registers, and whatever the two trees differ by there is included in the slack below, so the phase that counts is the one at the two clock ports.
 
-==============================  =========  =========  =========
-Path, worst slack (ps)          SS         TT         FF
-==============================  =========  =========  =========
-clk to axi_clk, setup           357.9      386.2      399.8
-clk to axi_clk, hold            69.3       42.7       32.0
-axi_clk to clk, setup           114.6      342.3      437.9
-axi_clk to clk, hold            66.8       43.7       28.6
-==============================  =========  =========  =========
+The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner. With both clocks ideal and aligned at the ports, and the block's uncertainty and 5% OCV applied, runs views-2 (base) and views-3 (drop) gave:
 
-An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The chip's clock network must therefore deliver ``axi_clk`` between 28.6 ps ahead of and 32.0 ps behind the coincident ``clk`` edge at the ports, at every corner, including its own skew and jitter between the two.
+==============================  =======  =======  =======  =======  =======  =======
+Path, worst slack (ps)          base SS  base TT  base FF  drop SS  drop TT  drop FF
+==============================  =======  =======  =======  =======  =======  =======
+clk to axi_clk, setup           331.4    365.7    382.7    319.6    352.2    369.8
+clk to axi_clk, hold            58.1     34.9     25.0     60.2     38.7     24.6
+axi_clk to clk, setup           142.0    364.3    424.5    123.4    351.3    421.5
+axi_clk to clk, hold            36.8     23.2     12.8     42.7     27.2     15.7
+==============================  =======  =======  =======  =======  =======  =======
+
+An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The chip's clock network must therefore deliver ``axi_clk`` between 12.8 ps ahead of and 25.0 ps behind the coincident ``clk`` edge at the ports for the base, and between 15.7 ps ahead and 24.6 ps behind for the drop, at every corner, including its own skew and jitter between the two. A slot that is to take either revision must keep to 12.8 ps ahead and 24.6 ps behind.
 
 Port budgets, drivers and loads
 -------------------------------
@@ -107,7 +129,18 @@ Ports                                              Clock       Input delay    Ou
 every port                                         its clock   4 ns, min 0    4 ns, min 0    shift
 =================================================  ==========  =============  =============  ======
 
-Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between (the sign-off's port buffer item, run signoff-5). The registers on port paths lie within 6.0 ps of the mean arrival at SS for ``clk`` (run signoff-6) and within 0.8 ps for ``axi_clk`` (run signoff-5), against 30 ps. The tightest port path is the hold of ``axi_araddr[10]`` at FF, +4.2 ps with the minimum input delay of 0, so an AXI input must hold its value until the ``axi_clk`` edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the same input paths read -7.9 ps (``axi_clk``) and -6.7 ps (``clk``) of hold at FF (run views-1). A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
+Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between, in either revision (the sign-off's port buffer item, runs signoff-8 and drop-signoff-1).
+
+The registers on port paths lie close to the mean arrival of their clock, at every corner, against the 30 ps that the plan allows. The sign-off's own bar is 47.1 ps for ``clk`` and 94.1 ps for ``axi_clk``.
+
+=========================  ==================  ======================
+Port register skew (ps)    base (signoff-8)    drop (drop-signoff-1)
+=========================  ==================  ======================
+clk, worst corner          6.7 (SS)            10.7 (SS)
+axi_clk, worst corner      1.3 (FF)            1.9 (FF)
+=========================  ==================  ======================
+
+The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[3]`` at +3.8 ps (run signoff-8), and in the drop ``ack_desc[136]`` into the intake's skid register at +1.5 ps (run drop-signoff-1). An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
 
 Resets
 ------
@@ -130,15 +163,15 @@ The supply pins are VDD and VSS, as straps on M9 1.6 um wide that run the full h
 
 The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%.
 
-==========================  ===========  =========================================  ===========
-Figure                      Limit        Measured                                   Run
-==========================  ===========  =========================================  ===========
-static drop, VDD            2%           1.12% (7.84 mV), at bank 3's SRAM B        signoff-6
-static drop, VSS            2%           0.99% (6.96 mV), at bank 0's SRAM A        signoff-6
-power at the workload       none         94.7 mW, typical corner                    signoff-6
-==========================  ===========  =========================================  ===========
+===========================  ======  ===================================  ===================================
+Figure                       Limit   base (signoff-8)                     drop (drop-signoff-1)
+===========================  ======  ===================================  ===================================
+static drop, VDD             2%      1.12% (7.84 mV), bank 3's SRAM B     1.12% (7.84 mV), bank 3's SRAM B
+static drop, VSS             2%      0.99% (6.95 mV), bank 0's SRAM A     0.99% (6.96 mV), bank 0's SRAM A
+power at the workload, TT    none    94.6 mW                              94.3 mW
+===========================  ======  ===================================  ===================================
 
-The places of the worst drop are from the report of run signoff-5, on the same layout. Both lie at an SRAM, where the drop rests on the assumed 3 mW, so both drop figures are estimates.
+The drop is static, with ideal supplies on the 63 M9 pin shapes of each net. The worst points of both revisions lie at an SRAM, where the drop rests on the assumed 3 mW, so the drop figures are estimates. The power is that of each revision's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out.
 
 Estimates from the SRAM's typical view
 --------------------------------------
@@ -146,18 +179,18 @@ Estimates from the SRAM's typical view
 The fakeram_256x64 macro has a typical timing view only and no power data of its own. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
 
 * the slack of every path into and out of an SRAM, at every corner
-* the SRAM clock lead, 56.9 ps at FF on the extracted wires against the 50 ps that the plan asks for (run signoff-6)
+* the SRAM clock lead at FF on the extracted wires, at the least 55.9 ps in the base (layout of run hold-3) and 61.3 ps in the drop (layout of run drop-1), against the 50 ps that the plan asks for, both from the clock report of the project's final checks
 * the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view
 * the SRAM's power, which is the assumed 3 mW each, and the static drop near the SRAMs, where both worst points lie.
 
-The worst setup path (+32.1 ps at SS, in ``cc_update``) and the worst hold path (+4.2 ps at FF, an AXI input) do not pass through an SRAM.
+The worst setup paths (+44.6 ps at SS in the base, run signoff-8, and +41.4 ps in the drop, run drop-signoff-1, both products in ``cc_target``) and the worst hold paths (+3.8 ps and +1.5 ps at FF, both from input ports) do not pass through an SRAM.
 
 Scan
 ----
 
-Every flip-flop is a scan flop, 11,335 in the base revision, in 16 chains of 708 or 709 flops from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. The ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,335 in chains of 708 or 709 flops, and the drop 12,005 in chains of 750 or 751 (runs views-2 and views-3). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In both revisions the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
-The chain order for test pattern generation is ``build/views/REVISION/cc_engine_scan_chains.txt``, written by ``make views`` from the final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference.
+The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-2) and ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-3), each written by ``make views`` from the revision's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-2 and views-3 every chain agreed and all 16 were flushed.
 
 The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing, and no separate test-capture mode is constrained.
 
@@ -183,7 +216,7 @@ placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture`
                                                             ``REVISION=drop``
 =========================  ===============================  ====================================================================
 
-Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. For the base revision, run views-1 wrote every view, with 403 signal pins in each and the LEF at 228.000 by 114.000 um with supply pins VDD and VSS.
+Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Run views-2 wrote every view of the base from the layout of run hold-3, and run views-3 every view of the drop from the layout of run drop-1, both with ``make views`` at commit 0afa63b. In both, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. The placement pictures are drawn from the same two final layouts.
 
 Registers
 ---------
@@ -223,17 +256,22 @@ Known limits
 * The kit has no antenna rules, so the sign-off's antenna check is not applicable and antennas are unchecked.
 * The kit has one set of RC rules, so the SS, TT and FF views share one SPEF and no RC corner is timed.
 * No test-capture mode is constrained. Capture is covered only by the functional mode's timing.
-* Input hold at FF holds only with the specified port driver (see Port budgets, drivers and loads).
-* Placement departs from the floorplan for the loop, ``cc_target``, the intake, ``cc_pacing`` and ``cc_regs`` (the plan's section Placement by unit). The layout met every timing target as it stands.
+* Input hold at FF holds only with the specified port driver, with +3.8 ps in the base and +1.5 ps in the drop (see Port budgets, drivers and loads).
+* The drop's utilization is 51.9% (run drop-1) against the about 54% that the specification expects after the drop, and the project's floorplan check fails on it. The drop adds 4.1% cells at synthesis rather than the 8% that the outline was sized for, and the hold repairs of both revisions now add about 2,500 fewer buffers. Reaching 54% in the frozen outline would take about 340 um2 of cells that serve no function, which the specification rules out, so the miss is listed and stands.
+* Placement departs from the floorplan for the loop, ``cc_target``, the intake, ``cc_pacing`` and ``cc_regs`` in both revisions, and the drop's ``cc_regs`` lies further south and west than the base's (the plan's section Placement by unit). Both layouts met every timing target of the sign-off as they stand.
+* The global route inside the flow, after the clock tree, ends with two gcell edges over their adjusted capacity in both revisions (runs hold-3 and drop-1). Detailed routing left no violation, and no run tried to clear them.
+* The chain order files were read only by the project's scan shift check. No tool for test pattern generation runs in this flow.
 * The testbench's own limits (counters not run to their wrap, the two resets not asserted together) are listed in the verification document.
 
 Open items
 ----------
 
-==================================================  =============================================================================
-Item                                                Reason
-==================================================  =============================================================================
-drop's sign-off, and its frozen check result        its layout is being built, and the results come from its own sign-off run
-drop's views and placement picture                  they are written from the drop's final database, which does not exist yet
-drop's register map                                 it waits on the storage customer's approval of the profile register map
-==================================================  =============================================================================
+==========================================  =====================================================================
+Item                                        Reason
+==========================================  =====================================================================
+drop's sign-off in full                     its utilization misses the specification's target (see Known limits),
+                                            although it passes the sign-off command in run drop-signoff-1
+drop's register map                         it waits on the storage customer's approval of the profile register
+                                            map
+sign-off with the release bars              not run for either revision, while the two items above are open
+==========================================  =====================================================================
