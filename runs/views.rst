@@ -21,7 +21,7 @@ shift simulation                       16 chains flushed, 18 s          16 chain
 
 In both revisions the chain order traced on the final database agreed with the chains of the netlist view, flop by flop, with their lengths, polarities and latch.
 
-The Liberty sessions report the worst slack between ``clk`` and ``axi_clk`` with both clocks aligned at their ports. The base (views-2):
+The timing step of the Liberty views reports the worst slack between ``clk`` and ``axi_clk`` with both clocks aligned at their ports. The base (views-2):
 
 ::
 
@@ -57,7 +57,7 @@ The drop (views-3):
 
 The hold slack of the crossings is smaller than in views-1 (12.8 against 28.6 ps from ``axi_clk`` to ``clk`` at FF, 25.0 against 32.0 ps the other way), so the phase window that the integration notes give for the clock ports is narrower. The cause was not traced.
 
-The Liberty sessions time the ports without driving cells, and their summary at FF shows hold failing in both revisions:
+The Liberty views are timed without driving cells at the ports, and the summary of the fast one shows hold failing in both revisions:
 
 ======================  =================  =================
 Group, FF, hold (ps)    views-2 (base)     views-3 (drop)
@@ -66,7 +66,7 @@ axi_clk                 -6.79              -6.62
 clk                     -7.63              -8.38
 ======================  =================  =================
 
-A separate session with the same libraries, database, parasitics and constraints listed the two worst hold paths of each group. Each starts at an input port: ``axi_awaddr[4]``, ``axi_wdata[21]``, ``ack_desc[0]`` and ``ack_desc[8]`` in the base, ``axi_wdata[19]``, ``axi_wdata[22]``, ``scan_in[9]`` and ``ack_desc[120]`` in the drop. The sign-off times the same layouts with the specification's BUFx2_ASAP7_75t_L driver at the inputs and passes hold at FF with +3.8 ps (``axi_awaddr[3]``, signoff-8) and +1.5 ps (``ack_desc[136]``, drop-signoff-1).
+A separate timing script with the same libraries, database, parasitics and constraints listed the two worst hold paths of each group. Each starts at an input port: ``axi_awaddr[4]``, ``axi_wdata[21]``, ``ack_desc[0]`` and ``ack_desc[8]`` in the base, ``axi_wdata[19]``, ``axi_wdata[22]``, ``scan_in[9]`` and ``ack_desc[120]`` in the drop. The sign-off times the same layouts with the specification's BUFx2_ASAP7_75t_L driver at the inputs and passes hold at FF with +3.8 ps (``axi_awaddr[3]``, signoff-8) and +1.5 ps (``ack_desc[136]``, drop-signoff-1).
 
 The Liberty views were read back for their pins only. No run compared their arcs with the sign-off's timing, and no tool for test pattern generation read the chain order files.
 
