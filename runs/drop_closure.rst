@@ -61,7 +61,7 @@ global-route edges over adjusted capacity           2              2
 router violations after the ECO                     0              0
 setup WNS, slow corner, flow extraction, ps         +39.6          +35.9
 hold WNS, fast corner, flow extraction, ps          +5.2           +5.0
-cells in the final layout                           46,419         48,140
+cells in the final layout, SRAMs included          46,419         48,152
 cell area, um2                                      7,892          8,287
 utilization (check_floorplan)                       49.4%          51.9%
 SLVT share (check_vt)                               10.3%          8.0%
@@ -90,7 +90,7 @@ Sign-off (run drop-signoff-1)
            setup_slack_ns=0.041372 hold_slack_ns=0.001502 timed_endpoints=49640 exceptions=2
   SIGNOFF PASS cc_engine_drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The worst setup path is the fabric excess product in ``cc_target`` (+41.4 ps at SS), as in the base, so the class select added no path of its own among the worst. The worst hold path at FF is the input ``ack_desc[136]`` into the intake's skid register, +1.5 ps, against +3.8 ps for the base's worst (an AXI input). Both rest on the specified BUFx2 driver at the input. The project's own checks passed on the drop's layout (scan shift through all 16 chains against the written order, four-state control outputs, SLVT share 8.0%, chain lengths 750 or 751, clock report with the SRAM clock lead at FF of 61.3 ps at the least, pin sides) except utilization, as above. The sign-off excerpt is ``runs/signoff_excerpts/drop-signoff-1_summary.txt``.
+The worst setup path is the sum of the two halves of the alpha product in ``cc_target`` (``alpha_low_c5`` to ``alpha_product_c6``, +41.4 ps at SS), the same kind of path as the base's worst (the host excess product, +44.6 ps), so the class select added no path of its own among the worst. The worst hold path at FF is the input ``ack_desc[136]`` into the intake's skid register, +1.5 ps, against +3.8 ps for the base's worst (an AXI input). Both rest on the specified BUFx2 driver at the input. The project's own checks passed on the drop's layout (scan shift through all 16 chains against the written order, four-state control outputs, SLVT share 8.0%, chain lengths 750 or 751, clock report with the SRAM clock lead at FF of 61.3 ps at the least, pin sides) except utilization, as above. The sign-off excerpt is ``runs/signoff_excerpts/drop-signoff-1_summary.txt``.
 
 Not checked
 -----------
