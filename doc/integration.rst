@@ -17,7 +17,7 @@ final RTL drop     passes the sign-off command, run drop-signoff-1 (``SIGNOFF PA
                    off in full
 =================  ====================================================================================
 
-Every figure in this document names the run that made it. The base's come from the layout of run hold-3, as signed off in run signoff-8 and written out in run views-2, and the drop's from the layout of run drop-1, as passed in run drop-signoff-1 and written out in run views-3. Neither revision was run with the sign-off's release bars (``--release``).
+Every figure in this document names the run that made it. The base's come from the layout of run hold-3, as signed off in run signoff-8 and written out in run views-2, and the drop's from the layout of run drop-1, as passed in run drop-signoff-1 and written out in run views-3. Release 1.0 (commit 0afa63b) rebuilt both layouts from a clean checkout, byte for byte as in runs hold-3 and drop-1, and passed the sign-off's release bars (``--release``) on both configurations.
 
 Pins
 ----
@@ -273,5 +273,4 @@ drop's sign-off in full                     its utilization misses the specifica
                                             although it passes the sign-off command in run drop-signoff-1
 drop's register map                         it waits on the storage customer's approval of the profile register
                                             map
-sign-off with the release bars              not run for either revision, while the two items above are open
 ==========================================  =====================================================================

@@ -304,6 +304,11 @@ The RTL of the base revision is frozen as of commit 1b0d136, the last change to 
 
 A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with it.
 
+Release
+~~~~~~~
+
+Release 1.0 is commit 0afa63b, with the base revision and the final RTL drop built from it. Both layouts were rebuilt from a clean checkout of that commit and passed the sign-off command with its release bars. The drop's utilization of 51.9% against about 54% is the one listed miss, so the base is signed off and the drop passes the sign-off command without being signed off in full. The run is recorded in runs/release_1_0.rst.
+
 Final RTL drop
 --------------
 

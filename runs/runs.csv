@@ -31,3 +31,5 @@ drop-1,ECO GDS of the final RTL drop,+35.9,0,+5.0,2,0,8286.8,51.9,2026-12-20,707
 drop-signoff-1,sign-off of drop-1 (PASS; figures recorded; frozen pins and outline),+41.4,0,+1.5,2,0,8286.8,51.9,2026-12-20,7076ef6
 views-2,hand-off views of the base (hold-3 layout; signoff-8),,,,,,,,2026-12-20,0afa63b
 views-3,hand-off views of the final RTL drop (drop-1 layout; drop-signoff-1),,,,,,,,2026-12-20,0afa63b
+release-base,release 1.0 from a clean clone: make signoff and --release (PASS),+44.6,0,+3.8,2,0,7891.8,49.4,2026-12-21,0afa63b
+release-drop,release 1.0 from a clean clone: make signoff (PASS; own checks but utilization) and --release (PASS),+41.4,0,+1.5,2,0,8286.8,51.9,2026-12-21,0afa63b
