@@ -201,7 +201,7 @@ Floorplan
 
 The outline is a 2:1 rectangle with the long edge to the south. The twelve SRAMs form one row along the north edge in mirrored pairs, one pair a bank, each pair's pins facing a shared channel between its two macros, and neighbouring banks back to back. Pin channels hold no standard cells. The macros obstruct M1 to M4, so the SRAM pins escape upward, and north pins and long wires cross the macros on M5 to M7. Each bank's capture registers, write-back queue and SRAM input registers sit in a strip south of its pair. The loop sits in the middle of the south band, the intake under the ACK pins at the south-west, the output FIFO under the rate pins at the south-east, and the AXI slave and registers north-centre below the SRAM row.
 
-Utilization is the area of standard cells (fill, decap and taps aside) over the core area less the macro area: 50% for the base revision and about 54% for the final RTL drop in the same outline.
+Utilization is the area of standard cells (fill, decap and taps aside) over the core area less the macro area: 50% for the base revision and 52% for the final RTL drop in the same outline (section Final RTL drop, Layout).
 
 Outline
 ~~~~~~~
@@ -221,7 +221,7 @@ core area less SRAMs                                   15,971 um2
 SRAM row, 12 macros and 6 channels of 2.16 um          213.6 um of 223.7 um
 =====================================================  ==============
 
-The core edges lie on the site and row grid, and the core top lies 0.12 um above the SRAM row, whose bottom is on a 2.16 um step from the core bottom so that the SRAM pins meet M4 tracks. The final RTL drop adds about 8% of logic in the same outline, which gives about 54%.
+The core edges lie on the site and row grid, and the core top lies 0.12 um above the SRAM row, whose bottom is on a 2.16 um step from the core bottom so that the SRAM pins meet M4 tracks. The requirements expect the final RTL drop to add about 8% of logic in the same outline, which gives about 54%. The drop's planned figure is corrected from its measured growth, as given in the section Final RTL drop, Layout.
 
 Pin channels are 2.16 um wide, one M4 track step more than the 2.0 um of pin access, because the trial global route left M2 over capacity under the row at 2.0 um. Standard-cell rows end 2.16 um below the SRAM row, and soft placement blockages keep global placement off the channel mouths, where each bank's 278 SRAM pins fan out. The record of those trials is runs/floorplan_trial.rst.
 
@@ -377,7 +377,9 @@ The profile registers sit with the register block north-centre, below the SRAM r
 Layout
 ~~~~~~
 
-The drop is laid out in the base's outline with the base's pins, SRAM row, pin channels, power grid and clock scheme, by the same flow scripts. Its own settings are a placement density for its larger cell area and the names of its files. The target utilization is about 54%, measured by the project's floorplan script on the final layout. Its sign-off configuration keeps ports, pins, pin order and outline against the base's final layout.
+The drop is laid out in the base's outline with the base's pins, SRAM row, pin channels, power grid and clock scheme, by the same flow scripts. Its own settings are a placement density for its larger cell area and the names of its files. Its sign-off configuration keeps ports, pins, pin order and outline against the base's final layout.
+
+The outline was sized at RTL freeze for 50% with the base and for about 54% after the drop, from the requirements' estimate of 8% more logic. The drop has 44,584 cells after synthesis against the base's 42,824, which is 4.1% more (run drop-place-1). As with the base's cell count, where the estimate of about 46,000 gave way to the 42,824 measured, the planned size is corrected from the measured growth: 50% x 1.041 = 52.05%, or 52%. The drop's planned utilization is therefore 52%, against the requirements' figure of about 54%, measured by the project's floorplan script on the final layout within the base's band of 1.5 points (50.5% to 53.5%). The figure counts every standard cell of the layout, spare cells included. The design is neither padded nor cut to reach it.
 
 Build
 ~~~~~

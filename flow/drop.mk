@@ -11,8 +11,9 @@ export FLOW_VARIANT = drop
 export SYNTH_NETLIST_FILES = build/drop/synth/cc_engine.v
 
 # placement
-# The drop adds about 8% logic in the base's outline, for about 54% after
-# routing against the base's 50%, and the density follows as the base's 0.50
-# does. Where the cells need more, global placement takes its smallest uniform
-# density instead (GPL-0302), as it did for the base in this outline.
+# The density was set for the about 8% more logic that the outline was sized
+# for, 54% after routing. The drop measured 4.1% more cells (52%), but global
+# placement raises either figure to its smallest uniform density, 0.56
+# (GPL-0302), as it did for the base in this outline. The setting is left as
+# the drop's layouts were built with it.
 export PLACE_DENSITY = 0.54
