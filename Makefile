@@ -241,7 +241,7 @@ final-check-floorplan: $(ECO_RESULTS)/6_final.gds
 final-check-vt: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/check_vt $(ECO_RESULTS)/6_final.def
 final-scan-shift: $(ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG= SCAN_ORDER=$(REPORTS)/4_scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v STITCH_LOG= SCAN_ODB=$(ECO_RESULTS)/6_final.odb
 final-xprop:
 	$(MAKE) --no-print-directory xprop
 final-clock-report: $(ECO_RESULTS)/6_final.gds
@@ -298,11 +298,16 @@ FORCE:
 # the project's own checks: scan shift, unknown outputs, clock tree
 # Each takes another input by make variable, for example
 # SCAN_NETLIST=build/flow/results/asap7/cc_engine/base/6_final.v. The scan
-# shift compares the chains with the stitch's lengths (STITCH_LOG) and, after
-# the clock tree, with the written order (SCAN_ORDER).
+# shift compares the chains with the stitch's lengths (STITCH_LOG) at
+# placement, and on a routed layout with the chain order traced on its
+# database (SCAN_ODB) as make views hands it over, or with a given chain order
+# file (SCAN_CHAIN_ORDER).
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 STITCH_LOG ?= $(FLOW_DIR)/logs/asap7/$(TOP)/$(VARIANT)/3_3_place_gp.log
-SCAN_ORDER ?=
+SCAN_ODB ?=
+SCAN_CHAIN_ORDER ?=
+SCAN_TRACED = $(CHECKS_DIR)/scan_chains/$(TOP)_scan_chains.txt
+SCAN_ORDER_FILE = $(if $(SCAN_ODB),$(SCAN_TRACED),$(SCAN_CHAIN_ORDER))
 XPROP_PATCH ?=
 CLOCK_DEF ?= $(RESULTS)/4_cts.def
 CLOCK_SDC ?= constraints/func.sdc
@@ -310,9 +315,16 @@ CLOCK_SDC ?= constraints/func.sdc
 
 # scan shift through every chain of a stitched netlist
 scan-shift:
+ifneq ($(SCAN_ODB),)
+	@[ -z "$(SCAN_CHAIN_ORDER)" ] || { echo "scan-shift: SCAN_ODB or SCAN_CHAIN_ORDER, not both"; exit 1; }
+	rm -rf $(CHECKS_DIR)/scan_chains && mkdir -p $(CHECKS_DIR)/scan_chains
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_TRACED) $(LAYOUT_VIEWS) flow/scan_chains.tcl \
+		> $(CHECKS_DIR)/scan_chains/scan_chains.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan_chains/scan_chains.log; exit 1; }
+	@grep -h "FLW-0983" $(CHECKS_DIR)/scan_chains/scan_chains.log
+endif
 	python3 scripts/scan_shift --netlist $(SCAN_NETLIST) --simulator '$(SIMULATE)' \
-		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/fakeram_256x64.sv \
-		--bench tests/scan_shift_tb.sv $(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) $(if $(SCAN_ORDER),--order $(SCAN_ORDER)) \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/fakeram_256x64.sv --bench tests/scan_shift_tb.sv \
+		$(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) $(if $(SCAN_ORDER_FILE),--chain-order $(SCAN_ORDER_FILE)) \
 		--work $(CHECKS_DIR)/scan_shift
 
 # no unknown control output after reset, four-state RTL simulation

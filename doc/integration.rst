@@ -190,7 +190,7 @@ Scan
 
 Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,335 in chains of 708 or 709 flops, and the drop 12,005 in chains of 750 or 751 (runs views-2 and views-3). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In both revisions the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
-The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-2) and ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-3), each written by ``make views`` from the revision's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-2 and views-3 every chain agreed and all 16 were flushed.
+The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-2) and ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-3), each written by ``make views`` from the revision's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-2 and views-3 every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
 
 The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing, and no separate test-capture mode is constrained.
 

@@ -60,7 +60,7 @@ Other checks
 Check                             What it does
 ================================  ================================================================================================
 ``make model``                    the two protocol models (see the protocol models document)
-``make scan-shift``               shifts a distinct pattern through every one of the 16 chains of a stitched netlist and checks length and polarity, and the order against the written scan order
+``make scan-shift``               shifts a distinct pattern through every one of the 16 chains of a stitched netlist and checks each chain's length and polarity, at placement against the lengths that the stitch reports, and on a final layout (``make final-scan-shift``) against the chain order traced on its final database, flop by flop with the lockup latches and polarities
 ``make xprop``                    four-state simulation of the RTL: no control output unknown after both resets, through idle time, traffic and resets
 ``make clock-report``             insertion delay and skew per corner at the port and crossing registers, and the SRAM clock lead at FF
 ``make check-floorplan``          utilization, keep-outs, pin sides, order and layers, macro orientation, chains and routing layers
@@ -68,7 +68,28 @@ Check                             What it does
 ``make views``, chain order       traces every chain on the final database and compares the order file with the chains of the netlist view, which the scan shift then flushes
 ================================  ================================================================================================
 
-Each of these is seen to fail on a bad input kept in ``tests/cases``. For the scan chain order, ``flow/scan_chains.tcl`` fails on ``scan_chains_broken.def``, where the third flop of chain 1 takes its scan input from the tie-low net, with three findings (that flop's input, the chain's end and one flop on no chain). ``scripts/scan_shift --chain-order`` fails on ``scan_chains_misordered.txt`` against the netlist ``scan_shift_gated.v``, naming chain 3's first position.
+Each of these is seen to fail on a bad input kept in ``tests/cases``. For the scan chain order, ``flow/scan_chains.tcl`` fails on ``scan_chains_broken.def``, where the third flop of chain 1 takes its scan input from the tie-low net, with three findings (that flop's input, the chain's end and one flop on no chain). The comparison of a chain order with the netlist fails on two order files written for the small netlist ``scan_shift_gated.v``, whose chain 7 sits behind a clock gate with its test enable tied low and so also fails the shift itself. In ``scan_chains_misordered.txt`` the two flops of chain 3 are swapped. In ``scan_chains_latch_polarity.txt`` the first flop of chain 5 is listed at the wrong polarity and the lockup latch of chain 15 ahead of the chain's first flop::
+
+    $ make scan-shift SCAN_NETLIST=tests/cases/scan_shift_gated.v STITCH_LOG= \
+        SCAN_CHAIN_ORDER=tests/cases/scan_chains_misordered.txt
+    FAIL: chain 3 position 1: flop c3_1 in the order file, flop c3_0 in the netlist
+    FAIL: chain  7: 2 flops, true, 67 bits compared, 67 wrong (67 unknown, first at cycle 1); output follows no delay
+    scan_shift: FAIL (2 findings, 3 s)
+
+    $ make scan-shift SCAN_NETLIST=tests/cases/scan_shift_gated.v STITCH_LOG= \
+        SCAN_CHAIN_ORDER=tests/cases/scan_chains_latch_polarity.txt
+    FAIL: chain 5 position 1: polarity from scan_in differs (1 of 2 flops)
+    FAIL: chain 15 position 1: lockup lockup_15 in the order file, flop c15_0 in the netlist
+    FAIL: chain  7: 2 flops, true, 67 bits compared, 67 wrong (67 unknown, first at cycle 1); output follows no delay
+    scan_shift: FAIL (3 findings, 2 s)
+
+The same comparison was run on the base's final layout of run hold-3. The scan shift as ``make final-scan-shift`` runs it (``SCAN_ODB`` and ``SCAN_NETLIST`` on copies of that layout's final database and netlist) traced the order, the same as that of run views-2, and passed. A copy of the traced order with the flops at positions 100 and 101 of chain 5 swapped, made in the build folder and not kept because of its size, failed with one finding::
+
+    $ make scan-shift SCAN_NETLIST=6_final.v STITCH_LOG= SCAN_CHAIN_ORDER=base_chains_swapped.txt
+    FAIL: chain 5 position 100: flop g_bank[2].u_bank.read_row_c2[3]$_DFF_P_ in the order file, flop g_bank[2].u_bank.read_row_c2[4]$_DFF_P_ in the netlist
+    scan_shift: FAIL (1 findings, 21 s)
+
+The drop's final layout of run drop-1 passed in the same way, with the order of run views-3.
 
 Final RTL drop
 --------------
