@@ -80,7 +80,7 @@ ECO_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_SPEF ?= $(RESULTS)/6_final.spef
 
 .PHONY: all ci synth floorplan place groute-trial cts route finish eco signoff revision-signoff final-checks equiv early \
-	check-floorplan check-vt bench bench-4state function model clean drop-sources FORCE
+	check-floorplan check-spares check-vt bench bench-4state function model clean drop-sources FORCE
 .DELETE_ON_ERROR:
 all: check-floorplan equiv early check-vt
 
@@ -122,6 +122,8 @@ $(STAMPS)/early.sha: $(PLACED_DEF) constraints/flow.sdc constraints/func.sdc con
 	$(call digest)
 $(STAMPS)/check-floorplan.sha: $(PLACED_DEF) scripts/check_floorplan $(FLOW_SETTINGS) FORCE
 	$(call digest,$(UTILIZATION))
+$(STAMPS)/check-spares.sha: $(PLACED_DEF) scripts/check_spares FORCE
+	$(call digest)
 
 # final RTL drop
 # drop-sources copies rtl/, tb/, model/ and design.json to build/drop/src and
@@ -134,7 +136,7 @@ DROP_PATCH_ORDER = design rtl model tb
 DROP_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/drop/$(name).patch)
 DROP_PATCHES = $(wildcard $(DROP_NAMED)) $(sort $(filter-out $(DROP_NAMED),$(wildcard eco/drop/*.patch)))
 BASE_SOURCES = design.json $(sort $(shell find rtl tb model -type f))
-DROP_TARGETS = synth floorplan place groute-trial cts route finish eco equiv early check-floorplan check-vt \
+DROP_TARGETS = synth floorplan place groute-trial cts route finish eco equiv early check-floorplan check-spares check-vt \
 	function revision-signoff final-checks scan-shift xprop clock-report views
 .PHONY: $(addprefix drop-,$(DROP_TARGETS))
 
@@ -232,12 +234,14 @@ revision-signoff: $(ECO_RESULTS)/6_final.gds
 		exit $$status
 
 # the project's own checks on the final layout, each on its own so that -k runs all
-FINAL_CHECKS = final-check-floorplan final-check-vt final-scan-shift final-xprop final-clock-report
+FINAL_CHECKS = final-check-floorplan final-check-spares final-check-vt final-scan-shift final-xprop final-clock-report
 .PHONY: $(FINAL_CHECKS)
 final-checks: $(FINAL_CHECKS)
 final-check-floorplan: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/check_floorplan --def $(ECO_RESULTS)/6_final.def --config $(FLOW_CONFIG) --lef-dir $(PLATFORM_DIR)/lef \
 		--utilization $(UTILIZATION)
+final-check-spares: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/check_spares --def $(ECO_RESULTS)/6_final.def --lef-dir $(PLATFORM_DIR)/lef
 final-check-vt: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/check_vt $(ECO_RESULTS)/6_final.def
 final-scan-shift: $(ECO_RESULTS)/6_final.gds
@@ -264,6 +268,12 @@ check-floorplan: $(STAMPS)/check-floorplan.done
 $(STAMPS)/check-floorplan.done: $(STAMPS)/check-floorplan.sha
 	python3 scripts/check_floorplan --def $(PLACED_DEF) --config $(FLOW_CONFIG) --lef-dir $(PLATFORM_DIR)/lef \
 		--utilization $(UTILIZATION)
+	touch $@
+
+# spare-cell groups: composition, distance from every row, use
+check-spares: $(STAMPS)/check-spares.done
+$(STAMPS)/check-spares.done: $(STAMPS)/check-spares.sha
+	python3 scripts/check_spares --def $(PLACED_DEF) --lef-dir $(PLATFORM_DIR)/lef
 	touch $@
 
 # threshold-voltage mix of the placed design

@@ -65,6 +65,7 @@ Check                             What it does
 ``make clock-report``             insertion delay and skew per corner at the port and crossing registers, and the SRAM clock lead at FF
 ``make check-floorplan``          utilization, keep-outs, pin sides, order and layers, macro orientation, chains and routing layers
 ``scripts/check_vt``              SLVT share against 28% of cells, LVT and SLVT only
+``make check-spares``             spare-cell groups: each group's composition, the distance from every point of the rows to the nearest group centre, in the dense region too, and the count, area, share and use of the spare cells
 ``make views``, chain order       traces every chain on the final database and compares the order file with the chains of the netlist view, which the scan shift then flushes
 ================================  ================================================================================================
 
@@ -90,6 +91,21 @@ The same comparison was run on the base's final layout of run hold-3. The scan s
     scan_shift: FAIL (1 findings, 21 s)
 
 The drop's final layout of run drop-1 passed in the same way, with the order of run views-3.
+
+The spare-cell check passes on ``spares_three_groups.def``, four rows 60 um long with three spare groups about 20 um apart, one of whose gates is in use. Its copy ``spares_group_missing.def`` lacks the middle group and fails on both distance rules. Both are run with a dense region inside their rows, because the default region lies outside them::
+
+    $ python3 scripts/check_spares --def tests/cases/spares_group_missing.def \
+        --lef-dir $FLOW_HOME/platforms/asap7/lef --dense-region 22,2.16,42,3.24
+    ...
+    spare share 88.45% of 4.4 um2 of cell area, 36 of 39 cells
+    in use 1 of 34 spare gates and flops (tie cells aside): spare_g03_nand2_1
+    pass: 0 cells named spare_ outside the pattern spare_g<NN>_<kind>
+    pass: 2 spare groups (g01 g03), each holding the composition of 18 cells
+    FAIL: standard-cell area within 16 um of a group centre: worst 19.78 um at (31.44, 3.24), nearest group g01 at (11.67, 2.67), 488 points on a 0.5 um grid
+    FAIL: dense region 22,2.16,42,3.24 within 12 um of a group centre: worst 19.84 um at (31.50, 3.24), nearest group g01 at (11.67, 2.67), 164 points on a 0.5 um grid
+    check_spares: FAIL (2 passed, 2 failed)
+
+No layout holds spare cells yet. The check fails on the placed and final layouts of both revisions (runs hold-3 and drop-1) with ``FAIL: no spare cell found``, so ``make final-checks`` fails on them until spares are placed.
 
 Final RTL drop
 --------------
