@@ -56,3 +56,7 @@ endef
 
 # four-state simulation: the top module follows, then sources and plusargs
 SIMULATE = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top
+
+# synthesis of the logic of a metal-only patch onto the masters of the spare
+# cells alone: NETLIST TOP SOURCE MASTERS..
+PATCH_SYNTH = gatesyn --run-record $(REHEARSAL_WORK)/patch_run.json tools/patch_synth.tcl
