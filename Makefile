@@ -67,10 +67,10 @@ EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz 
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-FLOOR_SCRIPTS = $(FLOW_SETTINGS) flow/rc.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
-CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl flow/scan_reorder.tcl
-ROUTE_SCRIPTS = flow/fastroute.tcl flow/groute_repair.tcl flow/hold_repair.tcl
+FLOOR_SCRIPTS = $(FLOW_SETTINGS) flow/rc.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/padding.tcl flow/global_place_finish.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
+CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl flow/scan_reorder.tcl flow/hold_repair.tcl
+ROUTE_SCRIPTS = flow/padding.tcl flow/fastroute.tcl flow/groute_repair.tcl flow/hold_repair.tcl
 FINISH_SCRIPTS = flow/final_checks.tcl flow/clock_report.tcl flow/picture.tcl
 FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_GDS = $(RESULTS)/6_final.gds
@@ -114,7 +114,7 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(ROUTE_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha $(FINISH_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
-$(STAMPS)/eco.sha: $(STAMPS)/finish.sha flow/eco.tcl flow/hold_repair.tcl FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/finish.sha flow/eco.tcl flow/hold_repair.tcl flow/padding.tcl FORCE
 	$(call digest,$(FLOW) $(ECO_SPEF))
 $(STAMPS)/equivalence.sha: $(PLACED_NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call digest,$(PARAMETERS))

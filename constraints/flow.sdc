@@ -20,6 +20,16 @@ create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_per
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# phase between the clock ports
+# The chip may deliver axi_clk up to 30 ps ahead of or behind clk, at every
+# corner, skew and jitter included. Every check between the two clocks carries
+# that on top of the uncertainty above, in both directions.
+set port_phase 30
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {28 + $port_phase}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $port_phase}]
+}
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -196,6 +196,8 @@ Each domain has its reset input and one registered copy. Ready registers are cle
 
 Scan shift runs both clocks at 100 MHz in phase with ``scan_en`` high. The SRAM chip enables are held low and every clock gate is open.
 
+The chip may deliver ``axi_clk`` up to 30 ps ahead of or behind ``clk`` at the ports, at every corner, with skew and jitter between the two included. The constraints add these 30 ps to the uncertainty of every setup and hold check between the clocks (58 ps for setup, 38 ps for hold), so that the block is timed for any phase in that window. The hold of the crossing paths is met at their sources: after the clock tree, each register that launches into the other domain with less hold slack than 10 ps gets delay cells (HB1xp67) on its output, ahead of all its loads, and the ECO on the routed layout does the same on extracted wires before the general hold repair. One delay then serves every crossing endpoint of that register rather than a buffer in front of each. The project's clock report measures the window on each final layout as the 30 ps plus the worst hold slack of the paths into and out of ``axi_clk``, with their setup slack, and fails below 30 ps.
+
 Floorplan
 ---------
 
@@ -287,6 +289,37 @@ Scan
 ~~~~
 
 Every flip-flop is a scan flop. Synthesis maps only to flip-flops that have scan twins, and the twins are swapped in after the floorplan. After global placement the flops are stitched into 16 chains by location, with lengths within 5% of each other (819 or 820 flops in the first placement of the 246 um outline, 708 or 709 in the base revision and 750 or 751 in the drop). A chain that passes from one clock domain to the other does so through a lockup latch. Stitching by location after placement follows Post-placement scan chain reordering, sections 2 and 3: neighbouring flops in a chain shorten the scan wires and remove most of the hold fixing that a logical order would need. Once the clock tree is built, the chains are stitched again, depth first down each tree, so that neighbours in a chain share a leaf net and the derate of the fast corner leaves their shift paths alone. The stitch by location had left about half the shift paths across branches of the tree, and the hold repair after the tree put 1,312 buffers on them in the first signed-off base layout (signoff-6), against 4 after the second stitch (run hold-1). The ports and the chain lengths stay. The order handed to ATPG is the one traced on the final database (``cc_engine_scan_chains.txt``, written by ``make views``), following Post-placement scan chain reordering, sections 4 and 5, on handing a new order to ATPG and on a further reorder after the clock tree. The scan shift check on the final layout traces the order in the same way and compares the netlist with it. The restitch also writes its order among the flow's reports (``4_scan_chains.txt``) as a record of the flow, which no check or view reads. Clock gates are ICG cells behind ``cc_clock_gate`` with their test enable on ``scan_en``.
+
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry spare cells, so that a change found after the base layers are fixed (the approval of the drop's profile register map is the one expected) can be made in metal alone. The cells are chosen for the changes that such a block takes late: register decode and read multiplexing, an added field or flag, an enable, and a setup or hold fix.
+
+=====================  ================  =================  ==========================================
+Cell                   In a group        In a register      Use
+                                         group
+=====================  ================  =================  ==========================================
+INVx2                  2                 4                  inversion, small buffering
+BUFx2                  1                 1                  buffering, a setup fix
+HB1xp67                1                 2                  hold fix
+NAND2x1, NOR2x1        2 each            4 each             decode
+AND2x2                 1                 4                  decode
+OR2x2                  1                 2                  merging a read value
+AO21x1                 1                 2                  merging a read value, an enable
+AOI21x1, OAI21x1       1 each            1 each             decode, gating
+AO22x1                 1                 2                  two-way multiplexing
+AOI22x1                1                 1                  two-way multiplexing, inverted
+XOR2x1                 1                 1                  compare, toggle
+SDFHx1                 1                 2                  an added register bit
+TIELOx1                1                 1                  the tie of the group's inputs
+total                  18 cells          32 cells
+=====================  ================  =================  ==========================================
+
+Forty groups are laid on the rows: ten by three at an even pitch (22.4 by 21.6 um), and ten more where four of those meet over the register block and the AXI4-Lite slave, between x 20 and 136 um and y 8 and 52 um (the dense region). Groups whose centre lies in the dense region hold the register composition, because a change of the register map is mostly address decode and read multiplexing. Every point of the rows then has a group centre within 17 um, and every point of the dense region within 13 um. Twenty groups hold each composition, 1,000 cells in all, of about 100 um2, or 0.6% of the core less the SRAMs. The count follows from the plan alone and was not set to reach a utilization. Each group sits in two neighbouring rows.
+
+The spares are placed after global placement, ahead of the scan stitch, and fixed in place. Every input of a spare gate is tied low through its group's tie cell, the outputs are left open, and the gates, the tie cells and the tie nets are under dont_touch, so that no repair removes, resizes or buffers them. The spare flip-flops stay free of dont_touch, because the tree builder must connect their clock pins: they sit on ``clk`` and are sinks of its tree. Their data inputs are tied low, and their scan enable and scan input are wired as every other flop's, so they are stitched into the chains by location and again in the tree's order. Full scan therefore holds with the spares: each spare flop shifts in its chain and is tested as one, and a spare flop taken by a metal-only change keeps its chain and scan enable, so the new register bit is a scan flop from the start. The chain lengths include the spare flops. A spare flop is a ``clk`` register, and an ``axi_clk`` register added by a change would have to move its clock pin to an ``axi_clk`` leaf net, which no rehearsal has tried.
+
+The project's spare check reads the spares from a layout's DEF, checks each group's composition, and fails on a point of the rows farther than 17 um from a group centre, or of the dense region farther than 13 um (scripts/check_spares, in the final checks of both revisions).
 
 Retiming
 ~~~~~~~~

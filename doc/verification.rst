@@ -101,8 +101,8 @@ The spare-cell check passes on ``spares_three_groups.def``, four rows 60 um long
     in use 1 of 34 spare gates and flops (tie cells aside): spare_g03_nand2_1
     pass: 0 cells named spare_ outside the pattern spare_g<NN>_<kind>
     pass: 2 spare groups (g01 g03), each holding the composition of 18 cells
-    FAIL: standard-cell area within 16 um of a group centre: worst 19.78 um at (31.44, 3.24), nearest group g01 at (11.67, 2.67), 488 points on a 0.5 um grid
-    FAIL: dense region 22,2.16,42,3.24 within 12 um of a group centre: worst 19.84 um at (31.50, 3.24), nearest group g01 at (11.67, 2.67), 164 points on a 0.5 um grid
+    FAIL: standard-cell area within 17 um of a group centre: worst 19.78 um at (31.44, 3.24), nearest group g01 at (11.67, 2.67), 488 points on a 0.5 um grid
+    FAIL: dense region 22,2.16,42,3.24 within 13 um of a group centre: worst 19.84 um at (31.50, 3.24), nearest group g01 at (11.67, 2.67), 164 points on a 0.5 um grid
     check_spares: FAIL (2 passed, 2 failed)
 
 No layout holds spare cells yet. The check fails on the placed and final layouts of both revisions (runs hold-3 and drop-1) with ``FAIL: no spare cell found``, so ``make final-checks`` fails on them until spares are placed.

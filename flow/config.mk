@@ -40,8 +40,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_finish.tcl
 export POST_RESIZE_TCL = flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_checks.tcl
 
 # corners
@@ -66,12 +67,18 @@ export POST_CTS_TCL = flow/cts_finish.tcl
 export SRAM_CLOCK_LEAD_SLOW = 100
 export SRAM_CLOCK_LEAD_FAST = 50
 export HOLD_SLACK_MARGIN = 5
+# Paths between clk and axi_clk carry the ports' phase allowance in the
+# constraints, and their hold is met at the launching registers with delay
+# cells before the general repair runs.
+export CROSSING_HOLD_MARGIN = 10
+export CROSSING_DELAY_CELL = HB1xp67_ASAP7_75t_L
 
 # global route
 # The stock repair on global-route wires is skipped and the hook repairs in
 # its place, because the stock hold repair pads many endpoints that meet the
 # margin.
 export FASTROUTE_TCL = flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/padding.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/groute_repair.tcl
 

@@ -1,4 +1,5 @@
 source flow/clock_report.tcl
+source flow/hold_repair.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -132,6 +133,12 @@ report_clock_structure $::env(REPORTS_DIR)/4_clock_tree.rpt
 # scan chains again, now in the order of the built tree
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
+
+# crossing hold at the sources, with the phase that the constraints allow
+# between the clock ports
+set crossing_delays [delay_crossing_sources $::env(CROSSING_HOLD_MARGIN) crossing_delay \
+  {estimate_parasitics -placement}]
+utl::info FLW 965 "$crossing_delays delay cells at the crossing sources"
 
 # repair at both corners
 proc hold_failures {corner} {

@@ -1,6 +1,7 @@
 # Clock wires are estimated on M5, where the tree routes, rather than by the
 # platform's figure, which is about three times M5's resistance.
 set_wire_rc -clock -layer M5
+source flow/padding.tcl
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a tree of their own, balanced against

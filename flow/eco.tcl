@@ -4,6 +4,7 @@ source flow/hold_repair.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
+source flow/padding.tcl
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -72,6 +73,8 @@ repair_design
 if {[failing max [lindex $corners 0] 0] || [failing max [lindex $corners 1] 0]} {
   repair_timing -setup -setup_margin 0
 }
+set crossing_delays [delay_crossing_sources $::env(CROSSING_HOLD_MARGIN) eco_crossing_delay {}]
+puts $report "\ndelay cells at the crossing sources: $crossing_delays"
 set hold_buffers [buffer_hold_endpoints $::env(HOLD_SLACK_MARGIN) eco_hold]
 puts $report "\nhold buffers: $hold_buffers, endpoints still under the margin: [llength [hold_endpoints $::env(HOLD_SLACK_MARGIN)]]"
 

@@ -6,7 +6,8 @@ source flow/rc.tcl
 # kept. It routes the placed design as it stands, clock nets included, with
 # the capacity margin of the later flow.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 set report $::env(REPORTS_DIR)/groute_trial_congestion.rpt
 file delete $report
 global_route -verbose -allow_congestion -critical_nets_percentage 0 -congestion_iterations 50 \

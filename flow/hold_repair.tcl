@@ -46,3 +46,58 @@ proc buffer_hold_endpoints {margin prefix} {
   }
   return $count
 }
+
+# The constraints charge the phase that the chip may leave between the clock
+# ports to every path between the domains. A register that launches into the
+# other domain with less hold slack than the margin gets delay cells on its
+# output, ahead of all its loads, so that one delay serves each of its
+# crossing endpoints rather than a buffer in front of each.
+proc crossing_hold {pin to} {
+  set worst ""
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -from [get_property $pin instance] -to [get_clocks $to] -scene [$scene name]] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+proc crossing_starts {from to margin} {
+  set starts [dict create]
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+      -group_path_count 100000 -endpoint_path_count 100 -slack_max $margin -scene [$scene name]] {
+      set start [get_property $path startpoint]
+      dict set starts [get_full_name $start] $start
+    }
+  }
+  dict values $starts
+}
+
+proc delay_crossing_sources {margin prefix estimate} {
+  set count 0
+  foreach {from to} {axi_clk clk clk axi_clk} {
+    foreach pin [crossing_starts $from $to $margin] {
+      set slack [crossing_hold $pin $to]
+      if {$slack eq "" || $slack >= $margin} continue
+      set before $slack
+      set output $pin
+      set delays {}
+      for {set added 0} {$added < 6 && $slack < $margin} {incr added} {
+        set name ${prefix}_$count
+        set delay [insert_buffer -net [get_nets -of_objects $output] -buffer_cell $::env(CROSSING_DELAY_CELL) \
+          -buffer_name $name -net_name $name]
+        lappend delays $delay
+        set output [get_pins -of_objects $delay -filter "direction == output"]
+        incr count
+        {*}$estimate
+        set slack [crossing_hold $pin $to]
+      }
+      foreach delay $delays { set_dont_touch $delay }
+      utl::info FLW 964 [format "%s to %s from %s: hold %.1f ps, %.1f ps after %d delay cells" \
+        $from $to [get_full_name $pin] $before $slack $added]
+    }
+  }
+  return $count
+}

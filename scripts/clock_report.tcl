@@ -4,6 +4,7 @@ set sdc_file $::env(CLOCK_SDC)
 set work [expr {[info exists ::env(CLOCK_WORK)] ? $::env(CLOCK_WORK) : "build/checks/clock_report"}]
 set port_skew_limit 30.0
 set sram_lead_limit 50.0
+set phase_window_limit 30.0
 set tree_fanout_limit 32
 set findings {}
 set notes {}
@@ -209,6 +210,35 @@ if {[catch {
     # clk and axi_clk crossing
     dict for {label pins} $crossing {
       lappend report [summary_line "$scene $label" [late_arrivals $pins $scene]]
+    }
+  }
+
+  # phase window between the clock ports
+  # The constraints add the phase allowance to the uncertainty of every check
+  # between the clocks, so the block takes the allowance plus the worst hold
+  # slack: lag of axi_clk from the paths into axi_clk, lead from those out of it.
+  set sdc_text [read [set stream [open constraints/flow.sdc]]]
+  close $stream
+  if {![regexp -line {^set port_phase (\d+(?:\.\d+)?)$} $sdc_text -> allowance]} {
+    error "constraints/flow.sdc sets no port_phase"
+  }
+  lappend report ""
+  lappend report [format "%-44s %8s %8s %8s" "phase window in ps" "hold" "setup" "window"]
+  foreach scene {ss ff} {
+    foreach {from to side} {clk axi_clk lag axi_clk clk lead} {
+      set slacks {}
+      foreach delay {min max} {
+        set paths [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -scene $scene]
+        if {![llength $paths]} { error "no $delay path from $from to $to at $scene" }
+        lappend slacks [get_property [lindex $paths 0] slack]
+      }
+      lassign $slacks hold setup
+      set window [expr {$allowance + $hold}]
+      lappend report [format "%-44s %8.1f %8.1f %8.1f" "$scene $side of axi_clk ($from to $to)" $hold $setup $window]
+      if {$window < $phase_window_limit || $setup < 0} {
+        lappend findings [format "%s: axi_clk %s of %.1f ps (%s paths), setup slack %.1f ps, against %.0f ps" \
+          $scene $side $window "$from to $to" $setup $phase_window_limit]
+      }
     }
   }
 

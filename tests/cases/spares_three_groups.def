@@ -12,7 +12,7 @@ ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1112 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 1112 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 2700 N DO 1112 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 2160 2970 FS DO 1112 BY 1 STEP 54 0 ;
-COMPONENTS 61 ;
+COMPONENTS 75 ;
     - PHY_EDGE_ROW_0_Left_0 TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 2160 2160 ) N ;
     - PHY_EDGE_ROW_1_Left_1 TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 2160 2430 ) FS ;
     - PHY_EDGE_ROW_2_Left_2 TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 2160 2700 ) N ;
@@ -74,6 +74,20 @@ COMPONENTS 61 ;
     - spare_g03_xor2 XOR2x1_ASAP7_75t_L + PLACED ( 51300 2970 ) FS ;
     - spare_g03_flop SDFHx1_ASAP7_75t_L + PLACED ( 51948 2970 ) FS ;
     - spare_g03_tie TIELOx1_ASAP7_75t_L + PLACED ( 53298 2970 ) FS ;
+    - spare_g02_inv_3 INVx2_ASAP7_75t_L + PLACED ( 33600 2160 ) N ;
+    - spare_g02_inv_4 INVx2_ASAP7_75t_L + PLACED ( 33816 2160 ) N ;
+    - spare_g02_hb_2 HB1xp67_ASAP7_75t_L + PLACED ( 34032 2160 ) N ;
+    - spare_g02_nand2_3 NAND2x1_ASAP7_75t_L + PLACED ( 34248 2160 ) N ;
+    - spare_g02_nand2_4 NAND2x1_ASAP7_75t_L + PLACED ( 34572 2160 ) N ;
+    - spare_g02_nor2_3 NOR2x1_ASAP7_75t_L + PLACED ( 34896 2160 ) N ;
+    - spare_g02_nor2_4 NOR2x1_ASAP7_75t_L + PLACED ( 35220 2160 ) N ;
+    - spare_g02_and2_2 AND2x2_ASAP7_75t_L + PLACED ( 35544 2160 ) N ;
+    - spare_g02_and2_3 AND2x2_ASAP7_75t_L + PLACED ( 35868 2160 ) N ;
+    - spare_g02_and2_4 AND2x2_ASAP7_75t_L + PLACED ( 36192 2160 ) N ;
+    - spare_g02_or2_2 OR2x2_ASAP7_75t_L + PLACED ( 33600 2430 ) FS ;
+    - spare_g02_ao21_2 AO21x1_ASAP7_75t_L + PLACED ( 33924 2430 ) FS ;
+    - spare_g02_ao22_2 AO22x1_ASAP7_75t_L + PLACED ( 34248 2430 ) FS ;
+    - spare_g02_flop_2 SDFHx1_ASAP7_75t_L + PLACED ( 34734 2430 ) FS ;
 END COMPONENTS
 PINS 4 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -94,7 +108,7 @@ PINS 4 ;
         + FIXED ( 23058 5365 ) N ;
 END PINS
 NETS 12 ;
-    - clk ( PIN clk ) ( u_regs.ctrl_q CLK ) ( spare_g01_flop CLK ) ( spare_g02_flop CLK ) ( spare_g03_flop CLK )
+    - clk ( PIN clk ) ( u_regs.ctrl_q CLK ) ( spare_g01_flop CLK ) ( spare_g02_flop CLK ) ( spare_g02_flop_2 CLK ) ( spare_g03_flop CLK )
       + USE CLOCK ;
     - rst_n ( PIN rst_n ) ( u_regs._0412_ A ) ( spare_g03_nand2_1 B ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_regs.ctrl_q SE ) + USE SIGNAL ;
@@ -122,7 +136,8 @@ NETS 12 ;
       ( spare_g02_oai21 B ) ( spare_g02_ao22 A1 ) ( spare_g02_ao22 A2 ) ( spare_g02_ao22 B1 )
       ( spare_g02_ao22 B2 ) ( spare_g02_aoi22 A1 ) ( spare_g02_aoi22 A2 ) ( spare_g02_aoi22 B1 )
       ( spare_g02_aoi22 B2 ) ( spare_g02_xor2 A ) ( spare_g02_xor2 B ) ( spare_g02_flop D ) ( spare_g02_flop SI )
-      ( spare_g02_flop SE ) + USE SIGNAL ;
+      ( spare_g02_flop SE )
+      ( spare_g02_inv_3 A ) ( spare_g02_inv_4 A ) ( spare_g02_hb_2 A ) ( spare_g02_nand2_3 A ) ( spare_g02_nand2_3 B ) ( spare_g02_nand2_4 A ) ( spare_g02_nand2_4 B ) ( spare_g02_nor2_3 A ) ( spare_g02_nor2_3 B ) ( spare_g02_nor2_4 A ) ( spare_g02_nor2_4 B ) ( spare_g02_and2_2 A ) ( spare_g02_and2_2 B ) ( spare_g02_and2_3 A ) ( spare_g02_and2_3 B ) ( spare_g02_and2_4 A ) ( spare_g02_and2_4 B ) ( spare_g02_or2_2 A ) ( spare_g02_or2_2 B ) ( spare_g02_ao21_2 A1 ) ( spare_g02_ao21_2 A2 ) ( spare_g02_ao21_2 B ) ( spare_g02_ao22_2 A1 ) ( spare_g02_ao22_2 A2 ) ( spare_g02_ao22_2 B1 ) ( spare_g02_ao22_2 B2 ) ( spare_g02_flop_2 D ) + USE SIGNAL ;
     - spare_g02_inv_1_y ( spare_g02_inv_1 Y ) + USE SIGNAL ;
     - spare_g03_lo ( spare_g03_tie L ) ( spare_g03_inv_1 A ) ( spare_g03_inv_2 A ) ( spare_g03_buf A )
       ( spare_g03_hb A ) ( spare_g03_nand2_2 A )
