@@ -273,3 +273,43 @@ one flow's ACKs changing class                            each ACK uses its own 
 ========================================================  ==================================================================
 
 Resets are as in the base. ``rst_n`` returns every profile to its reset values. A profile access that reaches the ``clk`` domain while it is in reset or sweeping, or that was handed over and not yet answered when ``rst_n`` fell, completes with SLVERR and has no effect. A profile write handed over before ``axi_rst_n`` completes in the ``clk`` domain and takes effect, and its response is discarded. An access offered in the first cycle after the sweep ends is carried out normally.
+
+Rehearsal change
+----------------
+
+The rehearsal change rehearses the metal-only ECO path on the final RTL drop with one change of the kind that the approval of the drop's profile register map could bring. No customer asked for it, and it ships in no revision. It is implemented on the drop's routed layout with spare cells only. The ports, descriptor, rate update, ordering, resets and every register not listed here are those of the drop.
+
+Register map of the rehearsal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The profile window moves from 0x100 to 0x200. Profile ``p`` (0 to 7) occupies the 32 bytes from ``0x200 + 0x20 x p``, with the fields of the drop's profile table at the same offsets inside it, so profile 0 is at 0x200 to 0x210 and profile 7 at 0x2E0 to 0x2F0. A new read-only register holds the profile status.
+
+==================  ==============  ====  =====  ==================================================================
+Offset              Name            Type  Reset  Function in the rehearsal change
+==================  ==============  ====  =====  ==================================================================
+0x070               PROFILE_STATUS  RO    0      [2:0] profile of the last write through a profile's own offsets that was answered OKAY, [8] set by the first such write after ``rst_n`` and held until ``rst_n``
+0x100 to 0x1FC      .               .     .      not decoded
+0x200 + 0x20 x p    profile ``p``   RW    .      the drop's profile registers, +0x00 BASE_TARGET to +0x10 DECREASE_CAP, +0x14 to +0x1C not decoded
+==================  ==============  ====  =====  ==================================================================
+
+Offsets 0x100 to 0x1FF answer SLVERR with no effect and read data 0, as every undecoded offset does. ID stays 0x43430200 and CONFIG 0x00086006, so software cannot tell the rehearsal change from the drop by them. A change that shipped would also change the revision in ID. The rehearsal leaves ID as the drop's so that its patch stays minimal.
+
+Profile status
+~~~~~~~~~~~~~~
+
+``PROFILE_STATUS`` takes its new value at the edge at which the written profile register takes its own, so a read issued after the write's response returns it. A write that is answered OKAY counts even when all its byte enables are low. The status is left as it is by:
+
+* a write to a base offset that reaches all profiles (``FABRIC_BASE``, ``HOP_STEP``, ``INCREASE_STEP``, ``DECREASE_GAIN``, ``DECREASE_CAP``);
+* every write answered SLVERR, at an undecoded offset (0x100 to 0x1FF, +0x14 to +0x1C of a profile) or refused while the ``clk`` domain is in reset or sweeping;
+* a write to ``PROFILE_STATUS``, which answers SLVERR with no effect, as a write to every read-only register does.
+
+``rst_n`` returns the status to 0 with every other ``clk``-domain register. ``axi_rst_n`` leaves it as it is.
+
+========================================================  ==================================================================
+Requests that meet                                        Outcome
+========================================================  ==================================================================
+profile write and a read of ``PROFILE_STATUS``            the slave handles one transaction at a time, so the read returns the status before or after the write in the order the slave took them
+profile write and ``rst_n``                               as for the profile register. A write that takes effect before the reset is cleared by it, and a write answered SLVERR leaves the status at 0
+profile write handed over before ``axi_rst_n``            the write completes in the ``clk`` domain and sets the status, and its response is discarded
+read of ``PROFILE_STATUS`` and ``rst_n``                  a read answered before the reset takes effect returns the status from before it, one answered after the sweep returns 0 or the status of a write made after the sweep
+========================================================  ==================================================================

@@ -383,3 +383,8 @@ Build
 ~~~~~
 
 The base's RTL, reference model, testbench and design file stay as they are, and make rebuilds the base from them. The drop's changes to each are patches in ``eco/drop`` that make applies to a copy under ``build/drop/src``, from which the drop is synthesized, laid out and signed off.
+
+Rehearsal change
+----------------
+
+The rehearsal change rehearses the metal-only ECO path on the final RTL drop. No customer asked for it, and it ships in no revision. It moves the profile window from 0x100 to 0x200 and adds the read-only register ``PROFILE_STATUS`` at 0x070, as given in the interface document, section Rehearsal change. In the RTL it changes one constant of the profile decode in ``cc_regs``, adds there four flip-flops that take the profile number and the written flag at the edge at which a profile write takes effect, and adds one entry to the register read multiplexer. It is to be built on the drop's routed layout with spare cells and metal only, so its sign-off configuration keeps the base layers, ports, pins, pin order and outline against the drop's final layout. Its RTL, reference model, testbench and design file changes are patches in ``eco/rehearsal`` that make applies to a copy of the drop's patched sources under ``build/rehearsal/src``.
