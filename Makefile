@@ -4,6 +4,8 @@ TOP = cc_engine
 PARAMETERS = NUM_BANKS=6
 DROP_SOURCES = build/drop/src
 DROP_STAMPS = build/drop/stamps
+REHEARSAL_SOURCES = build/rehearsal/src
+REHEARSAL_STAMPS = build/rehearsal/stamps
 
 # The revision selects the sources, the settings, the layout variant and the
 # folders. The base revision is signed off and builds from the checkout. The
@@ -28,7 +30,7 @@ VIEWS_DIR = build/views/base
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_DIR = build/signoff
 PICTURES = runs/$(TOP)
-EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml,$(wildcard signoff/*))
+EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml,$(wildcard signoff/*))
 else ifeq ($(REVISION),drop)
 DESIGN_JSON = $(DROP_SOURCES)/design.json
 FLOW_CONFIG = flow/drop.mk
@@ -45,10 +47,22 @@ VIEWS_DIR = build/views/drop
 SIGNOFF_CONFIG = signoff/$(TOP)_drop.toml
 SIGNOFF_DIR = build/drop/signoff
 PICTURES = runs/$(TOP)_drop
-EARLY_INPUTS = $(filter-out signoff/$(TOP).toml,$(wildcard signoff/*)) $(DESIGN_JSON)
+EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml,$(wildcard signoff/*)) $(DESIGN_JSON)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
+else ifeq ($(REVISION),rehearsal)
+# The rehearsal change is a metal-only ECO on the drop's layout, so only its
+# function checks and its synthesis run here. Its layout variant is the one
+# that its sign-off configuration names.
+DESIGN_JSON = $(REHEARSAL_SOURCES)/design.json
+VARIANT = rehearsal
+STAMPS = $(REHEARSAL_STAMPS)
+SYNTH_DIR = build/rehearsal/synth
+CHECKS_DIR = build/rehearsal/checks
+SIGNOFF_CONFIG = signoff/$(TOP)_rehearsal.toml
+SIGNOFF_DIR = build/rehearsal/signoff
+$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make rehearsal-sources writes it))
 else
-$(error REVISION is base or drop, not $(REVISION))
+$(error REVISION is base, drop or rehearsal, not $(REVISION))
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -80,7 +94,7 @@ ECO_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(ECO_VARIANT)
 ECO_SPEF ?= $(RESULTS)/6_final.spef
 
 .PHONY: all ci synth floorplan place groute-trial cts route finish eco signoff revision-signoff final-checks equiv early \
-	check-floorplan check-vt bench bench-4state function model clean drop-sources FORCE
+	check-floorplan check-vt bench bench-4state function model clean drop-sources rehearsal-sources FORCE
 .DELETE_ON_ERROR:
 all: check-floorplan equiv early check-vt
 
@@ -98,7 +112,7 @@ $(file >$@.text,$(1))
 @rm -f $@.text
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-$(shell mkdir -p $(STAMPS) $(DROP_STAMPS))
+$(shell mkdir -p $(STAMPS) $(DROP_STAMPS) $(REHEARSAL_STAMPS))
 
 $(STAMPS)/synth.sha: $(RTL) tools/synth.tcl constraints/flow.sdc $(FLOW_SETTINGS) FORCE
 	$(call digest,$(SYNTH) $(TOP) $(PARAMETERS))
@@ -147,6 +161,25 @@ $(DROP_SOURCES)/design.json: $(DROP_STAMPS)/sources.sha
 # the drop's targets: the base's, on the patched copy
 $(addprefix drop-,$(DROP_TARGETS)): drop-%: drop-sources
 	@$(MAKE) --no-print-directory REVISION=drop $*
+
+# rehearsal change
+# rehearsal-sources copies the drop's patched sources to build/rehearsal/src
+# and applies the patches of eco/rehearsal in the drop's order. Its design
+# patch makes the design file name the sources under build/rehearsal/src.
+REHEARSAL_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/rehearsal/$(name).patch)
+REHEARSAL_PATCHES = $(wildcard $(REHEARSAL_NAMED)) \
+	$(sort $(filter-out $(REHEARSAL_NAMED),$(wildcard eco/rehearsal/*.patch)))
+REHEARSAL_TARGETS = synth function
+.PHONY: $(addprefix rehearsal-,$(REHEARSAL_TARGETS))
+
+rehearsal-sources: $(REHEARSAL_SOURCES)/design.json
+$(REHEARSAL_STAMPS)/sources.sha: $(DROP_STAMPS)/sources.sha $(REHEARSAL_PATCHES) scripts/drop_sources FORCE
+	$(call digest,$(REHEARSAL_PATCHES))
+$(REHEARSAL_SOURCES)/design.json: $(REHEARSAL_STAMPS)/sources.sha | $(DROP_SOURCES)/design.json
+	scripts/drop_sources --from $(DROP_SOURCES) --out $(REHEARSAL_SOURCES) $(REHEARSAL_PATCHES)
+
+$(addprefix rehearsal-,$(REHEARSAL_TARGETS)): rehearsal-%: rehearsal-sources
+	@$(MAKE) --no-print-directory REVISION=rehearsal $*
 
 # synthesis
 synth: $(NETLIST)
@@ -280,18 +313,21 @@ bench-4state:
 
 # sign-off's function checks: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_JOBS ?= 8
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function -j $(FUNCTION_JOBS)
 
 # protocol models, outside CI
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	scripts/run_models --mutants
 
-# both revisions' builds, and the layout folder that holds the variants of both
+# both revisions' builds, the rehearsal change's, and the layout folder that
+# holds the variants of both revisions
 clean:
 	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) \
-		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence
+		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence \
+		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth
 
 FORCE:
 
