@@ -30,7 +30,7 @@ gatesyn ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) --threads 8 \
 	$(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
 	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
 perl -0pe 's/,\s*scan_out\b(?=\s*[,)])|\bscan_out\s*,\s*//; s/^(\s*)output(\s.*\bscan_out;)/$$1wire$$2/m' \
-	$(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
