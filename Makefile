@@ -60,6 +60,7 @@ SYNTH_DIR = build/rehearsal/synth
 CHECKS_DIR = build/rehearsal/checks
 SIGNOFF_CONFIG = signoff/$(TOP)_rehearsal.toml
 SIGNOFF_DIR = build/rehearsal/signoff
+EQUIV_DIR = build/rehearsal/equivalence
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make rehearsal-sources writes it))
 else
 $(error REVISION is base, drop or rehearsal, not $(REVISION))
@@ -77,6 +78,7 @@ REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/$(VARIANT)
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_NETLIST = $(RESULTS)/3_place.v
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -261,7 +263,7 @@ signoff:
 
 revision-signoff: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j 8 > $(SIGNOFF_DIR)/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/full.log 2>&1; \
 		status=$$?; tail -1 $(SIGNOFF_DIR)/full.log; \
 		$(MAKE) --no-print-directory -k final-checks || status=1; \
 		exit $$status
@@ -324,6 +326,7 @@ bench-4state:
 # sign-off's function checks: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_JOBS ?= 8
+SIGNOFF_JOBS ?= 8
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function -j $(FUNCTION_JOBS)
 
@@ -501,3 +504,77 @@ unit-picture:
 	$(PICTURE_PYTHON) flow/unit_picture.py $(UNIT_WORK)/units.txt $(UNIT_PICTURE) > $(UNIT_WORK)/placement.txt \
 		|| { cat $(UNIT_WORK)/placement.txt; exit 1; }
 	@cat $(UNIT_WORK)/placement.txt
+
+# metal-only ECO of the rehearsal change on the drop's final layout
+# The patch logic is synthesized onto the masters of the spare cells, each of
+# its cells is given a spare, and only wiring changes: the edits and the
+# routing of the touched nets, a timing check on extracted wires, then the
+# final report and GDS. No cell is added, removed or moved.
+REHEARSAL_WORK = build/rehearsal/eco
+REHEARSAL_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/rehearsal
+REHEARSAL_REPORTS = $(FLOW_DIR)/reports/asap7/$(TOP)/rehearsal
+REHEARSAL_START = $(FINAL_RESULTS_drop)
+SPARE_MASTERS = $(shell awk '/^set (spare|register)_kinds/ { inside = 1; next } /^}/ { inside = 0 } inside { print $$2 }' \
+	flow/spares.tcl | sort -u)
+METAL_ECO_ENV = ECO_SOURCE=$(REHEARSAL_START) ECO_PATCH_NETLIST=$(REHEARSAL_WORK)/patch.v \
+	ECO_BINDINGS=eco/rehearsal/bindings ECO_EDITS=$(REHEARSAL_WORK)/edits.tcl
+METAL_ECO_FLOW = $(METAL_ECO_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/drop.mk \
+	OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_VARIANT=rehearsal
+.PHONY: rehearsal-eco rehearsal-patch rehearsal-route rehearsal-timing rehearsal-equiv rehearsal-signoff
+
+rehearsal-eco: $(REHEARSAL_RESULTS)/6_final.gds
+rehearsal-patch: $(REHEARSAL_RESULTS)/7_1_patch.odb
+rehearsal-route: $(REHEARSAL_RESULTS)/7_2_route.odb
+rehearsal-timing: $(REHEARSAL_RESULTS)/6_1_fill.odb
+
+# The stages redo when the drop's final layout changes in content.
+$(REHEARSAL_WORK)/start.sha: FORCE
+	@mkdir -p $(@D)
+	@[ -f $(REHEARSAL_START)/6_final.odb ] || { echo "rehearsal: the drop's final layout is missing (make drop-eco)"; exit 1; }
+	@sha256sum $(REHEARSAL_START)/6_final.odb $(REHEARSAL_START)/6_1_fill.sdc $(REHEARSAL_START)/6_final.spef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# stage 1: the patch logic on the spare masters, mapped onto spares
+# Synthesis maps the patch's flip-flops to the plain twin of the spare scan
+# flop, which the mapping gives a spare scan flop.
+$(REHEARSAL_WORK)/patch.v: eco/rehearsal/delta.sv flow/spares.tcl tools/patch_synth.tcl
+	mkdir -p $(@D)
+	$(PATCH_SYNTH) $@ cc_rehearsal_delta eco/rehearsal/delta.sv $(patsubst SDFHx1,DFFHQNx1,$(SPARE_MASTERS)) \
+		> $(REHEARSAL_WORK)/patch_synth.log 2>&1 \
+		|| { tail -20 $(REHEARSAL_WORK)/patch_synth.log; exit 1; }
+$(REHEARSAL_RESULTS)/7_1_patch.odb $(REHEARSAL_WORK)/edits.tcl: $(REHEARSAL_WORK)/patch.v eco/rehearsal/bindings \
+		flow/metal_eco_map.tcl flow/metal_eco_edit.tcl $(REHEARSAL_WORK)/start.sha
+	rm -rf $(REHEARSAL_RESULTS) $(REHEARSAL_REPORTS) && mkdir -p $(REHEARSAL_RESULTS)
+	$(METAL_ECO_FLOW) run RUN_SCRIPT=flow/metal_eco_map.tcl > $(REHEARSAL_WORK)/patch.log 2>&1 \
+		|| { tail -20 $(REHEARSAL_WORK)/patch.log; exit 1; }
+	@cat $(REHEARSAL_REPORTS)/7_1_patch.rpt
+
+# stage 2: the edits on the routed database and the touched nets routed again
+$(REHEARSAL_RESULTS)/7_2_route.odb: $(REHEARSAL_RESULTS)/7_1_patch.odb flow/metal_eco_route.tcl flow/fastroute.tcl
+	$(METAL_ECO_FLOW) run RUN_SCRIPT=flow/metal_eco_route.tcl > $(REHEARSAL_WORK)/route.log 2>&1 \
+		|| { tail -20 $(REHEARSAL_WORK)/route.log; exit 1; }
+	@grep -h "FLW-0981\|Number of violations" $(REHEARSAL_WORK)/route.log | tail -2
+
+# stage 3: timing on extracted wires
+$(REHEARSAL_RESULTS)/6_1_fill.odb: $(REHEARSAL_RESULTS)/7_2_route.odb flow/metal_eco_timing.tcl flow/hold_repair.tcl
+	$(METAL_ECO_FLOW) run RUN_SCRIPT=flow/metal_eco_timing.tcl > $(REHEARSAL_WORK)/timing.log 2>&1 \
+		|| { tail -20 $(REHEARSAL_WORK)/timing.log; exit 1; }
+	@sed -n '1,10p' $(REHEARSAL_REPORTS)/7_3_timing.rpt
+
+# stage 4: final report and GDS
+$(REHEARSAL_RESULTS)/6_final.gds: $(REHEARSAL_RESULTS)/6_1_fill.odb
+	$(METAL_ECO_FLOW) do-6_report do-gds > $(REHEARSAL_WORK)/finish.log 2>&1 || { tail -20 $(REHEARSAL_WORK)/finish.log; exit 1; }
+	@cat $(REHEARSAL_REPORTS)/6_timing.rpt
+
+# equivalence of the patched netlist with the rehearsal RTL, before routing
+rehearsal-equiv: rehearsal-sources $(REHEARSAL_RESULTS)/7_1_patch.odb
+	@$(MAKE) --no-print-directory REVISION=rehearsal equiv-netlist EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v
+.PHONY: equiv-netlist
+equiv-netlist:
+	$(EQUIV_RECIPE)
+
+# the rehearsal's sign-off, on the patched layout
+rehearsal-signoff: rehearsal-sources rehearsal-synth $(REHEARSAL_RESULTS)/6_final.gds
+	mkdir -p build/rehearsal/signoff
+	signoff run signoff/$(TOP)_rehearsal.toml --out build/rehearsal/signoff/full -j $(SIGNOFF_JOBS) > build/rehearsal/signoff/full.log 2>&1; \
+		status=$$?; tail -1 build/rehearsal/signoff/full.log; exit $$status

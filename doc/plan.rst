@@ -315,7 +315,7 @@ TIELOx1                1                 1                  the tie of the group
 total                  18 cells          32 cells
 =====================  ================  =================  ==========================================
 
-Forty groups are laid on the rows: ten by three at an even pitch (22.4 by 21.6 um), and ten more where four of those meet over the register block and the AXI4-Lite slave, between x 20 and 136 um and y 8 and 52 um (the dense region). Groups whose centre lies in the dense region hold the register composition, because a change of the register map is mostly address decode and read multiplexing. Every point of the rows then has a group centre within 17 um, and every point of the dense region within 13 um. Twenty groups hold each composition, 1,000 cells in all, of about 100 um2, or 0.6% of the core less the SRAMs. The count follows from the plan alone and was not set to reach a utilization. Each group sits in two neighbouring rows.
+Forty groups are laid on the rows: ten by three at an even pitch (22.4 by 21.6 um), and ten more where four of those meet between x 20 and 136 um and y 8 and 52 um, over the register block and the AXI4-Lite slave. The twenty groups whose centre lies in that area hold the register composition, because a change of the register map is mostly address decode and read multiplexing, and the other twenty the plain one. Every point of the rows then has a group centre within 17 um, and every point of the dense region, x 28 to 128 um and y 8 to 52 um, within 13 um. The spares are 1,000 cells of 107.3 um2, which adds 0.67 points to the utilization of either revision. The count follows from the plan alone and was not set to reach a utilization. Each group sits in two neighbouring rows.
 
 The spares are placed after global placement, ahead of the scan stitch, and fixed in place. Every input of a spare gate is tied low through its group's tie cell, the outputs are left open, and the gates, the tie cells and the tie nets are under dont_touch, so that no repair removes, resizes or buffers them. The spare flip-flops stay free of dont_touch, because the tree builder must connect their clock pins: they sit on ``clk`` and are sinks of its tree. Their data inputs are tied low, and their scan enable and scan input are wired as every other flop's, so they are stitched into the chains by location and again in the tree's order. Full scan therefore holds with the spares: each spare flop shifts in its chain and is tested as one, and a spare flop taken by a metal-only change keeps its chain and scan enable, so the new register bit is a scan flop from the start. The chain lengths include the spare flops. A spare flop is a ``clk`` register, and an ``axi_clk`` register added by a change would have to move its clock pin to an ``axi_clk`` leaf net, which no rehearsal has tried.
 
