@@ -124,7 +124,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 timing_summary $report "\nafter the ECO, extracted again"
 foreach corner $corners {
   puts $report [format "  axi_clk crossing registers %.1f ps after clk's at %s" \
