@@ -578,3 +578,20 @@ rehearsal-signoff: rehearsal-sources rehearsal-synth $(REHEARSAL_RESULTS)/6_fina
 	mkdir -p build/rehearsal/signoff
 	signoff run signoff/$(TOP)_rehearsal.toml --out build/rehearsal/signoff/full -j $(SIGNOFF_JOBS) > build/rehearsal/signoff/full.log 2>&1; \
 		status=$$?; tail -1 build/rehearsal/signoff/full.log; exit $$status
+
+# The 1.1 layouts take release 1.0's slot in the chip floorplan. Release
+# 1.0's base layout is rebuilt from its commit, and sign-off's frozen check
+# compares each final layout's ports, pins, pin order and outline with it.
+RELEASE_1_0 = 0afa63b
+SLOT_DEF ?= build/release_1_0/layout/6_final.def
+.PHONY: slot-check
+build/release_1_0/layout/6_final.def:
+	rm -rf build/release_1_0 && mkdir -p build/release_1_0/src build/release_1_0/layout
+	git archive $(RELEASE_1_0) | tar -x -C build/release_1_0/src
+	$(MAKE) -C build/release_1_0/src eco > build/release_1_0/make.log 2>&1 || { tail -20 build/release_1_0/make.log; exit 1; }
+	cp build/release_1_0/src/build/flow/results/asap7/cc_engine/eco/6_final.def $@
+slot-check: $(SLOT_DEF)
+	@status=0; for final in eco drop_eco; do \
+		signoff run signoff/$(TOP)_slot.toml -D slot=$(SLOT_DEF) -D final=$$final --only frozen --out build/slot/$$final \
+			> build/slot_$$final.log 2>&1 || status=1; \
+		grep -h "frozen" build/slot_$$final.log; done; exit $$status
