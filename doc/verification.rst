@@ -62,7 +62,7 @@ Check                             What it does
 ``make model``                    the two protocol models (see the protocol models document)
 ``make scan-shift``               shifts a distinct pattern through every one of the 16 chains of a stitched netlist and checks each chain's length and polarity, at placement against the lengths that the stitch reports, and on a final layout (``make final-scan-shift``) against the chain order traced on its final database, flop by flop with the lockup latches and polarities
 ``make xprop``                    four-state simulation of the RTL: no control output unknown after both resets, through idle time, traffic and resets
-``make clock-report``             insertion delay and skew per corner at the port and crossing registers, and the SRAM clock lead at FF
+``make clock-report``             insertion delay and skew per corner at the port and crossing registers, the phase window of ``axi_clk`` against ``clk`` with the setup slack of the crossing paths, and the SRAM clock lead at FF
 ``make check-floorplan``          utilization, keep-outs, pin sides, order and layers, macro orientation, chains and routing layers
 ``scripts/check_vt``              SLVT share against 28% of cells, LVT and SLVT only
 ``make check-spares``             spare-cell groups: each group's composition, the distance from every point of the rows to the nearest group centre, in the dense region too, and the count, area, share and use of the spare cells
@@ -100,12 +100,20 @@ The spare-cell check passes on ``spares_three_groups.def``, four rows 60 um long
     spare share 88.45% of 4.4 um2 of cell area, 36 of 39 cells
     in use 1 of 34 spare gates and flops (tie cells aside): spare_g03_nand2_1
     pass: 0 cells named spare_ outside the pattern spare_g<NN>_<kind>
-    pass: 2 spare groups (g01 g03), each holding the composition of 18 cells
+    pass: 2 spare groups (g01 g03), 2 holding the composition of 18 cells and 0 in the dense region that of 32
     FAIL: standard-cell area within 17 um of a group centre: worst 19.78 um at (31.44, 3.24), nearest group g01 at (11.67, 2.67), 488 points on a 0.5 um grid
     FAIL: dense region 22,2.16,42,3.24 within 13 um of a group centre: worst 19.84 um at (31.50, 3.24), nearest group g01 at (11.67, 2.67), 164 points on a 0.5 um grid
     check_spares: FAIL (2 passed, 2 failed)
 
-No layout holds spare cells yet. The check fails on the placed and final layouts of both revisions (runs hold-3 and drop-1) with ``FAIL: no spare cell found``, so ``make final-checks`` fails on them until spares are placed.
+In ``spares_three_groups.def`` the middle group lies in the dense region and holds the register composition. The layouts of release 1.0 (runs hold-3 and drop-1) hold no spare cell, and the check fails on them with ``FAIL: no spare cell found``.
+
+The floorplan check's utilization band on a placed design is the routed band divided by the growth from placement to routing, 1.01 to 1.08. Asked for a routed figure of 60%, it fails on the placed design of the drop's layout run drop-spares-1::
+
+    $ python3 scripts/check_floorplan --def build/flow/results/asap7/cc_engine/drop/3_place.def \
+        --config flow/drop.mk --lef-dir $FLOW_HOME/platforms/asap7/lef --utilization 60
+    FAIL: utilization 51.8% (8270 um2 of cells over 15971 um2), placed band 54.2% to 60.9% for 60% routed
+
+The clock report's phase window fails on the base layout of release 1.0, rebuilt from its commit, under the constraints of release 1.1: ``FAIL: ff: axi_clk lag of 22.2 ps (clk to axi_clk paths), setup slack 353.0 ps, against 30 ps`` and ``FAIL: ff: axi_clk lead of 12.9 ps (axi_clk to clk paths), setup slack 256.2 ps, against 30 ps``.
 
 Final RTL drop
 --------------
