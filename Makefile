@@ -567,8 +567,11 @@ $(REHEARSAL_RESULTS)/6_final.gds: $(REHEARSAL_RESULTS)/6_1_fill.odb
 	@cat $(REHEARSAL_REPORTS)/6_timing.rpt
 
 # equivalence of the patched netlist with the rehearsal RTL, before routing
+# The patched netlist is the drop's with the patch, so the drop's synthesis
+# gives the hints.
 rehearsal-equiv: rehearsal-sources $(REHEARSAL_RESULTS)/7_1_patch.odb
-	@$(MAKE) --no-print-directory REVISION=rehearsal equiv-netlist EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v
+	@$(MAKE) --no-print-directory REVISION=rehearsal equiv-netlist EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v \
+		SYNTH_DIR=build/drop/synth
 .PHONY: equiv-netlist
 equiv-netlist:
 	$(EQUIV_RECIPE)

@@ -3,6 +3,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/metal_eco_edit.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
+read_sdc $::env(ECO_SOURCE)/6_1_fill.sdc
+source flow/clock_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -255,21 +257,69 @@ proc edit {args} {
   puts $::edits $args
   eco_edit {*}$args
 }
-# window move: the functional loads of the two register outputs trade places
-foreach {first second} $swaps {
-  set first_net [register_output $first]
-  set second_net [register_output $second]
-  set first_loads {}
-  set second_loads {}
-  foreach {net loads} [list $first_net first_loads $second_net second_loads] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-      lappend $loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+# window move: the loads of the two register outputs that lead into the clk
+# domain trade places, each taking the other bit in the same polarity. Loads
+# that lead back into the axi_clk domain, such as the registers' own hold
+# multiplexers, and the scan links stay. An inverter whose loads lead into
+# both domains is passed through, its loads taking the true polarity.
+set axi_registers [dict create]
+foreach pin [all_registers -clock [get_clocks axi_clk] -clock_pins] {
+  dict set axi_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+proc load_domain {inst pin} {
+  set axi 0
+  set other 0
+  foreach end [get_fanout -from [get_pins [escape_name $inst]/$pin] -endpoints_only -flat] {
+    if {[dict exists $::axi_registers [get_full_name [get_cells -of_objects $end]]]} { incr axi } else { incr other }
+  }
+  expr {$axi && $other ? "both" : ($axi ? "axi_clk" : "clk")}
+}
+
+# clk-domain loads of a net as {instance pin polarity}, and the net of each
+# polarity that exists
+proc decode_loads {net polarity nets_name} {
+  upvar $nets_name nets
+  dict set nets $polarity $net
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    set inst [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    switch [load_domain $inst $pin] {
+      clk { lappend loads [list $inst $pin $polarity] }
+      axi_clk {
+        if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+          dict set nets [expr {$polarity eq "true" ? "inverted" : "true"}] [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      both {
+        if {![string match INV* [[[$iterm getInst] getMaster] getName]]} {
+          utl::error FLW 983 "$inst/$pin leads into both clock domains and is no inverter; the move would need a gate"
+        }
+        set loads [concat $loads [decode_loads [[[$iterm getInst] findITerm Y] getNet] \
+          [expr {$polarity eq "true" ? "inverted" : "true"}] nets]]
+      }
     }
   }
-  foreach load $first_loads { edit disconnect {*}$load; edit connect {*}$load [$second_net getName] }
-  foreach load $second_loads { edit disconnect {*}$load; edit connect {*}$load [$first_net getName] }
-  puts $report "swapped: [llength $first_loads] loads of [$first_net getName], [llength $second_loads] of [$second_net getName]"
+  return $loads
+}
+
+foreach {first second} $swaps {
+  set first_nets [dict create]
+  set second_nets [dict create]
+  set first_loads [decode_loads [register_output $first] inverted first_nets]
+  set second_loads [decode_loads [register_output $second] inverted second_nets]
+  foreach {loads nets} [list $first_loads $second_nets $second_loads $first_nets] {
+    foreach load $loads {
+      lassign $load inst pin polarity
+      if {![dict exists $nets $polarity]} {
+        utl::error FLW 984 "$inst/$pin needs the $polarity output of the other register, which the layout lacks"
+      }
+      edit disconnect $inst $pin
+      edit connect $inst $pin [[dict get $nets $polarity] getName]
+      puts $report "exchanged: $inst/$pin, $polarity, now on [[dict get $nets $polarity] getName]"
+    }
+  }
 }
 
 # nets of the patch

@@ -2,30 +2,30 @@ name,figure,value
 cc_engine,bench_acks_per_cycle,1
 cc_engine,bench_cycles,3768
 cc_engine,bench_latency_cycles,19
-cc_engine,cell_area_um2,7891.82
+cc_engine,cell_area_um2,7990.85
 cc_engine,core_area_um2,14493.7
 cc_engine,die_area_um2,25992
 cc_engine,excepted_endpoints,0
 cc_engine,exceptions,2
-cc_engine,hold_slack_ns,0.003765
+cc_engine,hold_slack_ns,0.003396
 cc_engine,period_ns,0.941176
-cc_engine,power_mw,94.6006
-cc_engine,setup_slack_ns,0.044649
-cc_engine,synth_cells,42824
-cc_engine,timed_endpoints,46806
-cc_engine,wire_length_um,336090
+cc_engine,power_mw,94.6523
+cc_engine,setup_slack_ns,0.036357
+cc_engine,synth_cells,43222
+cc_engine,timed_endpoints,46926
+cc_engine,wire_length_um,337777
 cc_engine_drop,bench_acks_per_cycle,1
 cc_engine_drop,bench_cycles,4552
 cc_engine_drop,bench_latency_cycles,19
-cc_engine_drop,cell_area_um2,8286.83
+cc_engine_drop,cell_area_um2,8390.54
 cc_engine_drop,core_area_um2,14493.7
 cc_engine_drop,die_area_um2,25992
 cc_engine_drop,excepted_endpoints,0
 cc_engine_drop,exceptions,2
-cc_engine_drop,hold_slack_ns,0.001502
+cc_engine_drop,hold_slack_ns,0.001737
 cc_engine_drop,period_ns,0.941176
-cc_engine_drop,power_mw,94.2561
-cc_engine_drop,setup_slack_ns,0.041372
-cc_engine_drop,synth_cells,44584
-cc_engine_drop,timed_endpoints,49640
-cc_engine_drop,wire_length_um,351860
+cc_engine_drop,power_mw,94.3137
+cc_engine_drop,setup_slack_ns,0.03758
+cc_engine_drop,synth_cells,45105
+cc_engine_drop,timed_endpoints,49760
+cc_engine_drop,wire_length_um,357062
