@@ -33,3 +33,16 @@ views-2,hand-off views of the base (hold-3 layout; signoff-8),,,,,,,,2026-12-20,
 views-3,hand-off views of the final RTL drop (drop-1 layout; drop-signoff-1),,,,,,,,2026-12-20,0afa63b
 release-base,release 1.0 from a clean clone: make signoff and --release (PASS),+44.6,0,+3.8,2,0,7891.8,49.4,2026-12-21,0afa63b
 release-drop,release 1.0 from a clean clone: make signoff (PASS; own checks but utilization) and --release (PASS),+41.4,0,+1.5,2,0,8286.8,51.9,2026-12-21,0afa63b
+drop-overflow-1,layouts through global route after the tree with eight-input cells padded (base 0 edges over; drop 1 edge M4),,,,1,,,,2026-12-21,working tree before c91e68a
+drop-overflow-2,drop through global route with six-input cells padded (3 edges M6 over adjusted capacity),,,,3,,,,2026-12-21,working tree before c91e68a
+spares-1,base 1.1 layout to GDS with spares and the crossing delay cells (own checks PASS),+28.1,0,+5.2,0,0,7990.8,50.0,2026-12-21,c91e68a
+drop-spares-1,drop 1.1 layout to GDS with spares and the crossing delay cells (own checks PASS),+28.3,0,+5.1,0,0,8390.5,52.5,2026-12-21,c91e68a
+signoff-9,sign-off of spares-1 (PASS; 29 checks),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-21,c91e68a
+drop-signoff-2,sign-off of drop-spares-1 (PASS; 30 checks; frozen against spares-1),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-21,c91e68a
+slot-base,frozen-only sign-off of spares-1 against release 1.0's base layout (4 of 4),,,,,,,,2026-12-21,fc58b56
+slot-drop,frozen-only sign-off of drop-spares-1 against release 1.0's base layout (4 of 4),,,,,,,,2026-12-21,fc58b56
+rehearsal-1,metal-only ECO of the rehearsal change on drop-spares-1 (setup miss on clk_read_data[8]),-34.1,,+3.7,,0,8390.5,52.5,2026-12-21,working tree before 97add94
+rehearsal-2,the same with swaps and moves of spares,+0.4,0,+5.1,,0,8390.5,52.5,2026-12-21,working tree before 97add94
+rehearsal-3,the same with the routed netlist's pins weighted eight times,+12.0,0,+5.1,,0,8390.5,52.5,2026-12-21,97add94
+rehearsal-signoff-1,sign-off of rehearsal-3 (FAIL: rtl on axi_request_address[8] and [9]; gatesim 15 of 24),,,,,,8390.5,52.5,2026-12-21,97add94
+rehearsal-4,the window move on the clk-domain loads alone (flow figures),+7.2,0,+5.1,,0,8390.5,52.5,2026-12-21,ab0197c
