@@ -340,7 +340,9 @@ A later change to the RTL needs a reason from a sign-off report, a review findin
 Release
 ~~~~~~~
 
-Release 1.0 is commit 0afa63b, with the base revision and the final RTL drop built from it. Both layouts were rebuilt from a clean checkout of that commit and passed the sign-off command with its release bars. The drop's utilization of 51.9% against about 54% is the one listed miss, so the base is signed off and the drop passes the sign-off command without being signed off in full. The run is recorded in runs/release_1_0.rst.
+Release 1.0 is commit 0afa63b, with the base revision and the final RTL drop built from it. Both layouts were rebuilt from a clean checkout of that commit and passed the sign-off command with its release bars. The drop's utilization of 51.9% against about 54% is the one listed miss, so the base is signed off and the drop passes the sign-off command without being signed off in full. The run is recorded in runs/release_1_0.rst. Its drop is not signed off in full under the planned utilization of that time, about 54%.
+
+Release 1.1 lays out both revisions again in release 1.0's outline and pins, with the spare cells of the section Spare cells, the phase window of the section Clocks and resets, no overflow left by the global route after the clock tree, and the drop's planned utilization corrected to 52%. Both revisions are signed off (runs signoff-9 and drop-signoff-2), and the rehearsal change is made on the drop's layout in metal alone (runs/rehearsal_eco.rst). The release run is recorded in runs/release_1_1.rst.
 
 Final RTL drop
 --------------
@@ -422,4 +424,4 @@ The base's RTL, reference model, testbench and design file stay as they are, and
 Rehearsal change
 ----------------
 
-The rehearsal change rehearses the metal-only ECO path on the final RTL drop. No customer asked for it, and it ships in no revision. It moves the profile window from 0x100 to 0x200 and adds the read-only register ``PROFILE_STATUS`` at 0x070, as given in the interface document, section Rehearsal change. In the RTL it changes one constant of the profile decode in ``cc_regs``, adds there four flip-flops that take the profile number and the written flag at the edge at which a profile write takes effect, and adds one entry to the register read multiplexer. It is to be built on the drop's routed layout with spare cells and metal only, so its sign-off configuration keeps the base layers, ports, pins, pin order and outline against the drop's final layout. Its RTL, reference model, testbench and design file changes are patches in ``eco/rehearsal`` that make applies to a copy of the drop's patched sources under ``build/rehearsal/src``.
+The rehearsal change rehearses the metal-only ECO path on the final RTL drop. No customer asked for it, and it ships in no revision. It moves the profile window from 0x100 to 0x200 and adds the read-only register ``PROFILE_STATUS`` at 0x070, as given in the interface document, section Rehearsal change. In the RTL it changes one constant of the profile decode in ``cc_regs``, adds there four flip-flops that take the profile number and the written flag at the edge at which a profile write takes effect, and adds one entry to the register read multiplexer. It is built on the drop's routed layout with spare cells and metal only, so its sign-off configuration keeps the base layers, ports, pins, pin order and outline against the drop's final layout. On the layout the change is stated as logic beside the routed netlist, whose 47 cells take spares over the register block, and the window moves because the register block's decode sees address bits 8 and 9 exchanged: the two address registers' loads that lead into the ``clk`` domain change over to the other bit, and no gate is needed for it (runs/rehearsal_eco.rst). Its RTL, reference model, testbench and design file changes are patches in ``eco/rehearsal`` that make applies to a copy of the drop's patched sources under ``build/rehearsal/src``.

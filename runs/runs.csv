@@ -46,3 +46,5 @@ rehearsal-2,the same with swaps and moves of spares,+0.4,0,+5.1,,0,8390.5,52.5,2
 rehearsal-3,the same with the routed netlist's pins weighted eight times,+12.0,0,+5.1,,0,8390.5,52.5,2026-12-21,97add94
 rehearsal-signoff-1,sign-off of rehearsal-3 (FAIL: rtl on axi_request_address[8] and [9]; gatesim 15 of 24),,,,,,8390.5,52.5,2026-12-21,97add94
 rehearsal-4,the window move on the clk-domain loads alone (flow figures),+7.2,0,+5.1,,0,8390.5,52.5,2026-12-21,ab0197c
+views-4,hand-off views of the base (spares-1 layout; signoff-9),,,,,,,,2026-12-21,ab0197c
+views-5,hand-off views of the final RTL drop (drop-spares-1 layout; drop-signoff-2),,,,,,,,2026-12-21,ab0197c

@@ -29,3 +29,12 @@ checks (lock, design, bench, coverage and mutants) with
 ``signoff/cc_engine_rehearsal.toml``, and ``make rehearsal-synth`` synthesizes
 the patched RTL to ``build/rehearsal/synth/cc_engine.v`` with the drop's
 recipe.
+
+Beside the patches lie the two inputs of the metal-only ECO. ``delta.sv`` is
+the change stated as logic beside the drop's routed netlist: its inputs are
+nets of that netlist and its outputs take over the data inputs of the answer
+registers. ``bindings`` names, for each of its ports, the net or pin of the
+routed netlist, and the two address registers whose clk-domain loads change
+over to move the profile window. ``make rehearsal-eco`` synthesizes the logic
+onto the spare masters, gives its cells spares, routes the touched nets, times
+the result and writes its GDS, and ``make rehearsal-signoff`` signs it off.
