@@ -168,3 +168,28 @@ The plan of the final RTL drop was reviewed before its RTL in the same way, from
      - low
      - The table says "before the write takes effect" and gives the window in which the change can land, as the base's table does.
      - Drop bench: mid-traffic profile writes checked against the model at the issue of each ACK.
+
+Release 1.1 and the rehearsal change
+------------------------------------
+
+The rehearsal change's register map and the plan's sections on spare cells and the phase window were reviewed after they were written and before the release run, in the same way. The reviewer worked writes to the old window, to the undecoded slots and to 0x070, broadcast writes, writes with no byte enabled, status reads against profile writes in both orders, accesses around both resets and the decode with address bits 8 and 9 exchanged, and recomputed the spare counts, area and distances and the uncertainty of the crossing checks. These held. Two faults were shown. The rehearsal's RTL and bench were written before this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Rehearsal change: ``PROFILE_STATUS`` was defined by the last profile write answered OKAY, while the ordering table said that a profile write handed over before ``axi_rst_n`` still sets it. A write to profile 3 answered OKAY, then a write to profile 5 whose response ``axi_rst_n`` discards: the definition gave 3 and the table 5.
+     - medium
+     - The status follows the last profile write that took effect in the ``clk`` domain, whether or not its response was discarded, as the RTL and the model do.
+     - Rehearsal bench: profile writes at each offset around both edges of ``axi_rst_n``, each followed by a read of ``PROFILE_STATUS`` against the model, which keeps every write that took effect.
+   * - V2
+     - Release 1.1: the plan's Scan section still gave the chain lengths of release 1.0 (708 or 709, 750 or 751), while the spare flops join the chains (712 or 713, 754 or 755). A scan check written from the plan would fail on both final layouts.
+     - low
+     - The Scan section gives the lengths of both releases with their runs.
+     - The scan shift check on both final layouts of release 1.1, against the order traced on each.

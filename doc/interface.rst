@@ -287,7 +287,7 @@ The profile window moves from 0x100 to 0x200. Profile ``p`` (0 to 7) occupies th
 ==================  ==============  ====  =====  ==================================================================
 Offset              Name            Type  Reset  Function in the rehearsal change
 ==================  ==============  ====  =====  ==================================================================
-0x070               PROFILE_STATUS  RO    0      [2:0] profile of the last write through a profile's own offsets that was answered OKAY, [8] set by the first such write after ``rst_n`` and held until ``rst_n``
+0x070               PROFILE_STATUS  RO    0      [2:0] profile of the last write through a profile's own offsets that took effect in the ``clk`` domain, [8] set by the first such write after ``rst_n`` and held until ``rst_n``
 0x100 to 0x1FC      .               .     .      not decoded
 0x200 + 0x20 x p    profile ``p``   RW    .      the drop's profile registers, +0x00 BASE_TARGET to +0x10 DECREASE_CAP, +0x14 to +0x1C not decoded
 ==================  ==============  ====  =====  ==================================================================
@@ -297,7 +297,7 @@ Offsets 0x100 to 0x1FF answer SLVERR with no effect and read data 0, as every un
 Profile status
 ~~~~~~~~~~~~~~
 
-``PROFILE_STATUS`` takes its new value at the edge at which the written profile register takes its own, so a read issued after the write's response returns it. A write that is answered OKAY counts even when all its byte enables are low. The status is left as it is by:
+``PROFILE_STATUS`` takes its new value at the edge at which the written profile register takes its own, so a read issued after the write's response returns it. A write counts once it takes effect, even when all its byte enables are low, and even when ``axi_rst_n`` discards its response. The status is left as it is by:
 
 * a write to a base offset that reaches all profiles (``FABRIC_BASE``, ``HOP_STEP``, ``INCREASE_STEP``, ``DECREASE_GAIN``, ``DECREASE_CAP``);
 * every write answered SLVERR, at an undecoded offset (0x100 to 0x1FF, +0x14 to +0x1C of a profile) or refused while the ``clk`` domain is in reset or sweeping;

@@ -115,6 +115,22 @@ The floorplan check's utilization band on a placed design is the routed band div
 
 The clock report's phase window fails on the base layout of release 1.0, rebuilt from its commit, under the constraints of release 1.1: ``FAIL: ff: axi_clk lag of 22.2 ps (clk to axi_clk paths), setup slack 353.0 ps, against 30 ps`` and ``FAIL: ff: axi_clk lead of 12.9 ps (axi_clk to clk paths), setup slack 256.2 ps, against 30 ps``.
 
+Rehearsal change
+----------------
+
+The rehearsal change's bench is the drop's with checks added to its runs (``eco/rehearsal/tb.patch``): every profile field at the new window, the old window answering SLVERR with no effect, ``PROFILE_STATUS`` after reset, after writes to each profile, left alone by broadcast, refused and SLVERR writes, a write to 0x070 answering SLVERR, and status reads around both resets, all against the model. ``make rehearsal-function`` passed lock, design, bench, coverage (782 of 784 lines, 311 of 312 branches) and mutants (28 of 30, 19 of 20), and the drop's own function checks passed unchanged beside it. Two bad copies of the rehearsal's RTL fail the bench::
+
+    tests/cases/rehearsal_status_broadcast.patch   the status also follows broadcast writes
+    FAIL  bench        14 of 16 items passed
+      fail run/test=registers: read of 0x070: data 0x00000101, expected 0x00000000
+      fail run/test=profile_writes: read of 0x070: data 0x00000101, expected 0x00000106
+
+    tests/cases/rehearsal_status_no_reset.patch    the status has no reset
+    FAIL  bench        15 of 16 items passed
+      fail run/test=core_reset: read of 0x070: data 0x00000107, expected 0x00000000
+
+Each was applied to a copy of ``build/rehearsal/src`` and run with sign-off's bench check through a copy of the rehearsal's configuration that names that copy. Neither is part of ``make`` or CI.
+
 Final RTL drop
 --------------
 
