@@ -45,6 +45,18 @@ proc register_output {name} {
   return $net
 }
 
+# An input port meets logic only behind its buffer, so a port is taken behind
+# the buffer on its net.
+proc port_input {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  utl::error FLW 985 "input port [$bterm getName] has no buffer on its net"
+}
+
 set bound [dict create]
 set drives {}
 set swaps {}
@@ -55,7 +67,7 @@ foreach line [split [read $stream] \n] {
   lassign $line port kind object
   switch $kind {
     clock { dict set bound $port [list clock [[$block findBTerm $object] getNet]] }
-    port { dict set bound $port [list net [[$block findBTerm $object] getNet]] }
+    port { dict set bound $port [list net [port_input [$block findBTerm $object]]] }
     output { dict set bound $port [list net [register_output $object]] }
     data {
       set inst [$block findInst $object]
