@@ -1,7 +1,7 @@
 Metal-only ECO of the rehearsal change
 ======================================
 
-The rehearsal change moves the drop's profile window from 0x100 to 0x200 and adds the read-only register ``PROFILE_STATUS`` at 0x070 (interface document, section Rehearsal change). It rehearses the metal-only path that the approval of the drop's profile register map may need. No customer asked for it, and it ships in no revision. It was made on the drop's final layout of run drop-spares-1 with spare cells and wiring only, by ``make rehearsal-eco`` (runs rehearsal-1 to rehearsal-4), and signed off in run rehearsal-signoff-2.
+The rehearsal change moves the drop's profile window from 0x100 to 0x200 and adds the read-only register ``PROFILE_STATUS`` at 0x070 (interface document, section Rehearsal change). It rehearses the metal-only path that the approval of the drop's profile register map may need. No customer asked for it, and it ships in no revision. It was made on the drop's final layout of run drop-spares-1 with spare cells and wiring only, by ``make rehearsal-eco`` (runs rehearsal-1 to rehearsal-5), and signed off in run rehearsal-signoff-3.
 
 Stages
 ------
@@ -18,12 +18,12 @@ Stage                       What it does
 4, GDS                      the flow's final report and GDS of the patched layout
 ==========================  =====================================================================================
 
-The patch logic states the change against nets of the drop's routed netlist, named in ``eco/rehearsal/bindings``: the outputs of the address, state, reset and toggle registers, and the data inputs of ``clk_error`` and of ``clk_read_data`` bits 0, 1, 2 and 8, which it takes over. ``PROFILE_STATUS`` is read where the drop answered SLVERR: its bits are ORed into the four data inputs and the error is cleared, both only on a read of 0x070 taken by the register block, where the drop's read data is 0. The window moves without a gate. The register block's decode sees address bits 8 and 9 exchanged, which maps the new window onto the old one and the old window onto undecoded space, so the loads of the two address registers that lead into the ``clk`` domain change over, each to the other bit in the same polarity: three gate inputs on each register's output and one behind the inverter of bit 8, which takes the output of bit 9's inverter. The loads that lead back into the ``axi_clk`` domain, among them the registers' own hold multiplexers, and the scan links stay. The four status bits are spare scan flops, which keep their chain and scan enable, so the new register is scanned like every other.
+The patch logic states the change against nets of the drop's routed netlist, named in ``eco/rehearsal/bindings``: the outputs of the address, state, reset and toggle registers, ``rst_n`` behind its input buffer, and the data inputs of ``clk_error`` and of ``clk_read_data`` bits 0, 1, 2 and 8, which it takes over. ``PROFILE_STATUS`` is read where the drop answered SLVERR: its bits are ORed into the four data inputs and the error is cleared, both only on a read of 0x070 taken by the register block, where the drop's read data is 0. The window moves without a gate. The register block's decode sees address bits 8 and 9 exchanged, which maps the new window onto the old one and the old window onto undecoded space, so the loads of the two address registers that lead into the ``clk`` domain change over, each to the other bit in the same polarity: three gate inputs on each register's output and one behind the inverter of bit 8, which takes the output of bit 9's inverter. The loads that lead back into the ``axi_clk`` domain, among them the registers' own hold multiplexers, and the scan links stay. The four status bits are spare scan flops, which keep their chain and scan enable, so the new register is scanned like every other.
 
 Results
 -------
 
-Synthesis of the patch logic gave 47 cells: 19 AND2x2, 8 INVx2, 5 NOR2x1, 4 AO21x1, 3 AO22x1, one each of NAND2x1, AOI21x1, OAI21x1 and XOR2x1, and 4 flip-flops. All 47 took spares in seven groups over the register block (g39 20, g16 10, g38 7, g13 5, g17 3, g14 1, g37 1). Stage 2 of run rehearsal-4 routed 81 nets again: 43 new nets, the tie nets of the seven groups, the two address nets and the output of bit 9's inverter, the register outputs that the patch reads and the five data nets that it takes over. The router also moved the wiring of two neighbours that the patch did not touch (``_015812_`` and ``net4415``). No cell was added, removed, resized or moved, and detailed routing ended with no violation.
+Synthesis of the patch logic gave 47 cells: 19 AND2x2, 8 INVx2, 5 NOR2x1, 4 AO21x1, 3 AO22x1, one each of NAND2x1, AOI21x1, OAI21x1 and XOR2x1, and 4 flip-flops. All 47 took spares in seven groups over the register block (g39 20, g16 10, g38 7, g13 5, g17 3, g14 1, g37 1). Stage 2 of run rehearsal-5 routed 81 nets again: 43 new nets, the tie nets of the seven groups, the two address nets and the output of bit 9's inverter, the register outputs that the patch reads and the five data nets that it takes over. The router also moved the wiring of two neighbours that the patch did not touch (``_015812_`` and ``net4415``). No cell was added, removed, resized or moved, and detailed routing ended with no violation.
 
 ``scripts/eco_wiring`` compares the nets of the two DEFs: 43 nets added, none removed, 40 with other wiring. The wiring of those 83 nets by layer, in um:
 
@@ -51,13 +51,14 @@ rehearsal-1        nearest free spare to the mean of the placed neighbours      
 rehearsal-2        swaps and moves while they shorten the weighted distance     +0.4 ps          +5.1 ps
 rehearsal-3        pins of the routed netlist weigh eight times a patch cell    +12.0 ps         +5.1 ps
 rehearsal-4        the window move on the ``clk``-domain loads alone            +7.2 ps          +5.1 ps
+rehearsal-5        ``rst_n`` taken behind its input buffer                      +11.5 ps         +5.1 ps
 =================  ===========================================================  ===============  =============
 
-The drop's figures are sign-off's (run drop-signoff-2). The rehearsal's are the flow's own extraction in stage 3. Sign-off's figures for run rehearsal-4 are given under Checks.
+The drop's figures are sign-off's (run drop-signoff-2). The rehearsal's are the flow's own extraction in stage 3. Sign-off's figures for run rehearsal-5 are given under Checks.
 
 Run rehearsal-1 gave each cell the nearest free spare to the mean place of its neighbours, the cell with most placed neighbours first. It missed setup at SS by 34.1 ps on ``clk_read_data[8]``, whose new AO21 had landed 23 um from the register in group g39 while the drop's path into that bit had 62.4 ps to spare: the old driver then drove a long wire to the AO21 and the AO21 a long wire back. Run rehearsal-2 kept swapping two cells of a master, or moving a cell to a free spare, while that shortened the weighted distance to the neighbours. The AO21 of bit 8 moved beside its register, and setup came to +0.4 ps, now on bit 0, whose AO21 sat 16 um away. Run rehearsal-3 weighs the pins of the routed netlist eight times a patch cell rather than three, so that a cell which drives or reads an existing register sits near it, and met setup with 12.0 ps.
 
-Run rehearsal-3 still exchanged every load of the two address registers' outputs. Its sign-off (run rehearsal-signoff-1) failed ``rtl`` on the next state of ``axi_request_address[8]`` and ``[9]``, and ``gatesim`` in 9 of its 24 runs (for example ``read of 0x201: data 0x00001f40, expected 0x00001fa1``): the exchange had also moved the registers' own hold multiplexers, so each register took the other's value while it held. Run rehearsal-4 exchanges only the loads that lead into the ``clk`` domain, found by their fan-out, and passes through the inverter of bit 8, whose loads lead into both domains. Stage 3 needed no repair in either run.
+Run rehearsal-3 still exchanged every load of the two address registers' outputs. Its sign-off (run rehearsal-signoff-1) failed ``rtl`` on the next state of ``axi_request_address[8]`` and ``[9]``, and ``gatesim`` in 9 of its 24 runs (for example ``read of 0x201: data 0x00001f40, expected 0x00001fa1``): the exchange had also moved the registers' own hold multiplexers, so each register took the other's value while it held. Run rehearsal-4 exchanges only the loads that lead into the ``clk`` domain, found by their fan-out, and passes through the inverter of bit 8, whose loads lead into both domains. Its sign-off (run rehearsal-signoff-2) failed ``electrical`` on one port, ``rst_n``, which the patch's NAND2 read straight from the port net: the binding had taken the port's own net. Run rehearsal-5 takes an input port behind the buffer on its net. Stage 3 needed no repair in any of the runs.
 
 The spare plan was changed once, before the layouts of release 1.1. The first synthesis of the patch logic, on a trial layout whose groups held one AND2x2 each, asked for 19 two-input ANDs, which would have come from 19 groups across 100 um. The groups over the register block and the AXI4-Lite slave were given the register composition (four AND2x2, four NAND2x1, four NOR2x1 and more of the rest, the plan's section Spare cells) before the layouts were built again, and the change itself stayed as written.
 
