@@ -50,3 +50,4 @@ views-4,hand-off views of the base (spares-1 layout; signoff-9),,,,,,,,2026-12-2
 views-5,hand-off views of the final RTL drop (drop-spares-1 layout; drop-signoff-2),,,,,,,,2026-12-21,ab0197c
 rehearsal-signoff-2,sign-off of rehearsal-4 (FAIL: electrical port_buffers on rst_n; stopped before its last checks),,,,,,8390.5,52.5,2026-12-21,ab0197c
 rehearsal-5,rst_n taken behind its input buffer (flow figures),+11.5,0,+5.1,,0,8390.5,52.5,2026-12-21,853089c
+rehearsal-signoff-3,sign-off of rehearsal-5 (29 passed; record had no row; frozen base_layers 0 changes; 81 nets rerouted),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,853089c

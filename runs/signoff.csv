@@ -29,3 +29,18 @@ cc_engine_drop,setup_slack_ns,0.03758
 cc_engine_drop,synth_cells,45105
 cc_engine_drop,timed_endpoints,49760
 cc_engine_drop,wire_length_um,357062
+cc_engine_rehearsal,bench_acks_per_cycle,1
+cc_engine_rehearsal,bench_cycles,4552
+cc_engine_rehearsal,bench_latency_cycles,19
+cc_engine_rehearsal,cell_area_um2,8390.54
+cc_engine_rehearsal,core_area_um2,14493.7
+cc_engine_rehearsal,die_area_um2,25992
+cc_engine_rehearsal,excepted_endpoints,0
+cc_engine_rehearsal,exceptions,2
+cc_engine_rehearsal,hold_slack_ns,0.00165
+cc_engine_rehearsal,period_ns,0.941176
+cc_engine_rehearsal,power_mw,94.3195
+cc_engine_rehearsal,setup_slack_ns,0.036656
+cc_engine_rehearsal,synth_cells,44680
+cc_engine_rehearsal,timed_endpoints,49768
+cc_engine_rehearsal,wire_length_um,357994
