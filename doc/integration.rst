@@ -15,7 +15,7 @@ final RTL drop     signed off, run drop-signoff-2 (``SIGNOFF PASS``) on the layo
                    built at commit c91e68a, with the project's own checks passing on both
 =================  ====================================================================================
 
-Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1. They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks.
+Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks.
 
 Pins
 ----

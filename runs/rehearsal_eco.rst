@@ -72,6 +72,6 @@ Sign-off ran on the layout of run rehearsal-5 with its own configuration, ``sign
   base_layers 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 81
 
-Its worst setup slack is +36.7 ps at SS and its worst hold slack +1.7 ps at FF, against +37.6 ps and +1.7 ps for the drop (run drop-signoff-2): the patch's paths are not the worst of the layout at sign-off. Its figures were then added to ``runs/signoff.csv``, and the release run signs it off with them (runs/release_1_1.rst).
+Its worst setup slack is +36.7 ps at SS and its worst hold slack +1.7 ps at FF, against +37.6 ps and +1.7 ps for the drop (run drop-signoff-2): the patch's paths are not the worst of the layout at sign-off. Its figures were then added to ``runs/signoff.csv``. In the release clone (run release-1.1-rehearsal) the same layout, rebuilt byte for byte, ended ``SIGNOFF PASS`` with 30 checks, record included (runs/release_1_1.rst).
 
 Before routing, the equivalence check compared the patched netlist of stage 1 with the rehearsal's RTL (``make rehearsal-equiv``). It ended undecided both times it was run, on the netlist of run rehearsal-1 with the rehearsal's synthesis as hints after 1,200 s, and on that of run rehearsal-4 with the drop's synthesis as hints after 1,129 s: the four new registers sit in spare flops whose names match no register of the RTL, and the check found no relation for them. An undecided proof is a failure, so this early check stands as a miss. Sign-off's ``equiv`` and ``rtl`` checks decide the same question on the final netlist, and passed.

@@ -51,3 +51,6 @@ views-5,hand-off views of the final RTL drop (drop-spares-1 layout; drop-signoff
 rehearsal-signoff-2,sign-off of rehearsal-4 (FAIL: electrical port_buffers on rst_n; stopped before its last checks),,,,,,8390.5,52.5,2026-12-21,ab0197c
 rehearsal-5,rst_n taken behind its input buffer (flow figures),+11.5,0,+5.1,,0,8390.5,52.5,2026-12-21,853089c
 rehearsal-signoff-3,sign-off of rehearsal-5 (29 passed; record had no row; frozen base_layers 0 changes; 81 nets rerouted),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,853089c
+release-1.1-base,release 1.1 from a clean clone: make signoff (PASS; record 17/17; own checks PASS) and --release (PASS),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-21,ab0197c
+release-1.1-drop,release 1.1 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS) and --release (PASS),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-21,ab0197c
+release-1.1-rehearsal,release clone: rehearsal-eco and its sign-off (PASS; frozen 5/5 with base_layers; record 17/17),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,77321ca
