@@ -81,13 +81,20 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Synthesis gives the patch's flip-flops the plain twin of the spare scan flop.
+proc spare_master {master} {
+  expr {$master eq "DFFHQNx1_ASAP7_75t_L" ? "SDFHx1_ASAP7_75t_L" : $master}
+}
+
 # where each known net is: its driver's place
 proc net_point {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
+    if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] }
   }
   set bterm [lindex [$net getBTerms] 0]
   lassign [$bterm getFirstPinLocation] ok x y
@@ -116,19 +123,15 @@ foreach inst [$block getInsts] {
 set points [dict create]
 foreach cell $cells {
   foreach {pin net} [lindex $cell 2] {
-    set port [regsub {\[\d+\]$} $net {}]
-    foreach key [list $net] {
-      if {[dict exists $bound $key] && [lindex [dict get $bound $key] 0] eq "net"} {
-        dict lappend points $net [list {*}[net_point [lindex [dict get $bound $key] 1]] 8]
-      }
+    if {[dict exists $bound $net] && [lindex [dict get $bound $net] 0] eq "net"} {
+      dict lappend points $net [list {*}[net_point [lindex [dict get $bound $net] 1]] 8]
     }
   }
 }
 foreach {port object} $drives {
   set inst [$block findInst $object]
   if {$inst eq "NULL"} { utl::error FLW 971 "binding names $object, which the layout lacks" }
-  set box [$inst getBBox]
-  dict lappend points $port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 8]
+  dict lappend points $port [list {*}[centre $inst] 8]
 }
 
 set assigned [dict create]
@@ -160,31 +163,26 @@ while {[llength $remaining]} {
   set x [expr {$x / $weights}]
   set y [expr {$y / $weights}]
 
-  set spare_master [expr {$master eq "DFFHQNx1_ASAP7_75t_L" ? "SDFHx1_ASAP7_75t_L" : $master}]
+  set spare_master [spare_master $master]
   if {![dict exists $free $spare_master] || ![llength [dict get $free $spare_master]]} {
     utl::error FLW 974 "no free spare $spare_master for $name"
   }
   set nearest ""
   set distance ""
   foreach spare [dict get $free $spare_master] {
-    set box [$spare getBBox]
-    set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    lassign [centre $spare] spare_x spare_y
+    set gap [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$distance eq "" || $gap < $distance} { set nearest $spare; set distance $gap }
   }
   dict set free $spare_master [lsearch -all -inline -not -exact [dict get $free $spare_master] $nearest]
   dict set assigned $name $nearest
-  set box [$nearest getBBox]
-  set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1]
+  set point [list {*}[centre $nearest] 1]
   foreach {pin net} $pins { dict lappend points $net $point }
 }
 
 # The first pick depends on the order of the cells. Swaps of two cells of a
 # master, and moves to a free spare, are then kept while they shorten the
 # weighted distance from each cell to its neighbours.
-proc spare_point {spare} {
-  set box [$spare getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set fixed_points [dict create]
 foreach net [dict keys $points] {
   set kept {}
@@ -212,7 +210,7 @@ proc cell_cost {name point} {
     }
     foreach other [dict get $::members $net] {
       if {$other eq $name} continue
-      lassign [spare_point [dict get $::assigned $other]] other_x other_y
+      lassign [centre [dict get $::assigned $other]] other_x other_y
       set cost [expr {$cost + abs($x - $other_x) + abs($y - $other_y)}]
     }
   }
@@ -224,13 +222,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
   set improved 0
   foreach name [dict keys $assigned] {
     set master [dict get $masters_of $name]
-    set spare_master [expr {$master eq "DFFHQNx1_ASAP7_75t_L" ? "SDFHx1_ASAP7_75t_L" : $master}]
+    set spare_master [spare_master $master]
     set current [dict get $assigned $name]
-    set here [cell_cost $name [spare_point $current]]
+    set here [cell_cost $name [centre $current]]
 
     # a free spare of the master
     foreach spare [dict get $free $spare_master] {
-      set there [cell_cost $name [spare_point $spare]]
+      set there [cell_cost $name [centre $spare]]
       if {$there < $here} {
         dict set free $spare_master [concat [lsearch -all -inline -not -exact [dict get $free $spare_master] $spare] \
           [list $current]]
@@ -245,13 +243,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
     foreach other [dict keys $assigned] {
       if {$other eq $name || [dict get $masters_of $other] ne $master} continue
       set spare [dict get $assigned $other]
-      set before [expr {$here + [cell_cost $other [spare_point $spare]]}]
+      set before [expr {$here + [cell_cost $other [centre $spare]]}]
       dict set assigned $name $spare
       dict set assigned $other $current
-      set after [expr {[cell_cost $name [spare_point $spare]] + [cell_cost $other [spare_point $current]]}]
+      set after [expr {[cell_cost $name [centre $spare]] + [cell_cost $other [centre $current]]}]
       if {$after < $before} {
         set current $spare
-        set here [cell_cost $name [spare_point $current]]
+        set here [cell_cost $name [centre $current]]
         set improved 1
       } else {
         dict set assigned $name $current
