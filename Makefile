@@ -51,10 +51,14 @@ EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml,$(
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
 else ifeq ($(REVISION),rehearsal)
 # The rehearsal change is a metal-only ECO on the drop's layout, so only its
-# function checks and its synthesis run here. Its layout variant is the one
-# that its sign-off configuration names.
+# function checks, its synthesis and the equivalence of its patched netlist
+# run here. Its layout comes from the rehearsal-eco stages below, not from the
+# flow, so the flow's layout targets are refused, and the variant names no
+# layout folder: the flow's rules would otherwise claim the ECO's files.
 DESIGN_JSON = $(REHEARSAL_SOURCES)/design.json
-VARIANT = rehearsal
+VARIANT = rehearsal_rtl
+$(if $(filter floorplan place groute-trial cts route finish eco,$(MAKECMDGOALS)),\
+	$(error REVISION=rehearsal has no flow layout: make rehearsal-eco builds it on the drop's))
 STAMPS = $(REHEARSAL_STAMPS)
 SYNTH_DIR = build/rehearsal/synth
 CHECKS_DIR = build/rehearsal/checks
