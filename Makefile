@@ -6,18 +6,21 @@ DROP_SOURCES = build/drop/src
 DROP_STAMPS = build/drop/stamps
 REHEARSAL_SOURCES = build/rehearsal/src
 REHEARSAL_STAMPS = build/rehearsal/stamps
+FAST_STAMPS = build/fast/stamps
 
 # The revision selects the sources, the settings, the layout variant and the
 # folders. The base revision is signed off and builds from the checkout. The
 # final RTL drop builds from build/drop/src, the base sources with the patches
 # of eco/drop applied by drop-sources, and its targets are the base's with the
 # prefix drop- (make drop-place), which run this file again with
-# REVISION=drop.
+# REVISION=drop. The speed grade at 1.125 GHz builds the base's sources with
+# its own constraints and settings, through the targets with the prefix fast-.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_JSON = design.json
 FLOW_CONFIG = flow/config.mk
 FLOW_SETTINGS = flow/config.mk
+CONSTRAINTS = constraints
 VARIANT = base
 ECO_VARIANT = eco
 UTILIZATION = 50
@@ -30,11 +33,12 @@ VIEWS_DIR = build/views/base
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_DIR = build/signoff
 PICTURES = runs/$(TOP)
-EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml,$(wildcard signoff/*))
+EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES),$(wildcard signoff/*))
 else ifeq ($(REVISION),drop)
 DESIGN_JSON = $(DROP_SOURCES)/design.json
 FLOW_CONFIG = flow/drop.mk
 FLOW_SETTINGS = flow/config.mk flow/drop.mk
+CONSTRAINTS = constraints
 VARIANT = drop
 ECO_VARIANT = drop_eco
 UTILIZATION = 52
@@ -47,8 +51,26 @@ VIEWS_DIR = build/views/drop
 SIGNOFF_CONFIG = signoff/$(TOP)_drop.toml
 SIGNOFF_DIR = build/drop/signoff
 PICTURES = runs/$(TOP)_drop
-EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml,$(wildcard signoff/*)) $(DESIGN_JSON)
+EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
+else ifeq ($(REVISION),fast)
+DESIGN_JSON = design_fast.json
+FLOW_CONFIG = flow/fast.mk
+FLOW_SETTINGS = flow/config.mk flow/fast.mk
+CONSTRAINTS = constraints/fast
+VARIANT = fast
+ECO_VARIANT = fast_eco
+UTILIZATION = 50
+STAMPS = build/fast/stamps
+SYNTH_DIR = build/fast/synth
+EQUIV_DIR = build/fast/equivalence
+FLOW_LOGS = build/fast/logs
+CHECKS_DIR = build/fast/checks
+VIEWS_DIR = build/views/fast
+SIGNOFF_CONFIG = signoff/$(TOP)_fast.toml
+SIGNOFF_DIR = build/fast/signoff
+PICTURES = runs/$(TOP)_fast
+EARLY_INPUTS = $(FAST_SIGNOFF_FILES) signoff/pending $(DESIGN_JSON)
 else ifeq ($(REVISION),rehearsal)
 # The rehearsal change is a metal-only ECO on the drop's layout, so only its
 # function checks, its synthesis and the equivalence of its patched netlist
@@ -67,8 +89,16 @@ SIGNOFF_DIR = build/rehearsal/signoff
 EQUIV_DIR = build/rehearsal/equivalence
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make rehearsal-sources writes it))
 else
-$(error REVISION is base, drop or rehearsal, not $(REVISION))
+$(error REVISION is base, drop, fast or rehearsal, not $(REVISION))
 endif
+
+# the grade's sign-off files, which the revisions' early checks leave out
+FAST_SIGNOFF_FILES = signoff/$(TOP)_fast.toml signoff/$(TOP)_fast.limits.toml
+
+# Each revision's layout reads its flow.sdc alone, and sign-off and the
+# project's checks its func.sdc. Scan shift runs at 100 MHz in every revision.
+FLOW_SDC_FILE = $(CONSTRAINTS)/flow.sdc
+MODE_SDC_FILES = $(FLOW_SDC_FILE) $(CONSTRAINTS)/func.sdc constraints/shift.sdc
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 DONT_USE_CELLS = $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow/config.mk)
@@ -107,7 +137,8 @@ all: check-floorplan equiv early check-vt
 # continuous integration: for each revision the function checks, then the
 # flow through placement
 ci: tools-present function synth floorplan place equiv early check-floorplan check-vt \
-	drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan
+	drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan \
+	fast-place fast-equiv fast-early fast-check-vt fast-check-floorplan
 
 # A stage runs again when the content of its inputs changes: each stamp holds
 # a digest of its inputs and is rewritten only when that digest differs. A
@@ -118,11 +149,11 @@ $(file >$@.text,$(1))
 @rm -f $@.text
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-$(shell mkdir -p $(STAMPS) $(DROP_STAMPS) $(REHEARSAL_STAMPS))
+$(shell mkdir -p $(STAMPS) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS))
 
-$(STAMPS)/synth.sha: $(RTL) tools/synth.tcl constraints/flow.sdc $(FLOW_SETTINGS) FORCE
+$(STAMPS)/synth.sha: $(RTL) tools/synth.tcl $(FLOW_SDC_FILE) $(FLOW_SETTINGS) FORCE
 	$(call digest,$(SYNTH) $(TOP) $(PARAMETERS))
-$(STAMPS)/floorplan.sha: $(NETLIST) constraints/flow.sdc $(FLOOR_SCRIPTS) FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) $(FLOW_SDC_FILE) $(FLOOR_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha $(PLACE_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
@@ -138,7 +169,7 @@ $(STAMPS)/eco.sha: $(STAMPS)/finish.sha flow/eco.tcl flow/hold_repair.tcl flow/p
 	$(call digest,$(FLOW) $(ECO_SPEF))
 $(STAMPS)/equivalence.sha: $(PLACED_NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call digest,$(PARAMETERS))
-$(STAMPS)/early.sha: $(PLACED_DEF) constraints/flow.sdc constraints/func.sdc constraints/shift.sdc $(EARLY_INPUTS) FORCE
+$(STAMPS)/early.sha: $(PLACED_DEF) $(MODE_SDC_FILES) $(EARLY_INPUTS) FORCE
 	$(call digest)
 $(STAMPS)/check-floorplan.sha: $(PLACED_DEF) scripts/check_floorplan $(FLOW_SETTINGS) FORCE
 	$(call digest,$(UTILIZATION))
@@ -189,11 +220,19 @@ $(REHEARSAL_SOURCES)/design.json: $(REHEARSAL_STAMPS)/sources.sha | $(DROP_SOURC
 $(addprefix rehearsal-,$(REHEARSAL_TARGETS)): rehearsal-%: rehearsal-sources
 	@$(MAKE) --no-print-directory REVISION=rehearsal $*
 
+# speed grade at 1.125 GHz
+# The grade's targets are the base's, with the grade's constraints, settings
+# and folders.
+FAST_TARGETS = $(filter-out function,$(DROP_TARGETS)) unit-picture path-classes
+.PHONY: $(addprefix fast-,$(FAST_TARGETS))
+$(addprefix fast-,$(FAST_TARGETS)): fast-%:
+	@$(MAKE) --no-print-directory REVISION=fast $*
+
 # synthesis
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/stages
-	$(SYNTH) $@ $(SYNTH_DIR) $(SYNTH_DIR)/stages constraints/flow.sdc $(TOP) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $@ $(SYNTH_DIR) $(SYNTH_DIR)/stages $(FLOW_SDC_FILE) $(TOP) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|SLVT" $(SYNTH_DIR)/synth.log $(SYNTH_DIR)/synth_vt.txt
 
@@ -253,16 +292,17 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: 
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(PICTURES)_small.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
 
-# The whole sign-off of both revisions, one after the other: each layout from
-# a clean checkout through its ECO, the sign-off command with its log under
-# the revision's sign-off folder, then the project's own checks on the final
-# layout. The base goes first, because the drop's frozen table compares the
-# drop with the base's final layout. Every part runs, and any failure fails
-# the target.
+# The whole sign-off of both revisions and the speed grade, one after the
+# other: each layout from a clean checkout through its ECO, the sign-off
+# command with its log under the level's sign-off folder, then the project's
+# own checks on the final layout. The base goes first, because the frozen
+# tables of the drop and the grade compare them with the base's final layout.
+# Every part runs, and any failure fails the target.
 signoff:
 	@status=0; \
 		$(MAKE) --no-print-directory revision-signoff || status=1; \
 		$(MAKE) --no-print-directory drop-revision-signoff || status=1; \
+		$(MAKE) --no-print-directory fast-revision-signoff || status=1; \
 		exit $$status
 
 revision-signoff: $(ECO_RESULTS)/6_final.gds
@@ -344,7 +384,7 @@ model:
 clean:
 	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) \
 		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence \
-		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth
+		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast
 
 FORCE:
 
@@ -363,7 +403,7 @@ SCAN_TRACED = $(CHECKS_DIR)/scan_chains/$(TOP)_scan_chains.txt
 SCAN_ORDER_FILE = $(if $(SCAN_ODB),$(SCAN_TRACED),$(SCAN_CHAIN_ORDER))
 XPROP_PATCH ?=
 CLOCK_DEF ?= $(RESULTS)/4_cts.def
-CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SDC ?= $(CONSTRAINTS)/func.sdc
 .PHONY: scan-shift xprop clock-report
 
 # scan shift through every chain of a stitched netlist
@@ -394,6 +434,20 @@ clock-report:
 		if [ -f $$report ]; then cat $$report; else tail -5 $(CHECKS_DIR)/clock_report/openroad.log; \
 		echo "clock_report: FAIL (no report written)"; status=1; fi; exit $$status
 
+# setup endpoints of a layout within a margin, by class, at the slow corner
+CLASS_ODB ?= $(RESULTS)/3_place.odb
+CLASS_SDC ?= $(FLOW_SDC_FILE)
+CLASS_MARGIN ?= 52.3
+CLASS_WORK = $(CHECKS_DIR)/path_classes
+.PHONY: path-classes
+path-classes:
+	rm -rf $(CLASS_WORK) && mkdir -p $(CLASS_WORK)
+	CLASS_ODB=$(CLASS_ODB) CLASS_SDC=$(CLASS_SDC) CLASS_MARGIN=$(CLASS_MARGIN) CLASS_LIBS='$(call view_libs,SS)' \
+		$(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) CLASS_REPORT=$(CLASS_WORK)/report.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_VIEWS) flow/path_classes.tcl > $(CLASS_WORK)/path_classes.log 2>&1 \
+		|| { tail -20 $(CLASS_WORK)/path_classes.log; exit 1; }
+	@cat $(CLASS_WORK)/report.txt
+
 # the clock report's failing case: the stock tree with the SRAMs left on clk
 $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 	mkdir -p $(@D)
@@ -404,13 +458,15 @@ $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 # The views of a revision are read from its final database as it stands, that
 # of its ECO unless VIEW_RESULTS names another, and the layout is never rebuilt
 # for them: a missing file of the final stage fails the target, and so does one
-# that changes while the views are written. make views builds both revisions,
-# make views REVISION=base (or views-base, views-drop) one of them.
+# that changes while the views are written. make views builds those of both
+# revisions and the speed grade, make views REVISION=base (or views-base,
+# views-drop, views-fast) one of them.
 FINAL_RESULTS_base = $(FLOW_DIR)/results/asap7/$(TOP)/eco
 FINAL_RESULTS_drop = $(FLOW_DIR)/results/asap7/$(TOP)/drop_eco
+FINAL_RESULTS_fast = $(FLOW_DIR)/results/asap7/$(TOP)/fast_eco
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
 VIEW_RESULTS ?= $(FINAL_RESULTS_$(REVISION))
-VIEW_CONSTRAINTS ?= constraints
+VIEW_CONSTRAINTS ?= $(CONSTRAINTS)
 VIEW_CHAINS = $(VIEWS_DIR)/$(TOP)_scan_chains.txt
 VIEW_ODB = $(VIEW_RESULTS)/6_final.odb
 VIEW_GDS = $(VIEW_RESULTS)/6_final.gds
@@ -421,21 +477,21 @@ view_libs = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz
 VIEW_PLATFORM_LEFS = $(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef,$(PLATFORM_DIR)/lef/$(lef))
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(PLATFORM_DIR)
-.PHONY: views views-base views-drop view-revision
+.PHONY: views views-base views-drop views-fast view-revision
 
 # Liberty of one corner in a session of its own: CORNER LIBRARY_CORNER
 define view_timing
 $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(2))' VIEW_SDC=$(VIEW_SDC) $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 
-views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop))
+views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast))
 
 views-drop: drop-sources
-views-base views-drop: views-%:
+views-base views-drop views-fast: views-%:
 	@$(MAKE) --no-print-directory view-revision REVISION=$*
 
 view-revision:
-	@[ -n "$(filter base drop,$(REVISION))" ] || { echo "views: REVISION is base or drop, not '$(REVISION)'"; exit 1; }
+	@[ -n "$(filter base drop fast,$(REVISION))" ] || { echo "views: REVISION is base, drop or fast, not '$(REVISION)'"; exit 1; }
 	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
 		[ -f $$file ] || { echo "views: $$file is missing, the final stage has not run"; exit 1; }; done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -444,7 +500,7 @@ view-revision:
 # copies of the layout, the parasitics and the sign-off constraints
 	cp $(VIEW_GDS) $(VIEWS_DIR)/$(TOP).gds
 	if [ -f $(VIEW_SPEF) ]; then cp $(VIEW_SPEF) $(VIEWS_DIR)/$(TOP).spef; fi
-	cp $(VIEW_CONSTRAINTS)/func.sdc $(VIEW_CONSTRAINTS)/shift.sdc $(VIEW_CONSTRAINTS)/flow.sdc $(VIEWS_DIR)
+	cp $(VIEW_CONSTRAINTS)/func.sdc constraints/shift.sdc $(VIEW_CONSTRAINTS)/flow.sdc $(VIEWS_DIR)
 
 # abstract, netlist, and parasitics where the flow wrote none
 	$(VIEW_ENV) VIEW_STEP=layout $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 \
@@ -495,7 +551,7 @@ view-revision:
 
 # placement by unit, from a revision's final database: the picture goes to
 # runs/, the table of where each unit lies to build/pictures
-UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop,$(REVISION)),_drop)_units.png
+UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast,$(REVISION)),_$(REVISION))_units.png
 UNIT_WORK = build/pictures/$(REVISION)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: unit-picture

@@ -1,0 +1,17 @@
+# The 1.125 GHz speed grade of the base revision takes every setting of the
+# base (the die, core, pins, SRAM row, power grid, spares, padding, routing
+# adjustments, corners and hooks) and changes only those below.
+include flow/config.mk
+
+# The grade's layout is a variant of its own beside the base's in the same
+# work folder, and its ECO stage runs as fast_eco.
+export FLOW_VARIANT = fast
+
+# synthesis
+# The grade's netlist is synthesized from the base's RTL at the grade's clocks.
+export SYNTH_NETLIST_FILES = build/fast/synth/cc_engine.v
+
+# constraints
+# The base's constraints at 888.9 ps, in the flow and again after the tree.
+export SDC_FILE = constraints/fast/flow.sdc
+export FLOW_SDC = constraints/fast/flow.sdc
