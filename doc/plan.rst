@@ -425,3 +425,56 @@ Rehearsal change
 ----------------
 
 The rehearsal change rehearses the metal-only ECO path on the final RTL drop. No customer asked for it, and it ships in no revision. It moves the profile window from 0x100 to 0x200 and adds the read-only register ``PROFILE_STATUS`` at 0x070, as given in the interface document, section Rehearsal change. In the RTL it changes one constant of the profile decode in ``cc_regs``, adds there four flip-flops that take the profile number and the written flag at the edge at which a profile write takes effect, and adds one entry to the register read multiplexer. It is built on the drop's routed layout with spare cells and metal only, so its sign-off configuration keeps the base layers, ports, pins, pin order and outline against the drop's final layout. On the layout the change is stated as logic beside the routed netlist, whose 47 cells take spares over the register block, and the window moves because the register block's decode sees address bits 8 and 9 exchanged: the two address registers' loads that lead into the ``clk`` domain change over to the other bit, and no gate is needed for it (runs/rehearsal_eco.rst). Its RTL, reference model, testbench and design file changes are patches in ``eco/rehearsal`` that make applies to a copy of the drop's patched sources under ``build/rehearsal/src``.
+
+Speed grade at 1.125 GHz
+------------------------
+
+The level ``cc_engine_fast`` is the base revision at a faster grade. ``clk`` runs at 1.125 GHz (888.9 ps) and ``axi_clk`` at half that and in phase (1,777.8 ps). Scan shift stays at 100 MHz. The RTL is the base's own files, and the grade keeps the base's function cycle for cycle, so the latency, the throughput and the testbench are the base's. Corners, on-chip variation, uncertainty, the Vt rule, scan, the IR drop limit and the routing layers are also the base's. Each SRAM is charged 3.18 mW in power and IR drop, the 3 mW of the base scaled with the clock.
+
+The port budgets stay in picoseconds, 376 ps for ``ack_`` and ``rate_`` (and the core reset and scan ports) and 940 ps for ``axi_``, because the neighbours' own delays do not shrink with this block's clock. The block's share of each port path therefore shrinks by 52.3 ps on ``clk`` and by 104.6 ps on ``axi_clk``. The 30 ps phase allowance between ``clk`` and ``axi_clk`` is kept, and so are the delay cells that meet the crossing hold at the launching registers.
+
+The grade takes the base's slot in the chip floorplan. Its outline, pins, pin order and pin layers are the base's, and its sign-off configuration keeps them with a frozen table against the base's final layout. It is laid out in the base's floorplan with the base's spare plan, cell padding and routing adjustments, and is held to the base's 50% utilization and band. No logic is added to reach a size, and no function is removed.
+
+================================  ==========================================================
+Item                              Grade
+================================  ==========================================================
+constraints                       ``constraints/fast/flow.sdc`` (layout), ``constraints/fast/func.sdc``, the base's ``constraints/shift.sdc``
+design file                       ``design_fast.json``, clocks of 0.888889 and 1.777778 ns
+settings                          ``flow/fast.mk``, the base's with the netlist and constraints changed
+layout variants                   ``fast`` and ``fast_eco``
+make targets                      the base's with the prefix ``fast-`` (``make fast-eco``)
+sign-off                          ``signoff/cc_engine_fast.toml``
+================================  ==========================================================
+
+Paths at placement
+~~~~~~~~~~~~~~~~~~
+
+The base's placed layout of release 1.1 (run spares-1), timed under the grade's constraints with placement parasitics (run fast-base-place), fails 109 ``clk`` endpoints by up to 38.4 ps. The grade's own layout, synthesized and placed at 888.9 ps with the scan flops, clock gates, on-chip variation and uncertainty in (run fast-1), fails none. ``make path-classes`` sorts the setup endpoints within 52.3 ps of failing by class. The crossing class holds the paths between ``clk`` and ``axi_clk``, I/O those from or to a port, and the SRAM class those that start or end on an SRAM pin. The rest are classed by the register that they end on.
+
+==================  =============================  =============================
+Class               Base layout at 888.9 ps        Grade's placement (fast-1)
+                    (fast-base-place)
+==================  =============================  =============================
+multiplier halves   275 near, 38 fail, -27.1 ps    105 near, 0 fail, +22.0 ps
+excess products     280 near, 38 fail, -38.4 ps    80 near, 0 fail, +21.7 ps
+reciprocal          42 near, 9 fail, -17.0 ps      19 near, 0 fail, +27.6 ps
+forwarding select   none near                      none near
+SRAM paths          none near                      none near
+I/O                 20 near, 0 fail, +2.3 ps       15 near, 0 fail, +26.1 ps
+crossings           none near                      none near
+other               34 near, 24 fail, -8.8 ps      13 near, 0 fail, +34.8 ps
+total negative      -1,120.5 ps                    0
+==================  =============================  =============================
+
+The multiplier halves are the update loops' and the pacing multiplies, split into halves, and their sums. The excess products are the target unit's gain and excess products. The other failing endpoints of the base's layout are the delay split's fabric delay (``u_delay.fabric_c2``). The I/O endpoints are the register block's read data, timed from ``rst_n``.
+
+Levers
+~~~~~~
+
+The levers are used in this order, and each is taken only where the one before it leaves a failing endpoint:
+
+1. The SLVT budget on the failing cones. Synthesis at the grade's period maps the cones of the failing endpoints with more SLVT cells and larger drives. In run fast-1 it spent 6.5% of cells on SLVT (the base's synthesis 5.5%), for 0.16% more area, and bought all 109 endpoints at placement. After the tree, at global route and in the ECO, the flow's repairs swap Vt and size on failing paths as for the base. The share is checked against 28% at every stage (``scripts/check_vt``).
+2. Sizing, the same repairs with SLVT at its limit, or with no path left that SLVT would buy.
+3. Placement of the update loop's stages, in the order of the cycle table, where a placed path crosses the block between two loop stages.
+
+Clock skew is used only within the base's rules: port registers within 30 ps of their mean arrival, and the SRAM clock ahead of its input registers by at least 50 ps at FF. An RTL retiming would come last, with a reason from the placed paths, as patches in ``eco/fast`` applied to a copy as the drop's are, and keeping every port's behaviour cycle for cycle.
