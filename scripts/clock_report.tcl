@@ -45,6 +45,16 @@ proc arrival {pin scene} {
   list $early $late
 }
 
+# hold uncertainty that the timer applies from one clock to another, in ps
+proc hold_uncertainty {from to} {
+  with_output_to_variable text [list report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+    -format full_clock_expanded -scene ff]
+  if {![regexp -line {^\s*([-\d.]+)\s+[-\d.]+\s+(?:inter-)?clock uncertainty$} $text -> value]} {
+    error "no hold uncertainty from $from to $to in the timer's report"
+  }
+  return $value
+}
+
 proc late_arrivals {pins scene} {
   lmap pin $pins { lindex [arrival $pin $scene] 1 }
 }
@@ -217,10 +227,17 @@ if {[catch {
   # The constraints add the phase allowance to the uncertainty of every check
   # between the clocks, so the block takes the allowance plus the worst hold
   # slack: lag of axi_clk from the paths into axi_clk, lead from those out of it.
-  set sdc_text [read [set stream [open constraints/flow.sdc]]]
-  close $stream
-  if {![regexp -line {^set port_phase (\d+(?:\.\d+)?)$} $sdc_text -> allowance]} {
-    error "constraints/flow.sdc sets no port_phase"
+  # The allowance is the port_phase of the constraints read above, and the
+  # timer must add exactly that between the clocks, over the uncertainty
+  # within clk.
+  if {![info exists ::port_phase]} { error "$sdc_file sets no port_phase" }
+  set allowance $::port_phase
+  set applied [expr {[hold_uncertainty clk axi_clk] - [hold_uncertainty clk clk]}]
+  lappend notes [format "phase allowance %.1f ps from %s, %.1f ps added by the timer between the clocks" \
+    $allowance $sdc_file $applied]
+  if {abs($applied - $allowance) > 0.05} {
+    lappend findings [format "the constraints add %.1f ps of hold uncertainty between clk and axi_clk, not their port_phase of %.1f ps" \
+      $applied $allowance]
   }
   lappend report ""
   lappend report [format "%-44s %8s %8s %8s" "phase window in ps" "hold" "setup" "window"]
