@@ -56,7 +56,7 @@ proc scan_source {net} {
     if {[scan_flop $inst] && $pin eq "QN"} { return [list flop [$inst getName] $inverters $latches] }
     if {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
       set net [[$inst findITerm A] getNet]
       incr inverters
     } elseif {[lockup_latch $inst]} {
