@@ -69,6 +69,9 @@ proc crossing_starts {from to margin} {
     foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
       -group_path_count 100000 -endpoint_path_count 100 -slack_max $margin -scene [$scene name]] {
       set start [get_property $path startpoint]
+      # An input port timed against the other clock, such as scan_en into
+      # the axi_clk flops, is left to the general hold repair.
+      if {[$start is_top_level_port]} continue
       dict set starts [get_full_name $start] $start
     }
   }
