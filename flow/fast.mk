@@ -15,3 +15,10 @@ export SYNTH_NETLIST_FILES = build/fast/synth/cc_engine.v
 # The base's constraints at 888.9 ps, in the flow and again after the tree.
 export SDC_FILE = constraints/fast/flow.sdc
 export FLOW_SDC = constraints/fast/flow.sdc
+
+# scan
+# A lockup latch takes the launching flop's clock. The grade's stitch crosses
+# from bank 5 to the middle of the block in chain 15, and its latch, placed at
+# the capturing flop, hung 110 um from its clock leaf with 87 ps of slew at
+# TT, over the 60 ps limit. The grade places each latch at the launching flop.
+export SCAN_LOCKUP_AT_LAUNCH = 1

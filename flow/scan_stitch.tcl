@@ -53,6 +53,7 @@ foreach root {clk axi_clk} {
 set total [llength $order]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set at_launch [expr {[info exists ::env(SCAN_LOCKUP_AT_LAUNCH)] && $::env(SCAN_LOCKUP_AT_LAUNCH)}]
 set start 0
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -72,8 +73,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$previous ne "" && $root ne [clock_root [[$previous findITerm CLK] getNet]]} {
       # The lockup latch is open while the launching clock is low, so the
       # capturing domain sees the bit half a cycle late whatever the skew.
+      # It goes beside the capturing flop unless the settings place it on
+      # the launching flop's clock leaf.
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain\_$lockups]
-      $latch setLocation {*}[centre $flop]
+      $latch setLocation {*}[centre [expr {$at_launch ? $previous : $flop}]]
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
