@@ -443,7 +443,7 @@ CLASS_WORK = $(CHECKS_DIR)/path_classes
 path-classes:
 	rm -rf $(CLASS_WORK) && mkdir -p $(CLASS_WORK)
 	CLASS_ODB=$(CLASS_ODB) CLASS_SDC=$(CLASS_SDC) CLASS_MARGIN=$(CLASS_MARGIN) CLASS_LIBS='$(call view_libs,SS)' \
-		$(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) CLASS_REPORT=$(CLASS_WORK)/report.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) $(if $(CLASS_CONES),CLASS_CONES=$(CLASS_CONES)) CLASS_REPORT=$(CLASS_WORK)/report.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT_VIEWS) flow/path_classes.tcl > $(CLASS_WORK)/path_classes.log 2>&1 \
 		|| { tail -20 $(CLASS_WORK)/path_classes.log; exit 1; }
 	@cat $(CLASS_WORK)/report.txt

@@ -75,3 +75,25 @@ foreach {class entries} $table {
 }
 close $report
 utl::info FLW 960 "[llength $paths] endpoints classed in $::env(CLASS_REPORT)"
+
+# Vt of the cones of given endpoints
+# With CLASS_CONES naming a list of endpoint pins (such as those that failed
+# on another layout), the cells of their fan-in cones on this layout are
+# counted with the SLVT share among them.
+if {[info exists ::env(CLASS_CONES)]} {
+  set stream [open $::env(CLASS_CONES)]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set pins {}
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} { utl::error FLW 961 "endpoint $name is not on this layout" }
+    lappend pins $pin
+  }
+  set cells [get_fanin -to $pins -flat -only_cells]
+  set slvt [llength [lsearch -all -regexp [lmap cell $cells { get_property $cell ref_name }] {_SL$}]]
+  set report [open $::env(CLASS_REPORT) a]
+  puts $report [format "\nfan-in cones of the %d endpoints in %s: %d cells, %d SLVT (%.1f%%)" \
+    [llength $pins] $::env(CLASS_CONES) [llength $cells] $slvt [expr {100.0 * $slvt / [llength $cells]}]]
+  close $report
+}
