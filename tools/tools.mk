@@ -23,7 +23,12 @@ UNMATCHED = grep -h -E '\[WARNING STA-036[0-9]\].* not found'
 
 # equivalence of the placed netlist with the RTL
 # The job runs in the real folder behind the build link, with its inputs one
-# folder below, and the scan outputs leave both sides.
+# folder below, and the scan outputs leave both sides. eqcheck pairs
+# registers by name, so a metal-only patch's copy of the netlist gives each
+# spare flop that holds a register of the RTL the name of that register in
+# the synthesized RTL (EQUIV_REGISTER_MAP). The hints must come from a
+# synthesis of the same RTL: the drop's stages, given to the rehearsal's
+# check, did not serve (ladder: budget-exhausted).
 define EQUIV_RECIPE
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 gatesyn ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) --threads 8 \
@@ -31,6 +36,7 @@ gatesyn ref --top $(TOP) $(foreach p,$(PARAMETERS),-G $(p)) --threads 8 \
 	--findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL)
 perl -0pe 's/,\s*scan_out\b(?=\s*[,)])|\bscan_out\s*,\s*//; s/^(\s*)output(\s.*\bscan_out;)/$$1wire$$2/m' \
 	$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+$(if $(EQUIV_REGISTER_MAP),python3 scripts/eco_register_map rename --map $(EQUIV_REGISTER_MAP) --netlist $(EQUIV_DIR)/in/net.v --out $(EQUIV_DIR)/in/net.v)
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
