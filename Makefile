@@ -571,11 +571,26 @@ $(REHEARSAL_RESULTS)/6_final.gds: $(REHEARSAL_RESULTS)/6_1_fill.odb
 	@cat $(REHEARSAL_REPORTS)/6_timing.rpt
 
 # equivalence of the patched netlist with the rehearsal RTL, before routing
-# The patched netlist is the drop's with the patch, so the drop's synthesis
-# gives the hints.
-rehearsal-equiv: rehearsal-sources $(REHEARSAL_RESULTS)/7_1_patch.odb
-	@$(MAKE) --no-print-directory REVISION=rehearsal equiv-netlist EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v \
-		SYNTH_DIR=build/drop/synth
+# The patch's flip-flops sit in spare flops, whose names match no register of
+# the RTL. The map from stage 1's report gives each spare the name that
+# synthesis of the rehearsal RTL gives its register, and the check reads a
+# copy of the netlist with these names. The rehearsal's synthesis gives the
+# hints, because the drop's lead from the drop's RTL.
+# REHEARSAL_EQUIV_CASE names a patch to that copy, a bad input that the
+# check must fail, and the check then runs in its own folder.
+REHEARSAL_REGISTER_MAP = $(REHEARSAL_WORK)/register_map.txt
+REHEARSAL_EQUIV_CASE ?=
+REHEARSAL_CASE_DIR = build/rehearsal/equivalence_case
+rehearsal-equiv: rehearsal-sources rehearsal-synth $(REHEARSAL_RESULTS)/7_1_patch.odb
+	python3 scripts/eco_register_map map --report $(REHEARSAL_REPORTS)/7_1_patch.rpt \
+		--patch-netlist $(REHEARSAL_WORK)/patch.v --synthesized build/rehearsal/synth/$(TOP).v --out $(REHEARSAL_REGISTER_MAP)
+ifneq ($(REHEARSAL_EQUIV_CASE),)
+	rm -rf $(REHEARSAL_CASE_DIR) && mkdir -p $(REHEARSAL_CASE_DIR)
+	cp $(REHEARSAL_RESULTS)/7_1_patch.v $(REHEARSAL_CASE_DIR)/7_1_patch.v
+	patch -s --no-backup-if-mismatch $(REHEARSAL_CASE_DIR)/7_1_patch.v < $(REHEARSAL_EQUIV_CASE)
+endif
+	@$(MAKE) --no-print-directory REVISION=rehearsal equiv-netlist EQUIV_REGISTER_MAP=$(REHEARSAL_REGISTER_MAP) \
+		$(if $(REHEARSAL_EQUIV_CASE),EQUIV_NETLIST=$(REHEARSAL_CASE_DIR)/7_1_patch.v EQUIV_DIR=$(REHEARSAL_CASE_DIR)/check,EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v)
 .PHONY: equiv-netlist
 equiv-netlist:
 	$(EQUIV_RECIPE)
