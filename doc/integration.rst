@@ -194,7 +194,7 @@ A spare gate's inputs are tied low through its group's tie cell, and its output 
 A metal-only change is made in four scripted stages on the revision's final routed database, with the rehearsal change of the drop as the worked example (``make rehearsal-eco``, runs/rehearsal_eco.rst):
 
 #. The change is written as a patch to the revision's sources, and its function checks are run on the patched copy.
-#. The change is stated as logic beside the routed netlist (``eco/rehearsal/delta.sv``), whose ports are named nets of the routed netlist (``eco/rehearsal/bindings``). Synthesis maps it onto the masters of the spare cells alone, and each of its cells takes a free spare near the registers that it reads and drives.
+#. The change is stated as logic beside the routed netlist (``eco/rehearsal/delta.sv``), whose ports are named nets of the routed netlist (``eco/rehearsal/bindings``). Synthesis maps it onto the masters of the spare cells alone, and each of its cells takes a free spare near the registers that it reads and drives. Before routing, the patched netlist is proved equal to the patched RTL (``make rehearsal-equiv``). Because a flip-flop of the patch sits in a spare scan flop, the check reads a copy of the netlist in which each such spare carries the name of the RTL register that it holds, from a map derived from this stage's report (``build/rehearsal/eco/register_map.txt``).
 #. The edits are made on the routed database, the touched nets are routed again, and the stage fails if any cell, fill included, differs from the routed layout.
 #. The patched layout is extracted and timed at both corners, and its GDS is written. A repair at this stage may only take further spares or change wiring.
 
@@ -265,6 +265,7 @@ Known limits
 * Input hold at FF holds only with the specified port driver, with +3.4 ps in the base and +1.7 ps in the drop (see Port budgets, drivers and loads).
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
 * Placement departs from the floorplan for the loop, ``cc_target``, the intake, ``cc_pacing`` and ``cc_regs`` in both revisions of release 1.0, and the drop's ``cc_regs`` lies further south and west than the base's (the plan's section Placement by unit). The placement by unit was not drawn again for release 1.1.
+* The equivalence check of a metal-only patch before routing proved the rehearsal's patched netlist in 23 s, but on two copies with one patch gate's inputs exchanged it ended undecided at its budget of 1,200 s rather than with a difference, so its failure does not point at a fault (runs/rehearsal_eco.rst).
 * A spare flip-flop is a ``clk`` register. A metal-only change that needs an ``axi_clk`` register would move a spare flop's clock pin to an ``axi_clk`` leaf net, which no run has tried.
 * The chain order files were read only by the project's scan shift check. No tool for test pattern generation runs in this flow.
 * The testbench's own limits (counters not run to their wrap, the two resets not asserted together) are listed in the verification document.

@@ -131,6 +131,22 @@ The rehearsal change's bench is the drop's with checks added to its runs (``eco/
 
 Each was applied to a copy of ``build/rehearsal/src`` and run with sign-off's bench check through a copy of the rehearsal's configuration that names that copy. Neither is part of ``make`` or CI.
 
+Before routing, ``make rehearsal-equiv`` proves the patched netlist of the metal-only ECO's first stage equal to the rehearsal's RTL. The patch's four flip-flops sit in spare scan flops, so the check reads a copy of the netlist in which each of them carries the name of the RTL register that it holds. ``scripts/eco_register_map`` derives that map from the first stage's report and the rehearsal's synthesized RTL, with each register's output pin and polarity (QN, inverted). On the netlist of run rehearsal-5 the check passed in 23 s (run rehearsal-equiv-1, runs/rehearsal_eco.rst). ``REHEARSAL_EQUIV_CASE`` names a patch to the copy of the netlist, and the check then runs in ``build/rehearsal/equivalence_case``. It fails on both bad inputs kept in ``tests/cases``, each of which exchanges the inputs of one patch gate::
+
+    $ make rehearsal-equiv REHEARSAL_EQUIV_CASE=tests/cases/rehearsal_equiv_ao22_swapped.patch
+    tests/cases/rehearsal_equiv_ao22_swapped.patch       the AO22 that forms the next state of
+                                                         PROFILE_STATUS bit 0 takes the held value and
+                                                         the address bit in each other's places
+    undecided at the budget of 1,200 s, exit code 2 (run rehearsal-equiv-bad-1)
+
+    $ make rehearsal-equiv REHEARSAL_EQUIV_CASE=tests/cases/rehearsal_equiv_read_data_swapped.patch
+    tests/cases/rehearsal_equiv_read_data_swapped.patch  read data bit 0 carries PROFILE_STATUS bit 0 on
+                                                         every read, and the register block's own bit 0
+                                                         only on a read of 0x070
+    undecided at the budget of 1,200 s, exit code 2 (run rehearsal-equiv-bad-2)
+
+An undecided result fails the check as a difference does, but neither case ended with a difference shown. The check found no counterexample to either fault within its budget, so its failure does not tell a fault of the patch from a correct patch that it could not prove. Neither case is part of CI.
+
 Final RTL drop
 --------------
 

@@ -74,4 +74,41 @@ Sign-off ran on the layout of run rehearsal-5 with its own configuration, ``sign
 
 Its worst setup slack is +36.7 ps at SS and its worst hold slack +1.7 ps at FF, against +37.6 ps and +1.7 ps for the drop (run drop-signoff-2): the patch's paths are not the worst of the layout at sign-off. Its figures were then added to ``runs/signoff.csv``. In the release clone (run release-1.1-rehearsal) the same layout, rebuilt byte for byte, ended ``SIGNOFF PASS`` with 30 checks, record included (runs/release_1_1.rst).
 
-Before routing, the equivalence check compared the patched netlist of stage 1 with the rehearsal's RTL (``make rehearsal-equiv``). It ended undecided both times it was run, on the netlist of run rehearsal-1 with the rehearsal's synthesis as hints after 1,200 s, and on that of run rehearsal-4 with the drop's synthesis as hints after 1,129 s: the four new registers sit in spare flops whose names match no register of the RTL, and the check found no relation for them. An undecided proof is a failure, so this early check stands as a miss. Sign-off's ``equiv`` and ``rtl`` checks decide the same question on the final netlist, and passed.
+Equivalence before routing
+--------------------------
+
+``make rehearsal-equiv`` compares the patched netlist of stage 1 with the rehearsal's RTL. It first ended undecided twice, on the netlist of run rehearsal-1 with the rehearsal's synthesis as hints after 1,200 s, and on that of run rehearsal-4 with the drop's synthesis as hints after 1,129 s. The check pairs registers by name, and the four new registers sit in spare flops whose names (``spare_g38_flop_1`` and so on) match no register of the RTL.
+
+The check is now given that correspondence. ``scripts/eco_register_map`` reads the report of stage 1, which names the spare that each patch cell took, finds the register of each patch flip-flop in the rehearsal's synthesized RTL, and writes ``build/rehearsal/eco/register_map.txt`` with the output pin and its polarity. The equivalence check reads a copy of the patched netlist in which the four spares carry the names that synthesis gives their registers. The layout and stage 1's files keep their own names, and stage 1 was not run again.
+
+=================  ==========================================  ==============================================
+Spare flop         RTL register                                Output pin
+=================  ==========================================  ==============================================
+spare_g38_flop_1   ``u_regs.profile_last[0]``                  QN, inverted (the spare scan flop has no Q)
+spare_g13_flop_1   ``u_regs.profile_last[1]``                  QN, inverted
+spare_g39_flop_1   ``u_regs.profile_last[2]``                  QN, inverted
+spare_g39_flop_0   ``u_regs.profile_written``                  QN, inverted
+=================  ==========================================  ==============================================
+
+The hints now come from the rehearsal's own synthesis, because the drop's stages lead from the drop's RTL. The runs below are on the netlist of run rehearsal-5, on 8 threads with the budget of 1,200 s, and only exit code 0 passes. Each of the two inputs alone left the check undecided, and both together decided it:
+
+=========================  ===============  ======================  ==========================  ===========
+Run                        Register map     Hints from              Result                      Time
+=========================  ===============  ======================  ==========================  ===========
+rehearsal-equiv-trial-1    given            the drop's synthesis    undecided, exit code 2      1,032 s
+rehearsal-equiv-trial-2    none             the rehearsal's         undecided, exit code 2      1,113 s
+rehearsal-equiv-1          given            the rehearsal's         equal, exit code 0          23 s
+=========================  ===============  ======================  ==========================  ===========
+
+In run rehearsal-equiv-trial-2 the hints left open only the inputs of the four read data registers that the patch drives (``u_regs.clk_read_data[0]``, ``[1]``, ``[2]`` and ``[8]``). Run rehearsal-equiv-1 was ``make rehearsal-equiv`` at commit dfde4a0 and took 30 s in all, the reference of the RTL included. The check's own verdict lines are kept in tools/README.rst.
+
+The check was also run on two copies of the patched netlist, each with the inputs of one patch gate exchanged (tests/cases, doc/verification.rst). Both failed, but only because no proof was found within the budget. Neither run showed a difference, and in run rehearsal-equiv-bad-2 the hints served for no compare point once the fault was in. So a failing run of this check does not tell a faulty patch from a correct one that it could not prove, as in the undecided runs above. No run has shown that the check finds a counterexample to a fault of the patch.
+
+=========================  =================================================  ==========================  ===========
+Run                        Bad input                                          Result                      Time
+=========================  =================================================  ==========================  ===========
+rehearsal-equiv-bad-1      ``rehearsal_equiv_ao22_swapped.patch``             undecided, exit code 2      1,200 s
+rehearsal-equiv-bad-2      ``rehearsal_equiv_read_data_swapped.patch``        undecided, exit code 2      1,200 s
+=========================  =================================================  ==========================  ===========
+
+Sign-off's ``equiv`` and ``rtl`` checks decide the same question on the final netlist, and passed.

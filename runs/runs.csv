@@ -54,3 +54,8 @@ rehearsal-signoff-3,sign-off of rehearsal-5 (29 passed; record had no row; froze
 release-1.1-base,release 1.1 from a clean clone: make signoff (PASS; record 17/17; own checks PASS) and --release (PASS),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-21,ab0197c
 release-1.1-drop,release 1.1 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS) and --release (PASS),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-21,ab0197c
 release-1.1-rehearsal,release clone: rehearsal-eco and its sign-off (PASS; frozen 5/5 with base_layers; record 17/17),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,77321ca
+rehearsal-equiv-trial-1,equivalence before routing of rehearsal-5's patched netlist: register map with the drop's hints (undecided at 1032 s),,,,,,,,2026-12-21,working tree before dfde4a0
+rehearsal-equiv-trial-2,equivalence before routing of rehearsal-5's patched netlist: the rehearsal's hints without the register map (undecided at 1113 s),,,,,,,,2026-12-21,working tree before dfde4a0
+rehearsal-equiv-1,equivalence before routing of rehearsal-5's patched netlist: register map and the rehearsal's hints (equal in 23 s),,,,,,,,2026-12-21,dfde4a0
+rehearsal-equiv-bad-1,the same on a copy with one AO22's inputs exchanged (undecided at 1200 s: a fail),,,,,,,,2026-12-21,dfde4a0
+rehearsal-equiv-bad-2,the same on a copy with one AO21's inputs exchanged (undecided at 1200 s: a fail),,,,,,,,2026-12-21,8694e9c
