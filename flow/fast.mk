@@ -22,3 +22,10 @@ export FLOW_SDC = constraints/fast/flow.sdc
 # the capturing flop, hung 110 um from its clock leaf with 87 ps of slew at
 # TT, over the 60 ps limit. The grade places each latch at the launching flop.
 export SCAN_LOCKUP_AT_LAUNCH = 1
+
+# hold
+# Sign-off's own extraction read the grade's worst hold 4.8 ps below the
+# flow's (+0.3 ps at FF on scan_in[13] into its first flop, against +5.1 ps
+# after the ECO, run fast-signoff-2), as it had read the base's and the
+# drop's 1.8 and 3.4 ps below. The grade repairs hold to 10 ps.
+export HOLD_SLACK_MARGIN = 10
