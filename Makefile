@@ -70,7 +70,7 @@ VIEWS_DIR = build/views/fast
 SIGNOFF_CONFIG = signoff/$(TOP)_fast.toml
 SIGNOFF_DIR = build/fast/signoff
 PICTURES = runs/$(TOP)_fast
-EARLY_INPUTS = $(FAST_SIGNOFF_FILES) signoff/pending $(DESIGN_JSON)
+EARLY_INPUTS = $(FAST_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
 else ifeq ($(REVISION),rehearsal)
 # The rehearsal change is a metal-only ECO on the drop's layout, so only its
 # function checks, its synthesis and the equivalence of its patched netlist
