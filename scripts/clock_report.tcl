@@ -227,6 +227,9 @@ if {[catch {
   # The constraints add the phase allowance to the uncertainty of every check
   # between the clocks, so the block takes the allowance plus the worst hold
   # slack: lag of axi_clk from the paths into axi_clk, lead from those out of it.
+  # Only paths between registers of the two domains count, because a port
+  # path is timed against its own budget (scan_out[15], fed by an axi_clk
+  # flop, is timed against clk).
   # The allowance is the port_phase of the constraints read above, and the
   # timer must add exactly that between the clocks, over the uncertainty
   # within clk.
@@ -243,9 +246,11 @@ if {[catch {
   lappend report [format "%-44s %8s %8s %8s" "phase window in ps" "hold" "setup" "window"]
   foreach scene {ss ff} {
     foreach {from to side} {clk axi_clk lag axi_clk clk lead} {
+      set launch_cells [get_cells -of_objects [dict get $crossing "$from launch to $to"]]
+      set capture_cells [get_cells -of_objects [dict get $crossing "$to capture from $from"]]
       set slacks {}
       foreach delay {min max} {
-        set paths [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -scene $scene]
+        set paths [find_timing_paths -path_delay $delay -from $launch_cells -to $capture_cells -scene $scene]
         if {![llength $paths]} { error "no $delay path from $from to $to at $scene" }
         lappend slacks [get_property [lindex $paths 0] slack]
       }
