@@ -59,3 +59,12 @@ rehearsal-equiv-trial-2,equivalence before routing of rehearsal-5's patched netl
 rehearsal-equiv-1,equivalence before routing of rehearsal-5's patched netlist: register map and the rehearsal's hints (equal in 23 s),,,,,,,,2026-12-21,dfde4a0
 rehearsal-equiv-bad-1,the same on a copy with one AO22's inputs exchanged (undecided at 1200 s: a fail),,,,,,,,2026-12-21,dfde4a0
 rehearsal-equiv-bad-2,the same on a copy with one AO21's inputs exchanged (undecided at 1200 s: a fail),,,,,,,,2026-12-21,8694e9c
+fast-base-place,spares-1's placed base layout timed under the grade's flow constraints (109 clk endpoints failing),-38.4,-1120.5,,,,,,2026-12-21,dc54182
+fast-1,grade synthesized and laid out at 888.9 ps to GDS through the ECO (placement +21.7 ps),+15.7,0,+5.1,0,0,8079.2,50.6,2026-12-21,dc54182
+fast-signoff-1,sign-off of fast-1 (FAIL: clocks on scan_lockup_15_0/CLK slew 87 ps at TT; record had no row),+21.9,0,+4.9,0,0,8079.2,50.6,2026-12-21,dc54182
+fast-2,lockup latches at the launching flop; crossing hold repair without ports,+32.3,0,+5.1,0,0,8093.6,50.7,2026-12-21,f63412c
+fast-signoff-2,sign-off of fast-2 (PASS; 29 checks; hold +0.3 ps on scan_in[13]),+36.5,0,+0.3,0,0,8093.6,50.7,2026-12-21,f63412c
+fast-3,hold repaired to 10 ps in every stage (own checks PASS),+31.0,0,+10.0,0,0,8106.7,50.8,2026-12-21,c10d34f
+fast-signoff-3,sign-off of fast-3 (PASS; 29 checks; frozen 4 of 4 against spares-1; --record),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,c10d34f
+views-6,hand-off views of the speed grade (fast-3 layout; fast-signoff-3),,,,,,,,2026-12-21,c10d34f
+rebuild-1.1-check,base and drop rebuilt from a clean clone after the grade's changes to shared scripts (final DEFs byte for byte release 1.1's),,,,,,,,2026-12-21,f63412c

@@ -29,6 +29,21 @@ cc_engine_drop,setup_slack_ns,0.03758
 cc_engine_drop,synth_cells,45105
 cc_engine_drop,timed_endpoints,49760
 cc_engine_drop,wire_length_um,357062
+cc_engine_fast,bench_acks_per_cycle,1
+cc_engine_fast,bench_cycles,3768
+cc_engine_fast,bench_latency_cycles,19
+cc_engine_fast,cell_area_um2,8106.71
+cc_engine_fast,core_area_um2,14493.7
+cc_engine_fast,die_area_um2,25992
+cc_engine_fast,excepted_endpoints,0
+cc_engine_fast,exceptions,2
+cc_engine_fast,hold_slack_ns,0.005948
+cc_engine_fast,period_ns,0.888889
+cc_engine_fast,power_mw,100.752
+cc_engine_fast,setup_slack_ns,0.035124
+cc_engine_fast,synth_cells,43781
+cc_engine_fast,timed_endpoints,46926
+cc_engine_fast,wire_length_um,341746
 cc_engine_rehearsal,bench_acks_per_cycle,1
 cc_engine_rehearsal,bench_cycles,4552
 cc_engine_rehearsal,bench_latency_cycles,19
