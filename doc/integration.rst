@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. Both have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves either. This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
+cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. The base revision also comes in a speed grade at 1.125 GHz, ``cc_engine_fast``, laid out again from the base's RTL. All three have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves any of them. This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
 
 Status
 ------
@@ -12,10 +12,12 @@ Revision           State
 base               signed off, run signoff-9 (``SIGNOFF PASS``) on the layout of run spares-1, built at
                    commit c91e68a
 final RTL drop     signed off, run drop-signoff-2 (``SIGNOFF PASS``) on the layout of run drop-spares-1,
-                   built at commit c91e68a, with the project's own checks passing on both
+                   built at commit c91e68a
+speed grade        signed off at 1.125 GHz, run fast-signoff-3 (``SIGNOFF PASS``) on the layout of run
+                   fast-3, built at commit c10d34f, with the project's own checks passing on all three
 =================  ====================================================================================
 
-Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks.
+Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (runs/release_1_2.rst) rebuilds all three from a fresh clone. The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts.
 
 Pins
 ----
@@ -69,45 +71,45 @@ A frozen-only configuration, ``signoff/cc_engine_slot.toml``, runs the same chec
 Clocks
 ------
 
-==========  ====================  ==================================================
-Clock       Period                Relation
-==========  ====================  ==================================================
-clk         941.176 ps            1.0625 GHz
-axi_clk     1882.352 ps           clk divided by two, from the same source
-shift       10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1
-==========  ====================  ==================================================
+==========  ====================  ====================  ==================================================
+Clock       Period, revisions     Period, speed grade   Relation
+==========  ====================  ====================  ==================================================
+clk         941.176 ps            888.889 ps            1.0625 GHz, 1.125 GHz in the speed grade
+axi_clk     1882.352 ps           1777.778 ps           clk divided by two, from the same source
+shift       10 ns on both ports   10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1
+==========  ====================  ====================  ==================================================
 
 The insertion delays are the sign-off's mean clock arrivals at the registers, to which the port budgets are referenced.
 
-=======================  ==========================  ==========================
-Mean insertion (ps)      base, SS / FF               drop, SS / FF
-                         (signoff-9)                 (drop-signoff-2)
-=======================  ==========================  ==========================
-clk                      261.1 / 147.2               260.7 / 147.7
-axi_clk                  265.6 / 152.6               261.5 / 151.0
-=======================  ==========================  ==========================
+=======================  ==========================  ==========================  ==========================
+Mean insertion (ps)      base, SS / FF               drop, SS / FF               grade, SS / FF
+                         (signoff-9)                 (drop-signoff-2)            (fast-signoff-3)
+=======================  ==========================  ==========================  ==========================
+clk                      261.1 / 147.2               260.7 / 147.7               258.5 / 144.7
+axi_clk                  265.6 / 152.6               261.5 / 151.0               261.7 / 150.2
+=======================  ==========================  ==========================  ==========================
 
 A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free, because the block finds the phase itself from a toggle register in the ``axi_clk`` domain. Inside the block the ``axi_clk`` tree is built against the ``clk`` tree at the crossing registers, and whatever the two trees differ by there is included in the slack below, so the phase that counts is the one at the two clock ports.
 
-The chip may deliver ``axi_clk`` up to 30 ps ahead of or behind the coincident ``clk`` edge at the ports, at every corner, with its own skew and jitter between the two included. The block's constraints add these 30 ps to the uncertainty of every check between the clocks (58 ps for setup, 38 ps for hold), so the sign-off times every phase in that window, and the hold of the crossing paths is met by delay cells at the registers that launch them. A slot for either revision must keep ``axi_clk`` within 30 ps of ``clk`` at the ports.
+The chip may deliver ``axi_clk`` up to 30 ps ahead of or behind the coincident ``clk`` edge at the ports, at every corner, with its own skew and jitter between the two included. The block's constraints add these 30 ps to the uncertainty of every check between the clocks (58 ps for setup, 38 ps for hold), so the sign-off times every phase in that window, and the hold of the crossing paths is met by delay cells at the registers that launch them. A slot for any of them must keep ``axi_clk`` within 30 ps of ``clk`` at the ports. The speed grade has the same 30 ps and the same delay cells at the launching registers, placed by the same rule.
 
-The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner, with both clocks ideal and aligned at the ports and the block's uncertainty, the 30 ps included, and 5% OCV applied. Runs views-4 (base) and views-5 (drop) gave:
+The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner, port paths included, with both clocks ideal and aligned at the ports and the block's uncertainty, the 30 ps included, and 5% OCV applied. Runs views-4 (base), views-5 (drop) and views-6 (grade) gave:
 
-==============================  =======  =======  =======  =======  =======  =======
-Path, worst slack (ps)          base SS  base TT  base FF  drop SS  drop TT  drop FF
-==============================  =======  =======  =======  =======  =======  =======
-clk to axi_clk, setup           277.9    318.5    341.6    305.3    336.2    353.3
-clk to axi_clk, hold            105.6    57.5     32.1     103.2    55.8     31.5
-axi_clk to clk, setup           122.8    342.0    405.2    97.6     322.3    392.3
-axi_clk to clk, hold            43.3     23.4     11.4     54.8     32.4     15.6
-==============================  =======  =======  =======  =======  =======  =======
+==============================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Path, worst slack (ps)          base SS  base TT  base FF  drop SS  drop TT  drop FF  fast SS  fast TT  fast FF
+==============================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+clk to axi_clk, setup           277.9    318.5    341.6    305.3    336.2    353.3    263.3    297.6    313.7
+clk to axi_clk, hold            105.6    57.5     32.1     103.2    55.8     31.5     102.6    53.6     31.7
+axi_clk to clk, setup           122.8    342.0    405.2    97.6     322.3    392.3    145.5    294.3    330.9
+axi_clk to clk, hold            43.3     23.4     11.4     54.8     32.4     15.6     50.7     27.6     12.8
+==============================  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
-An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The block therefore takes a lead of 30 ps plus 11.4 ps and a lag of 30 ps plus 31.5 ps or more at every corner in either revision. The project's clock report measures the same window on the extracted final layouts: a lead of 40.3 ps and a lag of 60.6 ps at FF in the base, 43.8 ps and 60.9 ps in the drop, with setup slack on the same paths of at least +88.3 ps and +59.8 ps at SS.
+An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The block therefore takes a lead of 30 ps plus 11.4 ps and a lag of 30 ps plus 31.5 ps or more at every corner in every level. The project's clock report measures the same window on the extracted final layouts, on the paths between registers of the two domains: a lead of 40.3 ps and a lag of 60.6 ps at FF in the base, 43.8 ps and 60.9 ps in the drop and 41.5 ps and 60.6 ps in the grade, with setup slack on the same paths of at least +125.0 ps, +95.4 ps and +142.7 ps at SS.
 
 Port budgets, drivers and loads
 -------------------------------
 
-The budgets are the specification's. Input and output delays are given against the mean arrival of the clock at the block's registers, so they do not include the block's insertion delay. The Liberty views are timed from the clock ports through the built tree, so their arcs do.
+The budgets are the specification's, and the same in picoseconds in the speed grade, whose share of each port path is therefore 52.3 ps shorter on ``clk`` and 104.6 ps on ``axi_clk``. Input and output delays are given against the mean arrival of the clock at the block's registers, so they do not include the block's insertion delay. The Liberty views are timed from the clock ports through the built tree, so their arcs do.
 
 =================================================  ==========  =============  =============  ======
 Ports                                              Clock       Input delay    Output delay   Mode
@@ -121,17 +123,17 @@ Ports                                              Clock       Input delay    Ou
 every port                                         its clock   4 ns, min 0    4 ns, min 0    shift
 =================================================  ==========  =============  =============  ======
 
-Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between, in either revision (the sign-off's port buffer item, runs signoff-9 and drop-signoff-2).
+Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between, in any level (the sign-off's port buffer item, runs signoff-9, drop-signoff-2 and fast-signoff-3).
 
-The registers on port paths lie close to the mean arrival of their clock, at every corner, against the 30 ps that the plan allows. The sign-off's own bar is 47.1 ps for ``clk`` and 94.1 ps for ``axi_clk``.
+The registers on port paths lie close to the mean arrival of their clock, at every corner, against the 30 ps that the plan allows. The sign-off's own bar is 47.1 ps for ``clk`` and 94.1 ps for ``axi_clk`` (44.4 ps and 88.9 ps in the grade).
 
-=========================  ==================  ======================
-Port register skew (ps)    base (signoff-9)    drop (drop-signoff-2)
-=========================  ==================  ======================
-worst, every clock         6.5                 8.3
-=========================  ==================  ======================
+=========================  ==================  ======================  ======================
+Port register skew (ps)    base (signoff-9)    drop (drop-signoff-2)   grade (fast-signoff-3)
+=========================  ==================  ======================  ======================
+worst, every clock         6.5                 8.3                     6.5
+=========================  ==================  ======================  ======================
 
-The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[6]`` into the slave's write address register at +3.4 ps (run signoff-9), and in the drop an input at +1.7 ps (run drop-signoff-2). An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths of release 1.0 read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). Those figures were not measured again on the release 1.1 layouts, whose input paths the flow builds in the same way. A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
+The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[6]`` into the slave's write address register at +3.4 ps (run signoff-9), in the drop an input at +1.7 ps (run drop-signoff-2), and in the grade ``scan_in[13]`` into its chain's first flop at +5.9 ps (run fast-signoff-3), whose flow repairs hold to 10 ps instead of 5. An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths of release 1.0 read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). Those figures were not measured again on the release 1.1 layouts or on the grade, whose input paths the flow builds in the same way. A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
 
 Resets
 ------
@@ -152,16 +154,17 @@ Power
 
 The supply pins are VDD and VSS, as straps on M9 1.6 um wide that run the full height of the die. Straps of one net stand 10.8 um apart, and the two nets alternate 5.4 um apart: VSS at x = 3.36 + 10.8 k um and VDD at x = 8.76 + 10.8 k um (left edges, k = 0 to 20). Inside the block M1 and M2 carry the follow-pin rails, M5 and M8 straps over the SRAM row reach the SRAMs' M4 supply pins, and every rail meets M9 through stacked vias. The chip grid must connect to every M9 strap.
 
-The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%.
+The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM at 1.0625 GHz and 3.18 mW in the speed grade, the same scaled with the clock. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%.
 
-===========================  ======  ===================================  ===================================
-Figure                       Limit   base (signoff-9)                     drop (drop-signoff-2)
-===========================  ======  ===================================  ===================================
-static drop, worst rail      2%      1.12% (7.84 mV)                      1.12% (7.84 mV)
-power at the workload, TT    none    94.7 mW                              94.3 mW
-===========================  ======  ===================================  ===================================
+===========================  ======  ======================  ======================  ======================
+Figure                       Limit   base (signoff-9)        drop (drop-signoff-2)   grade (fast-signoff-3)
+===========================  ======  ======================  ======================  ======================
+static drop, worst rail      2%      1.12% (7.84 mV)         1.12% (7.84 mV)         1.19% (8.30 mV)
+power at the workload, TT    none    94.7 mW                 94.3 mW                 100.8 mW
+energy of the workload       none    384.2 nJ                .                       385.5 nJ
+===========================  ======  ======================  ======================  ======================
 
-The drop is static, with ideal supplies on the 63 M9 pin shapes of each net. The worst points of both revisions lie at an SRAM, where the drop rests on the assumed 3 mW, so the drop figures are estimates. The power is that of each revision's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out.
+The drop is static, with ideal supplies on the 63 M9 pin shapes of each net. The worst points of every level lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst).
 
 Estimates from the SRAM's typical view
 --------------------------------------
@@ -169,25 +172,25 @@ Estimates from the SRAM's typical view
 The fakeram_256x64 macro has a typical timing view only and no power data of its own. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
 
 * the slack of every path into and out of an SRAM, at every corner
-* the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1) and 52.8 ps in the drop (layout of run drop-spares-1), against the 50 ps that the plan asks for, both from the clock report of the project's final checks
+* the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1), 52.8 ps in the drop (layout of run drop-spares-1) and 52.8 ps in the grade (layout of run fast-3), against the 50 ps that the plan asks for, all from the clock report of the project's final checks
 * the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view
-* the SRAM's power, which is the assumed 3 mW each, and the static drop near the SRAMs, where both worst points lie.
+* the SRAM's power, which is the assumed 3 mW each (3.18 mW in the grade), and the static drop near the SRAMs, where the worst points lie.
 
-The worst setup paths (+36.4 ps at SS in the base, run signoff-9, and +37.6 ps in the drop, run drop-signoff-2) and the worst hold paths (+3.4 ps and +1.7 ps at FF, both from input ports) do not pass through an SRAM.
+The worst setup paths (+36.4 ps at SS in the base, run signoff-9, +37.6 ps in the drop, run drop-signoff-2, and +35.1 ps in the grade, run fast-signoff-3) and the worst hold paths (+3.4 ps, +1.7 ps and +5.9 ps at FF, all from input ports) do not pass through an SRAM.
 
 Scan
 ----
 
-Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, and the drop 12,065 in chains of 754 or 755 (runs views-4 and views-5), the 60 spare flops included. The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In both revisions the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, and the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6), the 60 spare flops included. The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The revisions place the latch beside its first ``axi_clk`` flop, and the grade beside the last ``clk`` flop, whose clock it takes. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
-The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4) and ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5), each written by ``make views`` from the revision's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4 and views-5 every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
+The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4), ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5) and ``build/views/fast/cc_engine_scan_chains.txt`` for the grade (run views-6), each written by ``make views`` from the level's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4, views-5 and views-6 every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
 
 The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing, and no separate test-capture mode is constrained.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Both revisions carry 1,000 spare cells in 40 groups, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. The plan's section Spare cells gives the composition and the placement.
+Every level carries 1,000 spare cells in 40 groups, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. The plan's section Spare cells gives the composition and the placement.
 
 A spare gate's inputs are tied low through its group's tie cell, and its output is open. The spare scan flops are clocked by ``clk`` and stitched into the scan chains, with their data inputs tied low, so a spare flop taken into use is a scan flop from the start and the chain lengths do not change. A change that needs an ``axi_clk`` register would have to move a spare flop's clock pin to an ``axi_clk`` leaf net, which has not been tried.
 
@@ -203,7 +206,7 @@ Its own sign-off configuration (``signoff/cc_engine_rehearsal.toml``) takes the 
 Views
 -----
 
-``make views`` writes the views of both revisions, each from its own final database, under ``build/views/base`` and ``build/views/drop``. ``make views-base``, ``make views-drop`` or ``make views REVISION=base`` write one revision, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
+``make views`` writes the views of both revisions and the speed grade, each from its own final database, under ``build/views/base``, ``build/views/drop`` and ``build/views/fast``. ``make views-base``, ``make views-drop``, ``make views-fast`` or ``make views REVISION=base`` write one level, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
 
 =========================  ===============================  ====================================================================
 View                       File                             Source
@@ -222,7 +225,7 @@ placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture`
                                                             ``REVISION=drop``
 =========================  ===============================  ====================================================================
 
-Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Run views-2 wrote every view of the base from the layout of run hold-3, and run views-3 every view of the drop from the layout of run drop-1, both with ``make views`` at commit 0afa63b. In both, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. The placement pictures are drawn from the same two final layouts.
+Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Run views-2 wrote every view of the base from the layout of run hold-3, and run views-3 every view of the drop from the layout of run drop-1, both with ``make views`` at commit 0afa63b. In both, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. Run views-6 wrote every view of the grade from the layout of run fast-3 at commit c10d34f, with the same pin counts and outline. The grade's SDC copies are its own ``func.sdc`` and ``flow.sdc`` at its periods and the base's ``shift.sdc``. The placement pictures are drawn from the base's and the drop's final layouts of release 1.0, and none is drawn for the grade.
 
 Registers
 ---------
@@ -262,7 +265,7 @@ Known limits
 * The kit has no antenna rules, so the sign-off's antenna check is not applicable and antennas are unchecked.
 * The kit has one set of RC rules, so the SS, TT and FF views share one SPEF and no RC corner is timed.
 * No test-capture mode is constrained. Capture is covered only by the functional mode's timing.
-* Input hold at FF holds only with the specified port driver, with +3.4 ps in the base and +1.7 ps in the drop (see Port budgets, drivers and loads).
+* Input hold at FF holds only with the specified port driver, with +3.4 ps in the base, +1.7 ps in the drop and +5.9 ps in the grade (see Port budgets, drivers and loads).
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
 * Placement departs from the floorplan for the loop, ``cc_target``, the intake, ``cc_pacing`` and ``cc_regs`` in both revisions of release 1.0, and the drop's ``cc_regs`` lies further south and west than the base's (the plan's section Placement by unit). The placement by unit was not drawn again for release 1.1.
 * The equivalence check of a metal-only patch before routing proved the rehearsal's patched netlist in 23 s, but on two copies with one patch gate's inputs exchanged it ended undecided at its budget of 1,200 s rather than with a difference, so its failure does not point at a fault (runs/rehearsal_eco.rst).

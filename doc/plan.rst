@@ -478,3 +478,5 @@ The levers are used in this order, and each is taken only where the one before i
 3. Placement of the update loop's stages, in the order of the cycle table, where a placed path crosses the block between two loop stages.
 
 Clock skew is used only within the base's rules: port registers within 30 ps of their mean arrival, and the SRAM clock ahead of its input registers by at least 50 ps at FF. An RTL retiming would come last, with a reason from the placed paths, as patches in ``eco/fast`` applied to a copy as the drop's are, and keeping every port's behaviour cycle for cycle.
+
+The grade closed with the first lever (runs/speed_grade.rst). Its settings differ from the base's in two more places, each from a layout run: each scan lockup latch is placed beside its launching flop, whose clock it takes, because chain 15's crossing spans 110 um in the grade and the latch at the far end broke the clock slew limit, and hold is repaired to 10 ps instead of 5 ps, because sign-off's extraction reads input-port hold up to 5 ps below the flow's.

@@ -115,6 +115,21 @@ The floorplan check's utilization band on a placed design is the routed band div
 
 The clock report's phase window fails on the base layout of release 1.0, rebuilt from its commit, under the constraints of release 1.1: ``FAIL: ff: axi_clk lag of 22.2 ps (clk to axi_clk paths), setup slack 353.0 ps, against 30 ps`` and ``FAIL: ff: axi_clk lead of 12.9 ps (axi_clk to clk paths), setup slack 256.2 ps, against 30 ps``.
 
+Speed grade
+-----------
+
+The speed grade is built from the base's RTL files, unchanged, so the base's function checks are the grade's, and CI runs them once. Sign-off also ran the locked testbench at the grade's periods, from the grade's own design file, in run fast-signoff-3: bench (11 runs), coverage (99.7% of lines and branches), mutants (28 of 30 and 19 of 20 caught, the base's survivors), gate-level simulation of the final netlist and power all passed. The grade's placed netlist is proved equal to the RTL by ``make fast-equiv``, which CI runs, and its final netlist by sign-off's ``equiv`` and ``rtl`` checks.
+
+The clock report takes the phase allowance from the constraints that it times, where the grade's ``func.sdc`` sources its own ``flow.sdc``, and checks that the timer adds exactly that allowance to the hold uncertainty between the clocks. On the grade's final layout of run fast-3 it read ``phase allowance 30.0 ps from constraints/fast/func.sdc, 30.0 ps added by the timer between the clocks`` and passed. ``tests/cases/clock_report_phase_mismatch.sdc`` is the grade's constraints with the allowance left out of the inter-clock hold uncertainty while ``port_phase`` still reads 30, and the report fails on it::
+
+    $ make fast-clock-report CLOCK_SDC=tests/cases/clock_report_phase_mismatch.sdc \
+        CLOCK_DEF=build/flow/results/asap7/cc_engine/fast_eco/6_final.def
+    info: phase allowance 30.0 ps from tests/cases/clock_report_phase_mismatch.sdc, 0.0 ps added by the timer between the clocks
+    FAIL: the constraints add 0.0 ps of hold uncertainty between clk and axi_clk, not their port_phase of 30.0 ps
+    clock_report: FAIL (1 findings)
+
+Before that change the report read the allowance from ``constraints/flow.sdc`` by its path whatever constraints it timed. The phase window and its setup slack now take only the paths between registers of the two domains. Timed with the port paths, the window's setup column had read -0.1 ps on the grade's ``scan_out[15]``, an output fed by an ``axi_clk`` flop and timed against ``clk`` without the reference to the built tree that sign-off's constraints give it (sign-off: +283.3 ps in run fast-signoff-3).
+
 Rehearsal change
 ----------------
 

@@ -68,3 +68,6 @@ fast-3,hold repaired to 10 ps in every stage (own checks PASS),+31.0,0,+10.0,0,0
 fast-signoff-3,sign-off of fast-3 (PASS; 29 checks; frozen 4 of 4 against spares-1; --record),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,c10d34f
 views-6,hand-off views of the speed grade (fast-3 layout; fast-signoff-3),,,,,,,,2026-12-21,c10d34f
 rebuild-1.1-check,base and drop rebuilt from a clean clone after the grade's changes to shared scripts (final DEFs byte for byte release 1.1's),,,,,,,,2026-12-21,f63412c
+clock-report-base-12,clock report with register paths only on spares-1's final layout (PASS; lead 40.3 / lag 60.6 ps at FF; crossing setup +125.0 ps at SS),,,,,,,,2026-12-21,be50c01
+clock-report-drop-12,clock report with register paths only on drop-spares-1's final layout (PASS; lead 43.8 / lag 60.9 ps at FF; crossing setup +95.4 ps at SS),,,,,,,,2026-12-21,be50c01
+ci-12,CI dry run (make ci: base and drop function checks and placement; grade synthesis to placement with its early checks) in a clean clone with an empty home (rc 0 in 1598 s beside sign-off and layout runs),,,,,,,,2026-12-21,91fcb94
