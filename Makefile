@@ -78,6 +78,7 @@ else ifeq ($(REVISION),rehearsal)
 # flow, so the flow's layout targets are refused, and the variant names no
 # layout folder: the flow's rules would otherwise claim the ECO's files.
 DESIGN_JSON = $(REHEARSAL_SOURCES)/design.json
+CONSTRAINTS = constraints
 VARIANT = rehearsal_rtl
 $(if $(filter floorplan place groute-trial cts route finish eco,$(MAKECMDGOALS)),\
 	$(error REVISION=rehearsal has no flow layout: make rehearsal-eco builds it on the drop's))
