@@ -221,11 +221,11 @@ SDC                        ``func.sdc``, ``shift.sdc``,     copies of the constr
                            ``flow.sdc``                     both source
 scan chain order           ``cc_engine_scan_chains.txt``    traced on the final database, checked by shift simulation
 crossing slack             ``logs/crossing.txt``            the Liberty sessions, one line for each path group and corner
-placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture``, and ``runs/cc_engine_drop_units.png`` with
-                                                            ``REVISION=drop``
+placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture``, and ``runs/cc_engine_drop_units.png`` and
+                                                            ``runs/cc_engine_fast_units.png`` with ``REVISION=drop`` or ``fast``
 =========================  ===============================  ====================================================================
 
-Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Run views-2 wrote every view of the base from the layout of run hold-3, and run views-3 every view of the drop from the layout of run drop-1, both with ``make views`` at commit 0afa63b. In both, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. Run views-6 wrote every view of the grade from the layout of run fast-3 at commit c10d34f, with the same pin counts and outline. The grade's SDC copies are its own ``func.sdc`` and ``flow.sdc`` at its periods and the base's ``shift.sdc``. The placement pictures are drawn from the base's and the drop's final layouts of release 1.0, and none is drawn for the grade.
+Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Runs views-4 and views-5 wrote every view of the base and the drop from the layouts of runs spares-1 and drop-spares-1 at commit ab0197c, and run views-12 wrote the views of all three levels again in the release 1.2 build, with the same crossing slacks to the tenth of a picosecond. In every level, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. Run views-6 wrote every view of the grade from the layout of run fast-3 at commit c10d34f, with the same pin counts and outline. The grade's SDC copies are its own ``func.sdc`` and ``flow.sdc`` at its periods and the base's ``shift.sdc``. The placement pictures of all three levels are drawn from their final layouts in the release 1.2 build (run units-12).
 
 Registers
 ---------

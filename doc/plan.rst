@@ -238,42 +238,47 @@ Placement by unit
 .. image:: ../runs/cc_engine_units.png
    :width: 100%
 
-The picture shows the final layout of the base revision signed off in run signoff-8 (the layout of run hold-3, commit 7076ef6), with each unit in its own colour, drawn by ``make unit-picture``. ``make unit-picture REVISION=drop`` draws the drop's from its final database. Registers, clock gates and SRAMs keep their hierarchical names in the flat netlist, but combinational cells do not. Each unnamed cell is therefore given the unit of most of its neighbours on nets of at most 16 pins, which placed 31,207 cells and left 52 unassigned. ``cc_recip`` holds no register, so its cells count with the unit that instantiates it. The figures below are the cells' centres, area-weighted, and the span of the middle 80% of them, in um from the die's south-west corner. The SRAM row occupies y 69 to 111, the ACK pins x 3 to 168 on the south edge and the rate pins x 169 to 225.
+The picture shows the final layout of the base revision as released in 1.1 and rebuilt byte for byte for release 1.2 (the layout of run spares-1, signed off in run release-1.2-base), with each unit in its own colour, drawn by ``make unit-picture`` in the release 1.2 build (run units-12). ``make unit-picture REVISION=drop`` and ``REVISION=fast`` draw the drop's and the speed grade's from their final databases. Registers, clock gates and SRAMs keep their hierarchical names in the flat netlist, but combinational cells do not. Each unnamed cell is therefore given the unit of most of its neighbours on nets of at most 16 pins, which placed 31,799 cells and left 1,003 unassigned, 1,000 of them the spare cells, which drive nothing (the magenta grid). ``cc_recip`` holds no register, so its cells count with the unit that instantiates it. The figures below are the cells' centres, area-weighted, and the span of the middle 80% of them, in um from the die's south-west corner. The SRAM row occupies y 69 to 111, the ACK pins x 3 to 168 on the south edge and the rate pins x 169 to 225.
 
 ==========================  ======  ==============  ===========  ==========
 Unit                        Cells   Centre x, y     x span       y span
 ==========================  ======  ==============  ===========  ==========
-banks (each pair's strip)   9,763   see text        30 to 198    47 to 65
-cc_intake                   3,380   105, 23         47 to 184    3 to 43
-cc_forward                  673     105, 43         47 to 159    36 to 56
-cc_delay                    516     61, 16          53 to 76     11 to 21
-cc_target                   10,401  53, 24          7 to 156     7 to 49
-cc_update, fabric and host  6,043   158, 19         127 to 189   7 to 30
-cc_datapath registers       4,764   87, 33          43 to 165    22 to 43
-cc_pacing                   1,537   209, 56         204 to 224   47 to 64
-cc_out_fifo                 2,696   211, 24         199 to 223   6 to 41
-cc_axi_slave                398     114, 51         105 to 125   39 to 65
-cc_regs                     2,718   105, 31         33 to 133    17 to 47
-cc_sweep                    55      94, 44          88 to 121    43 to 45
+banks (each pair's strip)   10,033  see text        32 to 191    46 to 65
+cc_intake                   3,444   101, 14         45 to 152    3 to 36
+cc_forward                  688     105, 42         48 to 162    35 to 55
+cc_delay                    547     68, 15          56 to 91     10 to 19
+cc_target                   10,354  61, 27          7 to 207     8 to 52
+cc_update, fabric and host  6,058   187, 37         150 to 219   21 to 59
+cc_datapath registers       4,904   87, 33          41 to 171    20 to 47
+cc_pacing                   1,459   133, 19         126 to 143   12 to 29
+cc_out_fifo                 2,721   195, 13         170 to 221   4 to 21
+cc_axi_slave                380     112, 49         105 to 122   39 to 57
+cc_regs                     2,904   103, 33         28 to 144    22 to 44
+cc_sweep                    44      104, 43         103 to 106   43 to 44
 ==========================  ======  ==============  ===========  ==========
 
 Against the floorplan:
 
-* Bank strips lie directly south of the SRAM row, in y 47 to 65. Banks 1 to 4 are centred within 3 um of their SRAM pairs. Bank 0 is centred 24 um east of its pair (x 49 against 25), because ``cc_target`` fills the west end, and bank 5 is centred 18 um west of its pair (x 185 against 203), because ``cc_pacing`` fills the corner under that pair.
-* The loop does not sit in the middle of the south band. ``cc_update`` lies in the south band east of the middle (centre x 159, block centre x 114), the loop's own registers in ``cc_datapath`` spread over x 40 to 165 north of it, and ``cc_pacing`` went to the north-east corner under bank 5's pair, not beside the loop.
+* Bank strips lie directly south of the SRAM row, in y 46 to 65. Banks 1 to 4 are centred within 3 um of their SRAM pairs (x 63, 93, 133 and 166 against 61, 96, 132 and 167). Bank 0 is centred 23 um east of its pair (x 48 against 25), because ``cc_target`` fills the west end, and bank 5 is centred 33 um west of its pair (x 170 against 203), with its middle 80% spread from x 116 to 199, because ``cc_update`` fills the corner under that pair.
+* The loop does not sit in the middle of the south band. ``cc_update`` lies in the east, from the south band up under bank 5's pair (centre x 187, y 37; block centre x 114), the loop's own registers in ``cc_datapath`` spread over x 41 to 171 west of it, and ``cc_pacing`` lies south of the middle (centre x 133, y 19), between the loop registers and the ACK pins, not beside ``cc_update``.
 * ``cc_target``, the largest unit, which the floorplan gives no place, fills the west end from the south edge up to the bank strips and part of the south band.
-* The intake is split. Its skid buffer and descriptor registers (328 flops) lie along the south edge at x 46 to 72, under the ACK pins, but the south-west corner itself holds ``cc_target``. Its issue history for the same-flow hold (209 flops of handles) lies at x 185, y 41, next to the output FIFO, and its row and bank stages in the middle of the block.
+* The intake lies along the south edge under the ACK pins (x 45 to 152, y 3 to 36), with the south-west corner left to ``cc_target``.
 * The output FIFO lies at the south-east under the rate pins, as planned.
-* The AXI slave lies north-centre directly below the SRAM row, as planned. ``cc_regs`` lies about 20 um further south, in the middle of the block between the bank strips and the loop, rather than beside the slave.
+* The AXI slave lies north-centre directly below the SRAM row, as planned. ``cc_regs`` lies about 16 um further south, in the middle of the block between the bank strips and the loop, rather than beside the slave.
 
-The figures of the first layout in this outline (run eco-3, before the chains were stitched again after the clock tree) differ from these by a few um and a few per cent of cells, and the departures below were the same there.
+The base's layout of release 1.0 (run hold-3, before the spare cells) placed ``cc_update`` in the south band east of the middle, ``cc_pacing`` in the north-east corner under bank 5's pair and the intake's issue history beside the output FIFO. The spare cells and the placement that followed them moved these units, and the departures from the floorplan stayed of the same kind.
 
 Placement was left to the timing- and routability-driven global placement with the floorplan's fixed SRAM row, pins, channel keep-outs and density, and no region or group constraint. The layout met every timing target as it stands (see the README), so the departures above cost no timing at the base revision's cell count.
 
 .. image:: ../runs/cc_engine_drop_units.png
    :width: 100%
 
-The final RTL drop, in its final layout of run drop-1, places its units as the base does, with one change. ``cc_regs``, which holds the profile registers, grew from 2,718 to 3,685 cells and moved south and west (centre 99, 26, span x 29 to 124 and y 11 to 41), towards ``cc_target`` and the loop registers that its selected parameters feed. The cycle-0 select, whose length the drop's plan put at 150 to 200 um, therefore runs shorter. The drop's timing was met with the same margins as the base's and its global route had no gcell over capacity (run drop-1), so none of the departures was given a region or a change of floorplan.
+The final RTL drop, in its final layout of run drop-spares-1 (drawn in run units-12), places ``cc_target``, the banks, the loop registers, the AXI slave and the output FIFO as the base does. ``cc_regs``, which holds the profile registers, grew from 2,904 to 3,756 cells and reaches further south (span y 12 to 44 against 22 to 44), towards ``cc_target`` and the loop registers that its selected parameters feed. The cycle-0 select, whose length the drop's plan put at 150 to 200 um, therefore runs shorter. ``cc_update`` lies in the south band east of the middle (centre 161, 19), and ``cc_pacing`` in the north-east corner under bank 5's pair (centre 211, 55), where the base's layout of release 1.0 had them. The drop's timing was met with the same margins as the base's and its global route had no gcell over capacity (run drop-spares-1), so none of the departures was given a region or a change of floorplan.
+
+.. image:: ../runs/cc_engine_fast_units.png
+   :width: 100%
+
+The speed grade, in its final layout of run fast-3 (drawn in run units-12), has the base's netlist at a shorter period and places its units as the drop does: ``cc_update`` in the south band east of the middle (centre 153, 18), ``cc_pacing`` in the north-east corner (centre 208, 50), the output FIFO at the south-east and ``cc_target`` at the west end. Its clock tree has 700 cells against the base's 534, and its hold buffers number 602 against 504. No unit was given a region for the grade: the third lever of its plan, placement of the update loop's stages, was not needed (see Speed grade at 1.125 GHz).
 
 Power grid
 ~~~~~~~~~~

@@ -71,3 +71,7 @@ rebuild-1.1-check,base and drop rebuilt from a clean clone after the grade's cha
 clock-report-base-12,clock report with register paths only on spares-1's final layout (PASS; lead 40.3 / lag 60.6 ps at FF; crossing setup +125.0 ps at SS),,,,,,,,2026-12-21,be50c01
 clock-report-drop-12,clock report with register paths only on drop-spares-1's final layout (PASS; lead 43.8 / lag 60.9 ps at FF; crossing setup +95.4 ps at SS),,,,,,,,2026-12-21,be50c01
 ci-12,CI dry run (make ci: base and drop function checks and placement; grade synthesis to placement with its early checks) in a clean clone with an empty home (rc 0 in 1598 s beside sign-off and layout runs),,,,,,,,2026-12-21,91fcb94
+ci-12b,CI dry run (make ci) on a replaced machine of the same kind in a clean clone with an empty home (rc 0 in 1193 s beside the release build),,,,,,,,2026-12-21,2c5f285
+views-12,hand-off views of base drop and grade in the release 1.2 build (layouts byte for byte spares-1 drop-spares-1 fast-3; crossing slacks as views-4 to views-6),,,,,,,,2026-12-21,2c5f285
+units-12,placement-by-unit pictures of base drop and grade in the release 1.2 build,,,,,,,,2026-12-21,2c5f285
+rehearsal-equiv-2,equivalence before routing of the rehearsal's patched netlist in the release 1.2 build from the drop's rebuilt layout (equal in 45 s),,,,,,,,2026-12-21,2c5f285

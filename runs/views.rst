@@ -1,10 +1,34 @@
 Hand-off views
 ==============
 
-The hand-off views of a revision are written by ``make views`` from its final database, and the layout is not rebuilt for them. Runs views-2 and views-3 are the views of the two signed-off layouts. Run views-1 wrote the base's views from an earlier layout, which runs views-2 and views-3 replace.
+The hand-off views of a level are written by ``make views`` from its final database, and the layout is not rebuilt for them. The views of release 1.2 are those of run views-12, which wrote all three levels in the release build. Runs views-4 (base), views-5 (drop) and views-6 (speed grade) wrote them earlier from the same three layouts, and runs views-1 to views-3, below, from layouts of release 1.0 and before.
 
-Both revisions (runs views-2 and views-3)
------------------------------------------
+Release 1.2 (run views-12)
+--------------------------
+
+In the release 1.2 build (``runs/release_1_2.rst``), ``make views`` wrote the views of the base, the drop and the grade from the final databases that the build had made, which are byte for byte those of runs spares-1, drop-spares-1 and fast-3, in 197 s on 4 threads, and passed:
+
+=====================================  =========================  =========================  =========================
+Figure                                 base                       drop                       grade
+=====================================  =========================  =========================  =========================
+netlist view                           47,871 cells, 403 ports    49,325 cells, 403 ports    49,026 cells, 403 ports
+signal pins, LEF and each Liberty      403, as the netlist        403, as the netlist        403, as the netlist
+LEF outline and supply pins            228.000 x 114.000 um,      228.000 x 114.000 um,      228.000 x 114.000 um,
+                                       VDD VSS                    VDD VSS                    VDD VSS
+scan chains traced                     16 of 712 to 713 flops     16 of 754 to 755 flops     16 of 712 to 713 flops
+lockup latches                         1                          1                          1
+shift simulation                       16 chains flushed, 14 s    16 chains flushed, 12 s    16 chains flushed, 14 s
+=====================================  =========================  =========================  =========================
+
+The crossing slacks of the Liberty sessions, one corner a session, equal those of runs views-4, views-5 and views-6 to the tenth of a picosecond; the integration notes give them under Clocks. As before, the Liberty views were read back for their pins only, and no tool for test pattern generation read the chain order files.
+
+Release 1.0 and before (runs views-1 to views-3)
+------------------------------------------------
+
+Runs views-2 and views-3 are the views of the two layouts of release 1.0. Run views-1 wrote the base's views from an earlier layout, which runs views-2 and views-3 replace.
+
+Both revisions at release 1.0 (runs views-2 and views-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` at commit 0afa63b wrote both revisions one after the other, in 165 s on 4 threads, and passed. Run views-2 is the base revision, read from the ECO stage's final database, which is the layout of run hold-3 as signed off in run signoff-8. Run views-3 is the final RTL drop, read from the drop's ECO stage, which is the layout of run drop-1 as passed by run drop-signoff-1. The digests that the target took of each final database, GDS and SPEF before it started were unchanged at its end.
 
@@ -71,6 +95,6 @@ A separate timing script with the same libraries, database, parasitics and const
 The Liberty views were read back for their pins only. No run compared their arcs with the sign-off's timing, and no tool for test pattern generation read the chain order files.
 
 Base revision on the earlier layout (run views-1)
--------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run views-1 wrote the base's views with ``make views REVISION=base`` from the layout of run eco-3 as rebuilt and signed off in run signoff-6, in 75 s on 4 threads, and passed with 403 signal pins in every view and the chains of 708 to 709 flops flushed. Its crossing hold slack at FF was 32.0 ps (``clk`` to ``axi_clk``) and 28.6 ps (``axi_clk`` to ``clk``), and its input hold without drivers -7.88 ps (``axi_clk``) and -6.71 ps (``clk``). That layout is no longer the final one.
