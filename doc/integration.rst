@@ -17,7 +17,7 @@ speed grade        signed off at 1.125 GHz, run fast-signoff-3 (``SIGNOFF PASS``
                    fast-3, built at commit c10d34f, with the project's own checks passing on all three
 =================  ====================================================================================
 
-Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (runs/release_1_2.rst) rebuilds all three from a fresh clone. The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts.
+Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (``runs/release_1_2.rst``) rebuilt all three byte for byte from a fresh clone of commit 2c5f285, and each passed the whole sign-off, the project's own checks and the release bars there (runs release-1.2-base, release-1.2-drop and release-1.2-fast). The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts.
 
 Pins
 ----
@@ -267,7 +267,7 @@ Known limits
 * No test-capture mode is constrained. Capture is covered only by the functional mode's timing.
 * Input hold at FF holds only with the specified port driver, with +3.4 ps in the base, +1.7 ps in the drop and +5.9 ps in the grade (see Port budgets, drivers and loads).
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
-* Placement departs from the floorplan for the loop, ``cc_target``, the intake, ``cc_pacing`` and ``cc_regs`` in both revisions of release 1.0, and the drop's ``cc_regs`` lies further south and west than the base's (the plan's section Placement by unit). The placement by unit was not drawn again for release 1.1.
+* Placement departs from the floorplan for the loop, ``cc_target``, ``cc_pacing`` and ``cc_regs`` in all three levels, and the units sit in other places in the base than in the drop and the grade (the plan's section Placement by unit, drawn from the final layouts in the release 1.2 build, run units-12). No unit has a region, and every level met its timing as placed.
 * The equivalence check of a metal-only patch before routing proved the rehearsal's patched netlist in 23 s, but on two copies with one patch gate's inputs exchanged it ended undecided at its budget of 1,200 s rather than with a difference, so its failure does not point at a fault (runs/rehearsal_eco.rst).
 * A spare flip-flop is a ``clk`` register. A metal-only change that needs an ``axi_clk`` register would move a spare flop's clock pin to an ``axi_clk`` leaf net, which no run has tried.
 * The chain order files were read only by the project's scan shift check. No tool for test pattern generation runs in this flow.

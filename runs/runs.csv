@@ -75,3 +75,7 @@ ci-12b,CI dry run (make ci) on a replaced machine of the same kind in a clean cl
 views-12,hand-off views of base drop and grade in the release 1.2 build (layouts byte for byte spares-1 drop-spares-1 fast-3; crossing slacks as views-4 to views-6),,,,,,,,2026-12-21,2c5f285
 units-12,placement-by-unit pictures of base drop and grade in the release 1.2 build,,,,,,,,2026-12-21,2c5f285
 rehearsal-equiv-2,equivalence before routing of the rehearsal's patched netlist in the release 1.2 build from the drop's rebuilt layout (equal in 45 s),,,,,,,,2026-12-21,2c5f285
+release-1.2-base,release 1.2 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte spares-1) and --release (PASS),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-21,2c5f285
+release-1.2-drop,release 1.2 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1) and --release (PASS),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-21,2c5f285
+release-1.2-fast,release 1.2 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,2c5f285
+release-1.2-rehearsal,release clone: rehearsal-eco on the drop's rebuilt layout and its sign-off (PASS; frozen 5/5 with base_layers; record 17/17),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,2c5f285
