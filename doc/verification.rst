@@ -162,6 +162,19 @@ Before routing, ``make rehearsal-equiv`` proves the patched netlist of the metal
 
 An undecided result fails the check as a difference does, but neither case ended with a difference shown. The check found no counterexample to either fault within its budget, so its failure does not tell a fault of the patch from a correct patch that it could not prove. Neither case is part of CI.
 
+``scripts/eco_register_map`` stops with an error, and the check with it, where the map could pair a spare with the wrong register. In the release 1.2 build it was run on three bad inputs made from the first stage's outputs there, and stopped with exit code 1 on each:
+
+::
+
+    report without the line of spare_g39_flop_0 (map)
+        eco_register_map: the report gives 3 of the patch's 4 flops a spare
+    report giving spare_g38_flop_1 to two patch flops (map)
+        eco_register_map: a spare or an RTL register is named twice
+    map naming spare_g38_flop_9, which the netlist lacks (rename)
+        eco_register_map: spare_g38_flop_9 is declared 0 times in net.v, or has no pin QN
+
+On the unchanged inputs it wrote the four rows (``spare_g38_flop_1``, ``spare_g13_flop_1`` and ``spare_g39_flop_1`` to ``u_regs.profile_last[0]`` to ``[2]``, ``spare_g39_flop_0`` to ``u_regs.profile_written``, each at QN, inverted) and renamed the four flops. The bad inputs were edited copies of those outputs, made with sed; they are not kept in ``tests/cases``, and CI does not run them.
+
 Final RTL drop
 --------------
 
