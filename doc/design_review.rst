@@ -212,27 +212,27 @@ The plan's section Speed grade at 1.125 GHz and its draft limits were reviewed b
      - The draft limits charged each SRAM 3 mW, its power at 1.0625 GHz. At 1.125 GHz each draws about 3.18 mW, so the twelve draw 38.1 mW rather than 36 mW, and the IR drop check and the power comparison with the base ran 2.1 mW light at the SRAM row, where both worst IR points lie.
      - medium
      - The grade's limits charge 3.18 mW a SRAM, the 3 mW scaled with the clock.
-     - The grade's sign-off power and IR figures beside the base's (runs/speed_grade.rst).
+     - The grade's sign-off power and IR figures beside the base's (runs/speed_grade.rst; runs fast-signoff-3 and release-1.2-fast).
    * - G2
      - Utilization was left as measured, so the grade's floorplan check had no band, and "no padding" read literally would drop the cell padding that cleared the base's two M2 edges over capacity in bank 4's strip, where upsized cells add pin density.
      - medium
      - The grade holds the base's 50% and band in the base's floorplan, with its spare plan, padding and routing adjustments. Nothing is added to reach a size and no function is removed.
-     - The project's floorplan check and the global route's overflow after the tree, on the grade's layout.
+     - The project's floorplan check and the global route's overflow after the tree, on the grade's layout (runs fast-3 and release-1.2-fast).
    * - G3
      - A testbench that built ``axi_clk`` from a constant would run it 5.9% off the grade's 1,777.778 ps, and the bench and power checks would fail at the grade. The bench derives both clocks from the ``clk`` period that it is given.
      - medium
      - The grade has its own design file with 0.888889 and 1.777778 ns.
-     - Sign-off's bench and power checks on the grade.
+     - Sign-off's bench and power checks on the grade (runs fast-signoff-3 and release-1.2-fast).
    * - G4
      - The plan said every endpoint within 52 ps of critical fails. Those failing are the ``clk`` endpoints with under 52.3 ps of slack. As worded, the set took in the crossing paths from ``axi_clk`` to ``clk``, whose hold at FF carries the 30 ps phase window and would narrow under faster cells.
      - medium
      - The set is restated as the ``clk`` endpoints with under 52.3 ps of slack, and the crossing paths keep the release 1.1 delay cells and their rule.
-     - The project's clock report on the grade's final layout: the phase window of at least 30 ps each way at every corner.
+     - The project's clock report on the grade's final layout: the phase window of at least 30 ps each way at every corner (runs fast-signoff-3 and release-1.2-fast).
    * - V3
      - Release 1.1: the equivalence check of the rehearsal's patched netlist before routing ended undecided twice, because the four new registers sit in spare flops whose names match no RTL register. A metal-only procedure handed to integrators needs a proof that decides before routing.
      - medium
      - The first stage of the metal-only ECO knows which spare takes which RTL register, and the check is given that correspondence.
-     - ``make rehearsal-equiv`` on the rehearsal's patched netlist (runs/rehearsal_eco.rst).
+     - ``make rehearsal-equiv`` on the rehearsal's patched netlist (runs rehearsal-equiv-1 and rehearsal-equiv-2, runs/rehearsal_eco.rst).
    * - V4
      - Release 1.1: the clock report read the phase allowance from ``constraints/flow.sdc`` by its path, not from the constraints that it times. With the grade's second set of constraints it would read the base's allowance.
      - low
