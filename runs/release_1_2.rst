@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 adds the speed grade ``cc_engine_fast`` to the base revision and the final RTL drop of release 1.1. It was built in a fresh clone with an empty ``build`` folder (a link to a new folder under ``/var/cache``) and an empty home folder, on a machine of the project's kind that had been replaced since the grade's development runs, so that nothing from those runs was left on it. The flow ran on 8 threads. ``make signoff`` ran at commit 2c5f285, which holds every build input of the three levels as released. The commits after it add records, documents and pictures only, so no build input of any level changed. Release 1.2 is the commit that adds this record.
+Release 1.2 adds the speed grade ``cc_engine_fast`` to the base revision and the final RTL drop of release 1.1. It was built in a fresh clone with an empty ``build`` folder (a link to a new folder under ``/var/cache``) and an empty home folder, on a machine of the project's kind that had been replaced since the grade's development runs, so that nothing from those runs was left on it. The flow ran on 8 threads. ``make signoff`` ran at commit 2c5f285, which holds every build input of the three levels as released. The commits after it, up to commit 3a9a563, add records, documents and pictures only, so no build input of any level changed. Release 1.2 is commit 3a9a563.
 
 make signoff
 ------------
