@@ -79,3 +79,4 @@ release-1.2-base,release 1.2 from a clean clone: make signoff (PASS; lock 3/3; r
 release-1.2-drop,release 1.2 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1) and --release (PASS),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-21,2c5f285
 release-1.2-fast,release 1.2 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,2c5f285
 release-1.2-rehearsal,release clone: rehearsal-eco on the drop's rebuilt layout and its sign-off (PASS; frozen 5/5 with base_layers; record 17/17),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,2c5f285
+ci-12c,CI dry run (make ci) at the release record's last commit in a clean clone with an empty home (rc 0 in 1427 s),,,,,,,,2026-12-21,d6bf836
