@@ -7,6 +7,8 @@ DROP_STAMPS = build/drop/stamps
 REHEARSAL_SOURCES = build/rehearsal/src
 REHEARSAL_STAMPS = build/rehearsal/stamps
 FAST_STAMPS = build/fast/stamps
+BANK7_SOURCES = build/7bank/src
+BANK7_STAMPS = build/7bank/stamps
 
 # The revision selects the sources, the settings, the layout variant and the
 # folders. The base revision is signed off and builds from the checkout. The
@@ -15,6 +17,9 @@ FAST_STAMPS = build/fast/stamps
 # prefix drop- (make drop-place), which run this file again with
 # REVISION=drop. The speed grade at 1.125 GHz builds the base's sources with
 # its own constraints and settings, through the targets with the prefix fast-.
+# The seven-bank derivative builds from build/7bank/src, the base sources with
+# the patches of eco/7bank applied by 7bank-sources, through the targets with
+# the prefix 7bank-, in an outline of its own.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_JSON = design.json
@@ -33,7 +38,7 @@ VIEWS_DIR = build/views/base
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_DIR = build/signoff
 PICTURES = runs/$(TOP)
-EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES),$(wildcard signoff/*))
+EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES),$(wildcard signoff/*))
 else ifeq ($(REVISION),drop)
 DESIGN_JSON = $(DROP_SOURCES)/design.json
 FLOW_CONFIG = flow/drop.mk
@@ -51,7 +56,7 @@ VIEWS_DIR = build/views/drop
 SIGNOFF_CONFIG = signoff/$(TOP)_drop.toml
 SIGNOFF_DIR = build/drop/signoff
 PICTURES = runs/$(TOP)_drop
-EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
+EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
 else ifeq ($(REVISION),fast)
 DESIGN_JSON = design_fast.json
@@ -71,6 +76,37 @@ SIGNOFF_CONFIG = signoff/$(TOP)_fast.toml
 SIGNOFF_DIR = build/fast/signoff
 PICTURES = runs/$(TOP)_fast
 EARLY_INPUTS = $(FAST_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
+else ifeq ($(REVISION),7bank)
+# flow/7bank.mk names the SRAM arrangement that the derivative is built with,
+# bank 6's pair on the east edge (east) or its mirror image (west). Make
+# SRAM_ARRANGEMENT=<the other> builds the other in a layout variant of its
+# own (7bank_west or 7bank_east), from the same netlist, so that both can be
+# taken to placement and global route side by side.
+PARAMETERS = NUM_BANKS=7
+BANK7_ARRANGEMENT := $(shell sed -n 's/^export SRAM_ARRANGEMENT *?= *//p' flow/7bank.mk)
+SRAM_ARRANGEMENT ?= $(BANK7_ARRANGEMENT)
+$(if $(filter east west,$(SRAM_ARRANGEMENT)),,$(error SRAM_ARRANGEMENT is east or west, not '$(SRAM_ARRANGEMENT)'))
+BANK7_SUFFIX = $(if $(filter-out $(BANK7_ARRANGEMENT),$(SRAM_ARRANGEMENT)),_$(SRAM_ARRANGEMENT))
+export SRAM_ARRANGEMENT BANK7_SUFFIX
+DESIGN_JSON = $(BANK7_SOURCES)/design.json
+FLOW_CONFIG = flow/7bank.mk
+FLOW_SETTINGS = flow/config.mk flow/7bank.mk
+CONSTRAINTS = constraints
+VARIANT = 7bank$(BANK7_SUFFIX)
+ECO_VARIANT = 7bank$(BANK7_SUFFIX)_eco
+UTILIZATION = 50
+STAMPS = $(BANK7_STAMPS)$(BANK7_SUFFIX)
+SYNTH_STAMP = $(BANK7_STAMPS)/synth.sha
+SYNTH_DIR = build/7bank/synth
+EQUIV_DIR = build/7bank/equivalence$(BANK7_SUFFIX)
+FLOW_LOGS = build/7bank/logs$(BANK7_SUFFIX)
+CHECKS_DIR = build/7bank/checks$(BANK7_SUFFIX)
+VIEWS_DIR = build/views/7bank
+SIGNOFF_CONFIG = signoff/$(TOP)_7bank.toml
+SIGNOFF_DIR = build/7bank/signoff
+PICTURES = runs/$(TOP)_7bank$(BANK7_SUFFIX)
+EARLY_INPUTS = $(BANK7_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
+$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make 7bank-sources writes it))
 else ifeq ($(REVISION),rehearsal)
 # The rehearsal change is a metal-only ECO on the drop's layout, so only its
 # function checks, its synthesis and the equivalence of its patched netlist
@@ -90,11 +126,13 @@ SIGNOFF_DIR = build/rehearsal/signoff
 EQUIV_DIR = build/rehearsal/equivalence
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make rehearsal-sources writes it))
 else
-$(error REVISION is base, drop, fast or rehearsal, not $(REVISION))
+$(error REVISION is base, drop, fast, 7bank or rehearsal, not $(REVISION))
 endif
 
 # the grade's sign-off files, which the revisions' early checks leave out
 FAST_SIGNOFF_FILES = signoff/$(TOP)_fast.toml signoff/$(TOP)_fast.limits.toml
+# the derivative's, which the others' early checks leave out
+BANK7_SIGNOFF_FILES = signoff/$(TOP)_7bank.toml signoff/$(TOP)_7bank.limits.toml
 
 # Each revision's layout reads its flow.sdc alone, and sign-off and the
 # project's checks its func.sdc. Scan shift runs at 100 MHz in every revision.
@@ -150,9 +188,10 @@ $(file >$@.text,$(1))
 @rm -f $@.text
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-$(shell mkdir -p $(STAMPS) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS))
+SYNTH_STAMP ?= $(STAMPS)/synth.sha
+$(shell mkdir -p $(STAMPS) $(dir $(SYNTH_STAMP)) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS) $(BANK7_STAMPS))
 
-$(STAMPS)/synth.sha: $(RTL) tools/synth.tcl $(FLOW_SDC_FILE) $(FLOW_SETTINGS) FORCE
+$(SYNTH_STAMP): $(RTL) tools/synth.tcl $(FLOW_SDC_FILE) $(FLOW_SETTINGS) FORCE
 	$(call digest,$(SYNTH) $(TOP) $(PARAMETERS))
 $(STAMPS)/floorplan.sha: $(NETLIST) $(FLOW_SDC_FILE) $(FLOOR_SCRIPTS) FORCE
 	$(call digest,$(FLOW))
@@ -229,9 +268,29 @@ FAST_TARGETS = $(filter-out function,$(DROP_TARGETS)) unit-picture path-classes
 $(addprefix fast-,$(FAST_TARGETS)): fast-%:
 	@$(MAKE) --no-print-directory REVISION=fast $*
 
+# seven-bank derivative
+# 7bank-sources copies rtl/, tb/, model/ and design.json to build/7bank/src
+# and applies the patches of eco/7bank in the drop's order. Its design patch
+# makes the design file name the sources under build/7bank/src. Its targets
+# are the base's with the prefix 7bank-; SRAM_ARRANGEMENT=west takes the
+# mirror image of the SRAM arrangement to its own variant.
+BANK7_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/7bank/$(name).patch)
+BANK7_PATCHES = $(wildcard $(BANK7_NAMED)) $(sort $(filter-out $(BANK7_NAMED),$(wildcard eco/7bank/*.patch)))
+BANK7_TARGETS = $(DROP_TARGETS) unit-picture path-classes bank-paths
+.PHONY: 7bank-sources $(addprefix 7bank-,$(BANK7_TARGETS))
+
+7bank-sources: $(BANK7_SOURCES)/design.json
+$(BANK7_STAMPS)/sources.sha: $(BASE_SOURCES) $(BANK7_PATCHES) scripts/drop_sources FORCE
+	$(call digest,$(BASE_SOURCES) $(BANK7_PATCHES))
+$(BANK7_SOURCES)/design.json: $(BANK7_STAMPS)/sources.sha
+	scripts/drop_sources --out $(BANK7_SOURCES) $(BANK7_PATCHES)
+
+$(addprefix 7bank-,$(BANK7_TARGETS)): 7bank-%: 7bank-sources
+	@$(MAKE) --no-print-directory REVISION=7bank $*
+
 # synthesis
 synth: $(NETLIST)
-$(NETLIST): $(STAMPS)/synth.sha
+$(NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/stages
 	$(SYNTH) $@ $(SYNTH_DIR) $(SYNTH_DIR)/stages $(FLOW_SDC_FILE) $(TOP) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -293,17 +352,19 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: 
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(PICTURES)_small.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
 
-# The whole sign-off of both revisions and the speed grade, one after the
-# other: each layout from a clean checkout through its ECO, the sign-off
-# command with its log under the level's sign-off folder, then the project's
-# own checks on the final layout. The base goes first, because the frozen
-# tables of the drop and the grade compare them with the base's final layout.
-# Every part runs, and any failure fails the target.
+# The whole sign-off of both revisions, the speed grade and the seven-bank
+# derivative, one after the other: each layout from a clean checkout through
+# its ECO, the sign-off command with its log under the level's sign-off
+# folder, then the project's own checks on the final layout. The base goes
+# first, because the frozen tables of the drop and the grade compare them
+# with the base's final layout. Every part runs, and any failure fails the
+# target.
 signoff:
 	@status=0; \
 		$(MAKE) --no-print-directory revision-signoff || status=1; \
 		$(MAKE) --no-print-directory drop-revision-signoff || status=1; \
 		$(MAKE) --no-print-directory fast-revision-signoff || status=1; \
+		$(MAKE) --no-print-directory 7bank-revision-signoff || status=1; \
 		exit $$status
 
 revision-signoff: $(ECO_RESULTS)/6_final.gds
@@ -385,7 +446,7 @@ model:
 clean:
 	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) \
 		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence \
-		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast
+		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast build/7bank
 
 FORCE:
 
@@ -449,6 +510,17 @@ path-classes:
 		|| { tail -20 $(CLASS_WORK)/path_classes.log; exit 1; }
 	@cat $(CLASS_WORK)/report.txt
 
+# worst read-data and write-back slack of each bank on a placed layout, at
+# the slow corner
+BANK_ODB ?= $(RESULTS)/3_place.odb
+BANK_WORK = $(CHECKS_DIR)/bank_paths
+.PHONY: bank-paths
+bank-paths:
+	rm -rf $(BANK_WORK) && mkdir -p $(BANK_WORK)
+	BANK_ODB=$(BANK_ODB) BANK_SDC=$(FLOW_SDC_FILE) BANK_LIBS='$(call view_libs,SS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_VIEWS) flow/bank_paths.tcl > $(BANK_WORK)/bank_paths.log 2>&1 || { tail -20 $(BANK_WORK)/bank_paths.log; exit 1; }
+	@sed -n '/^bank /,$$p' $(BANK_WORK)/bank_paths.log
+
 # the clock report's failing case: the stock tree with the SRAMs left on clk
 $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 	mkdir -p $(@D)
@@ -460,11 +532,12 @@ $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 # of its ECO unless VIEW_RESULTS names another, and the layout is never rebuilt
 # for them: a missing file of the final stage fails the target, and so does one
 # that changes while the views are written. make views builds those of both
-# revisions and the speed grade, make views REVISION=base (or views-base,
-# views-drop, views-fast) one of them.
+# revisions, the speed grade and the derivative, make views REVISION=base (or
+# views-base, views-drop, views-fast, views-7bank) one of them.
 FINAL_RESULTS_base = $(FLOW_DIR)/results/asap7/$(TOP)/eco
 FINAL_RESULTS_drop = $(FLOW_DIR)/results/asap7/$(TOP)/drop_eco
 FINAL_RESULTS_fast = $(FLOW_DIR)/results/asap7/$(TOP)/fast_eco
+FINAL_RESULTS_7bank = $(FLOW_DIR)/results/asap7/$(TOP)/7bank_eco
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
 VIEW_RESULTS ?= $(FINAL_RESULTS_$(REVISION))
 VIEW_CONSTRAINTS ?= $(CONSTRAINTS)
@@ -478,21 +551,22 @@ view_libs = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz
 VIEW_PLATFORM_LEFS = $(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef,$(PLATFORM_DIR)/lef/$(lef))
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(PLATFORM_DIR)
-.PHONY: views views-base views-drop views-fast view-revision
+.PHONY: views views-base views-drop views-fast views-7bank view-revision
 
 # Liberty of one corner in a session of its own: CORNER LIBRARY_CORNER
 define view_timing
 $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(2))' VIEW_SDC=$(VIEW_SDC) $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 
-views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast))
+views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast 7bank))
 
 views-drop: drop-sources
-views-base views-drop views-fast: views-%:
+views-7bank: 7bank-sources
+views-base views-drop views-fast views-7bank: views-%:
 	@$(MAKE) --no-print-directory view-revision REVISION=$*
 
 view-revision:
-	@[ -n "$(filter base drop fast,$(REVISION))" ] || { echo "views: REVISION is base, drop or fast, not '$(REVISION)'"; exit 1; }
+	@[ -n "$(filter base drop fast 7bank,$(REVISION))" ] || { echo "views: REVISION is base, drop, fast or 7bank, not '$(REVISION)'"; exit 1; }
 	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
 		[ -f $$file ] || { echo "views: $$file is missing, the final stage has not run"; exit 1; }; done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -552,7 +626,7 @@ view-revision:
 
 # placement by unit, from a revision's final database: the picture goes to
 # runs/, the table of where each unit lies to build/pictures
-UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast,$(REVISION)),_$(REVISION))_units.png
+UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast 7bank,$(REVISION)),_$(REVISION))_units.png
 UNIT_WORK = build/pictures/$(REVISION)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: unit-picture

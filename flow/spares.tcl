@@ -49,6 +49,32 @@ set area_y0 [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
 set area_y1 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
 set row_height [[[lindex $rows 0] getSite] getHeight]
 
+# rows beside the SRAM row
+# Where rows continue beside the SRAM row, the grid covers the rows below it,
+# and the rows beside it get groups of their own.
+set around [expr {[info exists ::env(SPARE_AROUND_MACROS)] && $::env(SPARE_AROUND_MACROS)}]
+set beside {}
+if {$around} {
+  set macro_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : 0}
+  }]]
+  set row_floor $area_y1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == $macro_top} {
+      set row_floor [expr {min($row_floor, [[$inst getBBox] yMin])}]
+    }
+  }
+  set beside_rows [lmap row $rows { expr {[[$row getBBox] yMin] >= $row_floor ? $row : [continue]} }]
+  set area_y1 [tcl::mathfunc::max {*}[lmap row $rows { expr {[[$row getBBox] yMax] <= $row_floor ? [[$row getBBox] yMax] : [continue]} }]]
+  if {[llength $beside_rows]} {
+    set beside [list \
+      [tcl::mathfunc::min {*}[lmap row $beside_rows { [$row getBBox] xMin }]] \
+      [tcl::mathfunc::min {*}[lmap row $beside_rows { [$row getBBox] yMin }]] \
+      [tcl::mathfunc::max {*}[lmap row $beside_rows { [$row getBBox] xMax }]] \
+      [tcl::mathfunc::max {*}[lmap row $beside_rows { [$row getBBox] yMax }]]]
+  }
+}
+
 # group centres
 # Ten by three groups cover the rows evenly. Where four of them meet over the
 # register block and the AXI4-Lite slave, one more group sits at the corner.
@@ -70,6 +96,74 @@ for {set column 1} {$column < $columns} {incr column} {
     if {$x < $dense_x0 * $dbu || $x > $dense_x1 * $dbu || $y < $dense_y0 * $dbu || $y > $dense_y1 * $dbu} continue
     lappend centres [list $x $y]
   }
+}
+
+if {[llength $beside]} {
+  lassign $beside beside_x0 beside_y0 beside_x1 beside_y1
+  set count [expr {max(1, round(double($beside_y1 - $beside_y0) / $pitch_y))}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centres [list [expr {round(($beside_x0 + $beside_x1) / 2.0)}] \
+      [expr {round($beside_y0 + ($beside_y1 - $beside_y0) * ($index + 0.5) / $count)}]]
+  }
+}
+
+# centres inside an SRAM's keep-out
+# Where SRAMs stand inside the rows' bounding box, a centre that falls inside
+# one's keep-out moves to the nearest side of it that lies within the rows,
+# far enough out for a group's row pieces.
+if {$around} {
+  set clear_x [expr {round(5.0 * $dbu)}]
+  set clear_y [expr {round(2.16 * $dbu) + 2 * $row_height}]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $clear_x}] [expr {[$box yMin] - $clear_y}] \
+      [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
+  }
+
+  # overlapping keep-outs, such as those of a pair, act as one
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set joined {}
+    foreach box $keepouts {
+      lassign $box x0 y0 x1 y1
+      set index 0
+      foreach other $joined {
+        lassign $other u0 v0 u1 v1
+        if {$x0 < $u1 && $x1 > $u0 && $y0 < $v1 && $y1 > $v0} {
+          lset joined $index [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $joined]} { lappend joined $box }
+    }
+    set keepouts $joined
+  }
+  set moved {}
+  foreach centre $centres {
+    lassign $centre x y
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set best ""
+      foreach candidate [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+        lassign $candidate cx cy
+        if {$cx < $area_x0 || $cx > $area_x1 || $cy < $area_y0 || $cy > $area_y1} continue
+        set cost [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $cy] }
+      }
+      if {$best eq ""} { utl::error FLW 952 "no row beside the SRAM keep-out around ([expr {$x / $dbu}], [expr {$y / $dbu}])" }
+      utl::info FLW 953 "spare centre ([expr {$x / $dbu}], [expr {$y / $dbu}]) moved out of an SRAM to\
+ ([expr {[lindex $best 1] / $dbu}], [expr {[lindex $best 2] / $dbu}])"
+      lassign [lrange $best 1 2] x y
+    }
+    lappend moved [list $x $y]
+  }
+  set centres $moved
 }
 
 # Fixed cells and blockages are the obstacles. Cells that global placement
