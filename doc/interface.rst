@@ -95,7 +95,7 @@ ACK intake
 * The writes to one bank that are issued and not yet in its SRAM number at most 4.
 * The updates that are issued and not yet taken by the scheduler number at most 24.
 
-A descriptor whose handle is 256 x NUM_BANKS or more (1536 or more in the base revision) is accepted, counted in ``RANGE_DROPS`` and discarded. It issues no operation and gives no update.
+A descriptor whose handle is 256 x NUM_BANKS or more (1536 or more in the base revision, 1792 or more in the derivative with seven banks) is accepted, counted in ``RANGE_DROPS`` and discarded. It issues no operation and gives no update.
 
 Throughput is one ACK a cycle while ``rate_ready`` is high and consecutive ACKs go to different flows in a pattern that gives each bank at most 4 writes in any 19 consecutive issue cycles (for example handles that step through the banks in turn). Latency from the accepting edge to the first edge at which ``rate_valid`` is high is 19 cycles when nothing holds the operation.
 
@@ -149,7 +149,7 @@ Offset   Name              Type  Reset       Function
 0x068    DECREASES         RO    0           updates with bit 53 set taken by the scheduler, wraps
 =======  ================  ====  ==========  ==================================================================
 
-The CONFIG value of the base revision is 0x00006006.
+The CONFIG value of the base revision is 0x00006006, and that of the derivative with seven banks 0x00007007.
 
 Responses
 ~~~~~~~~~
@@ -186,8 +186,8 @@ flow read and ACKs of that flow               the read returns the state after e
 parameter write and ACKs                      an ACK uses the parameter values at its issue. The change takes effect between the write's AW and W handshakes and its write response, so in the rate stream there is exactly one point at which the new value starts to apply
 a read of a row and a queued write to it      the read returns the queued data (the bank forwards its newest queued write)
 two writes to one bank                        written in issue order
-ACK with handle 1536 to 2047                  consumed and counted, no update, no state change
-flow command with handle 1536 to 2047         SLVERR, no operation
+ACK with a handle out of range                consumed and counted, no update, no state change
+flow command with a handle out of range       SLVERR, no operation
 ============================================  ==================================================================
 
 Resets

@@ -485,3 +485,38 @@ The levers are used in this order, and each is taken only where the one before i
 Clock skew is used only within the base's rules: port registers within 30 ps of their mean arrival, and the SRAM clock ahead of its input registers by at least 50 ps at FF. An RTL retiming would come last, with a reason from the placed paths, as patches in ``eco/fast`` applied to a copy as the drop's are, and keeping every port's behaviour cycle for cycle.
 
 The grade closed with the first lever (runs/speed_grade.rst). Its settings differ from the base's in two more places, each from a layout run: each scan lockup latch is placed beside its launching flop, whose clock it takes, because chain 15's crossing spans 110 um in the grade and the latch at the far end broke the clock slew limit, and hold is repaired to 10 ps instead of 5 ps, because sign-off's extraction reads input-port hold up to 5 ps below the flow's.
+
+Derivative with seven banks
+---------------------------
+
+The level ``cc_engine_7bank`` is the base revision with ``NUM_BANKS`` set to 7. It carries the base's function, not the final RTL drop's. Fourteen fakeram_256x64 macros form seven banks of two and hold 1,792 flows. Ports, registers, the cycle table, the hold rules, latency, throughput, clocks and resets are the base's. Only the values that follow from the bank count change:
+
+=================================  ==============================  ==============================
+Item                               Base                            Derivative
+=================================  ==============================  ==============================
+banks, SRAMs                       6, 12                           7, 14
+flows                              1,536                           1,792
+bank                               handle mod 6                    handle mod 7
+row                                handle div 6                    handle div 7
+handles out of range               1,536 to 2,047                  1,792 to 2,047
+``CONFIG``                         0x00006006                      0x00007007
+=================================  ==============================  ==============================
+
+Handle 1,791 is row 255 of bank 6. Handles 1,536 to 1,791, which the base drops, are flows of the derivative in rows 219 to 255. An ACK whose handle is 1,792 or more is accepted, counted in ``RANGE_DROPS`` and discarded, and a flow command with such a handle answers SLVERR and writes nothing. The range compare must precede the row decode, because handle 1,792 would otherwise reach row 256, which an 8-bit row address takes as row 0 of bank 0 (flow 0), and handle 2,047 would reach row 292, taken as flow 255. ``ID`` keeps the base's value, so software tells the derivative by ``CONFIG``.
+
+Bank limits
+~~~~~~~~~~~
+
+The write-back queue of 2 entries and the limit of 4 pending writes are bounds of one bank. Each bank has its own SRAM port, its own queue and its own count in the intake, and the intake holds an operation on the count of that operation's bank alone. A seventh bank therefore adds one count and changes no other. The bank pipeline model (see the protocol models document, section Bank pipeline model) follows a single bank cycle by cycle and has no bank count, so its result covers each of the seven banks as it covers each of the six: the run ``bank_pipeline`` of ``scripts/run_models``, 9,236,873 states with no error, holds for the derivative as it stands. The model was not run again for the derivative. The central forwarding buffer compares handles over cycles 14 to 20 whatever the bank count, and the rate FIFO's 24 entries follow from the latency alone.
+
+With one ACK a cycle stepping through the banks in turn, a bank receives at most 3 writes in any 19 consecutive issue cycles, against 4 with six banks, so the write limit holds the intake less often than in the base. A burst to one bank still issues 4 operations and then waits for the oldest write to leave.
+
+Size
+~~~~
+
+Synthesis of the derivative gives 44,925 cells, 11,878 of them registers, and an area of 16,560.7 um2 with the fourteen SRAMs (9,831 um2) included, of which 4.7% of cells are SLVT (run 7bank-synth-1). The plan's estimate was about 45,000 cells, from the trial synthesis at ``NUM_BANKS`` = 7 (44,563), and the base has 43,222 cells, so the seventh bank adds 1,703 cells (3.9%).
+
+Build
+~~~~~
+
+The base's RTL, reference model, testbench and design file stay as they are. The derivative's changes to each are patches in ``eco/7bank`` that make applies to a copy under ``build/7bank/src``, as for the final RTL drop, and its targets are the base's with the prefix ``7bank-``.

@@ -39,7 +39,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -27,7 +27,7 @@
+@@ -27,19 +27,20 @@
    "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
    "bench": {
      "top": "cc_engine_tb",
@@ -48,8 +48,11 @@
      "inc": [],
      "data": [],
      "seconds": 40,
-@@ -36,10 +36,10 @@
-                  "+test=random +seed=1", "+test=random +seed=2"]
+     "plusargs": ["+test=workload", "+test=spacing", "+test=banks", "+test=backpressure", "+test=init_order",
+                  "+test=arithmetic", "+test=registers", "+test=core_reset", "+test=axi_reset",
+-                 "+test=random +seed=1", "+test=random +seed=2"]
++                 "+test=random +seed=1", "+test=random +seed=2",
++                 "+test=seven_banks"]
    },
    "spec": "doc/plan.rst",
 -  "model": "model/cc_model_pkg.sv",
