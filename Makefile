@@ -173,11 +173,12 @@ ECO_SPEF ?= $(RESULTS)/6_final.spef
 .DELETE_ON_ERROR:
 all: check-floorplan equiv early check-vt
 
-# continuous integration: for each revision the function checks, then the
-# flow through placement
+# continuous integration: for each revision and the derivative the function
+# checks, then the flow through placement
 ci: tools-present function synth floorplan place equiv early check-floorplan check-vt \
 	drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan \
-	fast-place fast-equiv fast-early fast-check-vt fast-check-floorplan
+	fast-place fast-equiv fast-early fast-check-vt fast-check-floorplan \
+	7bank-function 7bank-place 7bank-equiv 7bank-early 7bank-check-vt 7bank-check-floorplan
 
 # A stage runs again when the content of its inputs changes: each stamp holds
 # a digest of its inputs and is rewritten only when that digest differs. A
@@ -276,7 +277,7 @@ $(addprefix fast-,$(FAST_TARGETS)): fast-%:
 # mirror image of the SRAM arrangement to its own variant.
 BANK7_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/7bank/$(name).patch)
 BANK7_PATCHES = $(wildcard $(BANK7_NAMED)) $(sort $(filter-out $(BANK7_NAMED),$(wildcard eco/7bank/*.patch)))
-BANK7_TARGETS = $(DROP_TARGETS) unit-picture path-classes bank-paths
+BANK7_TARGETS = $(DROP_TARGETS) unit-picture path-classes bank-paths congestion-map
 .PHONY: 7bank-sources $(addprefix 7bank-,$(BANK7_TARGETS))
 
 7bank-sources: $(BANK7_SOURCES)/design.json
@@ -520,6 +521,18 @@ bank-paths:
 	BANK_ODB=$(BANK_ODB) BANK_SDC=$(FLOW_SDC_FILE) BANK_LIBS='$(call view_libs,SS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT_VIEWS) flow/bank_paths.tcl > $(BANK_WORK)/bank_paths.log 2>&1 || { tail -20 $(BANK_WORK)/bank_paths.log; exit 1; }
 	@sed -n '/^bank /,$$p' $(BANK_WORK)/bank_paths.log
+
+# routing usage of a placed layout by gcell, after the trial's global route:
+# the picture goes to runs/, the map and the usage at each channel mouth to
+# the checks folder
+CONGESTION_WORK = $(CHECKS_DIR)/congestion
+.PHONY: congestion-map
+congestion-map:
+	rm -rf $(CONGESTION_WORK) && mkdir -p $(CONGESTION_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(PICTURES)_congestion.png PICTURE_CSV=$(CONGESTION_WORK)/usage.csv \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/congestion_picture.tcl \
+		> $(CONGESTION_WORK)/openroad.log 2>&1 || { tail -20 $(CONGESTION_WORK)/openroad.log; exit 1; }
+	python3 scripts/mouth_usage --def $(PLACED_DEF) --map $(CONGESTION_WORK)/usage.csv | tee $(CONGESTION_WORK)/mouths.txt
 
 # the clock report's failing case: the stock tree with the SRAMs left on clk
 $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl

@@ -76,10 +76,11 @@ if {$around} {
 }
 
 # group centres
-# Ten by three groups cover the rows evenly. Where four of them meet over the
-# register block and the AXI4-Lite slave, one more group sits at the corner.
-set columns 10
-set bands 3
+# Ten by three groups cover the rows evenly, unless SPARE_COLUMNS and
+# SPARE_BANDS give another grid. Where four of them meet over the register
+# block and the AXI4-Lite slave, one more group sits at the corner.
+set columns [expr {[info exists ::env(SPARE_COLUMNS)] ? $::env(SPARE_COLUMNS) : 10}]
+set bands [expr {[info exists ::env(SPARE_BANDS)] ? $::env(SPARE_BANDS) : 3}]
 set pitch_x [expr {double($area_x1 - $area_x0) / $columns}]
 set pitch_y [expr {double($area_y1 - $area_y0) / $bands}]
 set centres {}
