@@ -492,6 +492,7 @@ xprop:
 clock-report:
 	rm -rf $(CHECKS_DIR)/clock_report && mkdir -p $(CHECKS_DIR)/clock_report
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_WORK=$(CHECKS_DIR)/clock_report PLATFORM_DIR=$(PLATFORM_DIR) \
+		CLOCK_SRAMS=$$((2 * $(patsubst NUM_BANKS=%,%,$(filter NUM_BANKS=%,$(PARAMETERS))))) \
 		openroad -exit -no_init -threads 4 scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/openroad.log 2>&1; \
 		status=$$?; report=$(CHECKS_DIR)/clock_report/report.txt; \
 		if [ -f $$report ]; then cat $$report; else tail -5 $(CHECKS_DIR)/clock_report/openroad.log; \
@@ -529,10 +530,12 @@ CONGESTION_WORK = $(CHECKS_DIR)/congestion
 .PHONY: congestion-map
 congestion-map:
 	rm -rf $(CONGESTION_WORK) && mkdir -p $(CONGESTION_WORK)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE=$(PICTURES)_congestion.png PICTURE_CSV=$(CONGESTION_WORK)/usage.csv \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_CSV=$(CONGESTION_WORK)/usage.csv \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/congestion_picture.tcl \
 		> $(CONGESTION_WORK)/openroad.log 2>&1 || { tail -20 $(CONGESTION_WORK)/openroad.log; exit 1; }
-	python3 scripts/mouth_usage --def $(PLACED_DEF) --map $(CONGESTION_WORK)/usage.csv | tee $(CONGESTION_WORK)/mouths.txt
+	python3 scripts/mouth_usage --def $(PLACED_DEF) --map $(CONGESTION_WORK)/usage.csv --picture $(PICTURES)_congestion.png \
+		> $(CONGESTION_WORK)/mouths.txt || { cat $(CONGESTION_WORK)/mouths.txt; exit 1; }
+	@cat $(CONGESTION_WORK)/mouths.txt
 
 # the clock report's failing case: the stock tree with the SRAMs left on clk
 $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl

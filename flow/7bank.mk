@@ -1,7 +1,8 @@
 # The seven-bank derivative takes every setting of the base revision (the
 # pins' names, order and layers, the pin channels, power grid, corners, hooks
 # and repairs) and changes only those below: its outline, the arrangement of
-# its fourteen SRAMs, the placement of its spare groups and its hold margin.
+# its fourteen SRAMs, the placement of its spare groups, its lockup latches
+# and its hold margin.
 include flow/config.mk
 
 # The derivative's layout is a variant of its own beside the base's in the
@@ -15,26 +16,48 @@ export FLOW_VARIANT = 7bank$(BANK7_SUFFIX)
 export SYNTH_NETLIST_FILES = build/7bank/synth/cc_engine.v
 
 # floorplan
-# A 2:1 outline for 50% utilization with fourteen SRAMs (9,831 um2). The
-# core's top lies on the base's grid: 0.12 um above the SRAM row, whose
-# bottom sits on a cell row and on the M4 tracks, 2.16 um steps from the core
-# bottom. The die is 2.16 um outside the core on every side.
-export DIE_AREA = 0 0 239.76 119.88
-export CORE_AREA = 2.16 2.16 237.6 117.72
+# A 2:1 outline for 50% utilization with fourteen SRAMs (9,831.4 um2). The
+# first routed layout (run 7bank-1, 239.76 x 119.88 um, the plan's estimate)
+# held 8,456.7 um2 of cells at 48.7%, so 50% needs 16,913 um2 of free core,
+# 26,745 um2 in all. The core's top lies on the base's grid, 0.12 um above
+# the SRAM row, whose bottom sits on a cell row and on the M4 tracks, 2.16 um
+# steps from the core bottom. A core 113.4 um tall is then 235.872 um wide
+# (4,368 sites); one step taller would need a die too tall for its 2:1
+# width. The die is 2.16 um outside the core at the south, west and east, and
+# 4.536 um at the north, 28,846 um2 in all.
+export DIE_AREA = 0 0 240.192 120.096
+export CORE_AREA = 2.16 2.16 238.032 115.56
 
 # SRAM arrangement
-# Banks 0 to 5 in the base's row along the north edge, flush with the core's
-# west edge, and bank 6's pair upright on the east edge (east), or the mirror
-# image of both (west). Between the row and bank 6's pair lies a band at
-# least BANK6_BAND um high, into which bank 5's channel opens, and bank 6's
-# pair is flipped north-south so that its channel opens into the same band.
-export SRAM_ARRANGEMENT ?= east
+# Banks 0 to 5 in the base's row along the north edge and bank 6's pair
+# upright below one end of it: the row flush with the core's west edge and
+# bank 6 on the east edge (east), or the mirror image, the row flush east
+# with bank 5 at its west end and bank 6 on the west edge (west). Between the
+# row and bank 6's pair lies a band at least BANK6_BAND um high, into which
+# bank 5's channel opens, and bank 6's pair is flipped north-south so that
+# its channel opens into the same band. Both were placed and routed side by
+# side; the mirror image is built, because its global route after the clock
+# tree had no gcell edge over capacity where the other had six (runs 7bank-2
+# and 7bank-west-2).
+export SRAM_ARRANGEMENT ?= west
 export BANK6_BAND = 10.8
 
 # spares
-# The base's ten by three group centres over the rows; a centre that falls
-# inside an SRAM's keep-out moves to the nearest row outside it.
+# Group centres on a grid over the rows below the SRAM row, two more beside
+# it in the corner that the row leaves free, and a centre that falls inside an SRAM's
+# keep-out moved to the nearest rows outside it. Over the derivative's wider
+# rows the base's ten columns left the south-east corner 17.6 um from a group
+# in the placed trial of the mirror image, against 17 um, so the grid has
+# eleven: 21.4 by 23.0 um, at most 15.6 um from any row point.
 export SPARE_AROUND_MACROS = 1
+export SPARE_COLUMNS = 11
+export SPARE_BANDS = 3
+
+# scan
+# A lockup latch takes the launching flop's clock, and the derivative's wider
+# die lengthens the chains' crossings between domains, so each latch is
+# placed at its launching flop, as in the speed grade.
+export SCAN_LOCKUP_AT_LAUNCH = 1
 
 # hold
 # Sign-off's extraction reads input-port hold 2 to 5 ps below the flow's, so

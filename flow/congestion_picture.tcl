@@ -9,12 +9,6 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 50
 
-# usage of each gcell over all layers, on a fixed scale, without wires
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# usage of each gcell over all layers, as the router's congestion map has it
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap Routing DisplayMin 0
-gui::set_heatmap Routing DisplayMax 100
-gui::set_heatmap Routing ShowLegend 1
-save_image -width 1200 $::env(PICTURE)
 gui::dump_heatmap Routing $::env(PICTURE_CSV)

@@ -173,7 +173,7 @@ if {[catch {
     dict set registers $clock $pins
   }
   set srams [get_cells -filter "ref_name == fakeram_256x64"]
-  if {[llength $srams] != 12} { error "[llength $srams] SRAMs found, 12 expected" }
+  if {[llength $srams] != $::env(CLOCK_SRAMS)} { error "[llength $srams] SRAMs found, $::env(CLOCK_SRAMS) expected" }
 
   set port_inputs [get_ports -filter "direction == input" {ack_* rate_* axi_*}]
   set port_inputs [lsearch -all -inline -not -exact [lmap port $port_inputs { get_full_name $port }] axi_clk]
