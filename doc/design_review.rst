@@ -238,3 +238,33 @@ The plan's section Speed grade at 1.125 GHz and its draft limits were reviewed b
      - low
      - The report takes the allowance from the constraints that it times and fails when the timer applies another figure between the clocks.
      - The clock report on the grade's final layout, and on ``tests/cases/clock_report_phase_mismatch.sdc``, where it fails.
+
+Seven-bank derivative and the review of release 1.2
+---------------------------------------------------
+
+The plan's section Derivative with seven banks and its draft limits were reviewed before the derivative was laid out, in ordinary operation, at limits, errors and mode changes, and against the budgets. The bank decode, the range compare, the configuration register, the pending-write bound, the outline arithmetic and the cell ceiling held at seven banks. The three faults lie in the floorplan. Release 1.2 itself was reviewed after its release run, with one finding (V5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With the row centred in the derivative's core, bank 5's channel ends on bank 6's pair abutting the row, so its mouth and its 128 read-data pins are closed and its wires must climb over the SRAMs. Aligning bank 6 under bank 5 joins both channels into one slot with one opening, and bank 6's own channel opens away from its strip. The mirror image does the same to bank 0.
+     - high
+     - The row is flush with one core edge and bank 6's pair stands on the other, a band of cell rows below the row, flipped north-south so that its channel opens into the band, into which bank 5's channel opens too. An arrangement is kept only after a trial global route with no overflow at any channel mouth.
+     - Trial global routes of both arrangements with the usage at each channel mouth (runs 7bank-trial-2, 7bank-2 and 7bank-west-2 in runs/derivative_7bank.rst), and the project's floorplan check on the arrangement, which fails on ``tests/cases/check_floorplan_7bank_closed.def``.
+   * - B2
+     - The base's spare grid over the rows' bounding box puts four group centres inside bank 6's pair, beyond the spare script's search, so it stops, and leaves a row corner under the pair 19.5 um from the nearest group.
+     - medium
+     - Group centres are placed on the rows as they lie around the SRAMs, and the spread targets are checked on the derivative's floorplan before the count is fixed.
+     - The project's spare check on the derivative's placed and final layouts (runs 7bank-trial-2 and 7bank-3).
+   * - B3
+     - The plan's list of placed units left out ``cc_update`` (6,058 cells in the base, under bank 5's pair, where bank 6 stands in the derivative) and ``cc_out_fifo`` (2,721 cells), so the largest loop unit would be pushed out of its area with no planned place.
+     - medium
+     - ``cc_update`` is planned beside the loop registers in the middle of the south band and ``cc_out_fifo`` under the rate pins, and both are in the table of the plan against the layout.
+     - The unit picture of the derivative's final layout and its table against the plan (the plan, section Derivative with seven banks; run 7bank-3).

@@ -520,3 +520,61 @@ Build
 ~~~~~
 
 The base's RTL, reference model, testbench and design file stay as they are. The derivative's changes to each are patches in ``eco/7bank`` that make applies to a copy under ``build/7bank/src``, as for the final RTL drop, and its targets are the base's with the prefix ``7bank-``.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the base's 2:1 outline rule and 50% utilization, in the base's band of 48.5% to 51.5%, with its own outline and pin positions. The first routed layout, at the estimate of 239.76 x 119.88 um, held 8,456.7 um2 of cells at 48.7% (run 7bank-1). 50% then needs 16,913 um2 of free core beside the fourteen SRAMs (9,831.4 um2), 26,745 um2 in all. The core's top stays on the base's grid, 0.12 um above the SRAM row, whose bottom lies on a cell row and on the M4 tracks, 2.16 um steps from the core's bottom. A core 113.4 um tall is then 235.872 um wide (4,368 sites), and one row step taller would need a die taller than half its width. The die is 240.192 x 120.096 um (28,846 um2, against the limit of 29,000 um2), 2.16 um outside the core at the south, west and east edges and 4.536 um at the north.
+
+=========================  =======================================================================================
+Item                       Derivative
+=========================  =======================================================================================
+die, core                  0 0 240.192 120.096, 2.16 2.16 238.032 115.56 um
+SRAM row                   banks 5 to 0 from the west, x 24.4 to 238.0, y 73.44 to 115.44 um, mirrored pairs FN N
+bank 6's pair              x 2.16 to 37.76, y 19.46 to 61.46 um, oriented S FS, 11.98 um below the row
+pin channels               2.16 um in every pair, hard blockages over them, soft blockages 5.4 um deep at each mouth
+south pins                 260 on M5 in port-list order from x 2.99 to 237.18 um, 0.904 um apart (ACK pins to 177.5 um)
+north pins                 143 on M7 from x 65.55 to 174.61 um, 0.768 um apart, above the SRAM row
+spare groups               47, on an 11 by 3 grid below the SRAM row with the register-block extras, two in the
+                           north-west corner beside the row, centres inside an SRAM's keep-out moved out of it
+=========================  =======================================================================================
+
+Bank 6's pair is flipped north-south so that its read-data pins and the working end of its channel face the band between it and the row. Flipped, its pins meet the M4 tracks with its bottom 0.024 um above the 2.16 um grid. Bank 5's channel opens into the same band. The band holds about 7.5 um of cell rows, since rows stop 2.16 um from an SRAM's top and bottom edges.
+
+The plan gave two arrangements: the row flush with the core's west edge and bank 6 on the east edge, and its mirror image, the row flush east, banks 5 to 0 from the west, and bank 6 on the west edge. Both were placed from the same netlist at the final outline and routed globally (runs/derivative_7bank.rst). Neither trial route had a gcell over capacity, and the usage at the channel mouths differed by less than 3 points. Bank 6's read data reaches its capture registers with over 500 ps of slack at placement in both, and its write-back with over 640 ps. The worst placed path was +18.1 ps with bank 6 on the east and +15.8 ps on the west, a difference within one placement's scatter. After the clock tree, the in-flow global route left six gcell edges over their adjusted capacity with bank 6 on the east, in the strips of banks 3 and 4, and none with bank 6 on the west. The mirror image is therefore the derivative's floorplan (``SRAM_ARRANGEMENT`` west in ``flow/7bank.mk``).
+
+The pins keep the base's names, order and layers at the derivative's own positions. The spare groups follow the base's rules and spread targets, checked on the derivative's placed layout before the count was fixed: the base's ten columns left a row corner 17.6 um from its nearest group, against 17 um, so the grid has eleven (47 groups, 16.45 um worst and 12.31 um over the register block, run 7bank-trial-2). Hold is repaired to 10 ps from the first layout, and each scan lockup latch is placed at its launching flop, as in the speed grade.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/cc_engine_7bank_units.png
+   :width: 100%
+
+The picture is the derivative's final layout (run 7bank-3), drawn by ``make 7bank-unit-picture``. The plan placed ``cc_target`` at the end of the block under banks 0 and 1, ``cc_intake`` under the ACK pins at the south-west, ``cc_update`` beside the loop registers in the middle of the south band, ``cc_out_fifo`` under the rate pins at the south-east, ``cc_regs`` below the AXI slave, and each bank's strip at its channel mouth. In the mirror image that was built, banks 0 and 1 stand at the east end. Figures are area-weighted centres and the span of the middle 80% of the cells, in um.
+
+==========================  ======  ==============  ==============  ===========  ==========  ==========================================
+Unit                        Cells   Plan            Centre x, y     x span       y span      Against the plan
+==========================  ======  ==============  ==============  ===========  ==========  ==========================================
+cc_target                   10,029  east end,       140, 19         89 to 193    7 to 34     east of the middle, south of banks 1 to 3
+                                    under banks 0
+                                    and 1
+cc_intake                   3,425   under the ACK   64, 33          7 to 98      3 to 94     as planned, with a part in the north-west
+                                    pins, south-                                             corner
+                                    west
+cc_update, fabric and host  6,062   middle of the   187, 41         146 to 232   30 to 53    east, beside the target and the FIFO
+                                    south band
+cc_datapath registers       4,937   middle          86, 33          41 to 185    14 to 49    as planned
+cc_out_fifo                 2,702   under the rate  215, 16         195 to 234   5 to 27     as planned
+                                    pins
+cc_regs                     3,103   below the AXI   120, 36         97 to 162    16 to 49    as planned (slave at 115, 58)
+                                    slave
+cc_pacing                   1,440   not planned     22, 11          6 to 28      5 to 16     south of bank 6's pair
+banks 0 to 5                1,594   each at its     211, 182, 149,  see centres  51 to 70,   0 to 14 um west of their channels (220,
+                            to      channel mouth   103, 63, 30;                 banks 4 and 185, 149, 113, 78 and 42); banks 4
+                            1,749                   y 61 to 80                   5 to 107    and 5 reach into the north-west corner
+bank 6                      1,796   at its channel  22, 69          6 to 48      51 to 89    in the band and the corner above its
+                                    mouth                                                    mouth (channel at 20)
+==========================  ======  ==============  ==============  ===========  ==========  ==========================================
+
+Two units depart from the plan. ``cc_update`` lies at the east end beside the output FIFO, where it lay in the base (centre 187, 37, under bank 5's pair), and now under banks 0 and 1. ``cc_target``, which filled the west end in the base, lies in the south band from the middle eastwards, because bank 6's pair and ``cc_pacing`` now hold the west end up to x 38, so the two units have swapped the places that the plan gave them. ``cc_pacing``, which the plan does not place, sits in the south-west corner under bank 6's pair, 165 um from ``cc_update``. The strips of banks 0 and 3 to 5 lie 9 to 14 um west of their channels. The layout met setup by 36.8 ps in the flow and its global route after the tree had no gcell over capacity (run 7bank-3), so no departure was given a region or a change of floorplan.

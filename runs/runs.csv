@@ -80,3 +80,15 @@ release-1.2-drop,release 1.2 from a clean clone: make signoff (PASS; frozen 4/4;
 release-1.2-fast,release 1.2 from a clean clone: make signoff (PASS; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,2c5f285
 release-1.2-rehearsal,release clone: rehearsal-eco on the drop's rebuilt layout and its sign-off (PASS; frozen 5/5 with base_layers; record 17/17),+36.7,0,+1.7,0,0,8390.5,52.5,2026-12-21,2c5f285
 ci-12c,CI dry run (make ci) at the release record's last commit in a clean clone with an empty home (rc 0 in 1427 s),,,,,,,,2026-12-21,d6bf836
+7bank-synth-1,derivative's synthesis at NUM_BANKS 7 (44925 cells; 11878 registers; SLVT 4.7%),0,,,,,16560.7,,2026-12-21,cca6a8b
+7bank-function-1,derivative's function checks (lock design bench coverage mutants PASS; 12 runs; 99.7% lines and branches; mutants 28/30 and 19/20),,,,,,,,2026-12-21,b59aba0
+7bank-trial-1,both SRAM arrangements placed at the plan's outline 239.76 x 119.88 um with trial global routes (0 over in both; east +21.0 ps and west +17.1 ps at placement),+17.1,0,,0,,,,2026-12-21,working tree before 6e69763
+7bank-1,derivative's first layout to GDS with bank 6 east at 239.76 x 119.88 um (1 M2 edge over after the tree),+25.7,0,+10.0,1,0,8456.7,48.7,2026-12-21,working tree before 6e69763
+rebuild-1.2-check,base drop and grade laid out again after the derivative's changes to shared scripts (final DEFs byte for byte release 1.2's: 0b3ef5a8 9f72f7b0 6c72a0d0),,,,,,,,2026-12-21,6e69763
+7bank-2,derivative's layout to GDS with bank 6 east at 240.192 x 120.096 um (6 edges over after the tree on M6 and M7),+23.0,0,+10.0,6,0,8472.7,50.1,2026-12-21,working tree before 90c2230
+7bank-west-2,the mirror image (bank 6 west) at 240.192 x 120.096 um to detailed routing (0 over in the trial and after the tree),+24.9,0,,0,0,,,2026-12-21,working tree before 90c2230
+7bank-trial-2,usage maps and bank 6 paths of both arrangements at the final outline (placements of 7bank-2 and 7bank-west-2; spares 16.45 / 12.31 um),+15.8,0,,0,,,,2026-12-21,working tree before 90c2230
+7bank-3,derivative's layout to GDS with bank 6 west (the derivative; own checks PASS),+36.8,0,+10.0,0,0,8469.2,50.1,2026-12-21,90c2230
+7bank-signoff-1,sign-off of 7bank-3 (28 passed; record failed: no row yet; the clock report expected 12 SRAMs),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,working tree before 90c2230
+7bank-signoff-2,sign-off of 7bank-3 with --record (PASS; 28 checks; record written; IR 1.12%; power 107.19 mW),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,90c2230
+views-13,hand-off views of the derivative (7bank-3 layout; 7bank-signoff-2; 16 chains of 746 to 747 flops flushed),,,,,,,,2026-12-21,90c2230
