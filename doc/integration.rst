@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. The base revision also comes in a speed grade at 1.125 GHz, ``cc_engine_fast``, laid out again from the base's RTL. All three have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves any of them. This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
+cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. The base revision also comes in a speed grade at 1.125 GHz, ``cc_engine_fast``, laid out again from the base's RTL. All three have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves any of them. The seven-bank derivative, ``cc_engine_7bank``, is the base revision's function with fourteen SRAMs and 1,792 flows at the base's clocks, with the same ports, pin order and layers in an outline of its own, 240.192 x 120.096 um, which takes a slot of its own (section Seven-bank derivative). This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
 
 Status
 ------
@@ -15,9 +15,11 @@ final RTL drop     signed off, run drop-signoff-2 (``SIGNOFF PASS``) on the layo
                    built at commit c91e68a
 speed grade        signed off at 1.125 GHz, run fast-signoff-3 (``SIGNOFF PASS``) on the layout of run
                    fast-3, built at commit c10d34f, with the project's own checks passing on all three
+derivative         signed off, run 7bank-signoff-2 (``SIGNOFF PASS``) on the layout of run 7bank-3,
+                   built at commit 90c2230, with the project's own checks passing
 =================  ====================================================================================
 
-Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (``runs/release_1_2.rst``) rebuilt all three byte for byte from a fresh clone of commit 2c5f285, and each passed the whole sign-off, the project's own checks and the release bars there (runs release-1.2-base, release-1.2-drop and release-1.2-fast). The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts.
+Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (``runs/release_1_2.rst``) rebuilt all three byte for byte from a fresh clone of commit 2c5f285, and each passed the whole sign-off, the project's own checks and the release bars there (runs release-1.2-base, release-1.2-drop and release-1.2-fast). The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts. The derivative's figures come from the layout of run 7bank-3, as signed off in run 7bank-signoff-2 and written out in run views-13. Release 1.3 (``runs/release_1_3.rst``) rebuilt all four layouts byte for byte from a fresh clone, the base's, the drop's and the grade's as release 1.2's.
 
 Pins
 ----
@@ -68,6 +70,48 @@ The drop's sign-off configuration holds a ``[frozen]`` table whose start is the 
 
 A frozen-only configuration, ``signoff/cc_engine_slot.toml``, runs the same check of each release 1.1 layout against release 1.0's base layout, which ``make slot-check`` rebuilds from commit 0afa63b. Both passed, 4 of 4, with no change in ports, pins, pin order or outline (runs slot-base and slot-drop).
 
+Seven-bank derivative
+---------------------
+
+``cc_engine_7bank`` carries the base revision's function, ports and register map with seven banks: fourteen fakeram_256x64 SRAMs hold 1,792 flows, handles 1,792 to 2,047 are out of range, and ``CONFIG`` reads 0x00007007. Its clocks, modes, port budgets, drivers, loads, corners and limits are the base's. Its outline is 240.192 x 120.096 um (28,846 um2), set for 50% utilization (50.1% in run 7bank-3), so it needs a slot of its own. The twelve SRAMs of banks 0 to 5 stand in one row along the north edge, flush with the core's east edge, with bank 5 at the west end, and bank 6's pair stands on the west edge 12 um below the row (the plan's section Derivative with seven banks).
+
+The ports have the base's names, order, directions and layers. Positions are pin centres in um from the die's south-west corner, south pins on y = 0 and north pins on y = 120.096, at a pitch of 0.904 um on the south edge and 0.768 um on the north edge.
+
+==============  =====  =====  ======  =====  ===================  ===========================================
+Port            Dir    Width  Edge    Layer  x                    Function
+==============  =====  =====  ======  =====  ===================  ===========================================
+ack_valid       in     1      south   M5     2.988                descriptor valid
+ack_ready       out    1      south   M5     3.900                descriptor ready (registered)
+ack_desc        in     192    south   M5     4.812 to 177.516     ACK descriptor, bit 0 at the west
+rate_valid      out    1      south   M5     178.428              rate update valid (registered)
+rate_ready      in     1      south   M5     179.340              scheduler ready
+rate_data       out    64     south   M5     180.204 to 237.180   rate update, bit 0 at the west
+scan_en         in     1      north   M7     65.552               scan shift enable
+scan_in         in     16     north   M7     66.320 to 77.840     scan chain inputs, bit 0 at the west
+axi_awaddr ...  .      .      north   M7     78.608 to 120.848    ``axi_awaddr`` to ``axi_bready`` in the base's order
+clk             in     1      north   M7     121.616              core clock
+axi_clk         in     1      north   M7     122.384              AXI4-Lite clock
+rst_n           in     1      north   M7     123.152              core reset, active low
+axi_rst_n       in     1      north   M7     123.920              AXI4-Lite reset, active low
+axi_araddr ...  .      .      north   M7     124.688 to 162.320   ``axi_araddr`` to ``axi_rready`` in the base's order
+scan_out        out    16     north   M7     163.088 to 174.608   scan chain outputs, bit 0 at the west
+==============  =====  =====  ======  =====  ===================  ===========================================
+
+=================================  ======================================================================
+Figure                             Derivative (run 7bank-signoff-2 on the layout of run 7bank-3)
+=================================  ======================================================================
+setup, every mode and corner       +43.1 ps at SS
+hold, every mode and corner        +7.0 ps at FF, on a path from ``axi_clk`` to ``clk`` registers
+static drop, worst rail            1.12% (7.85 mV) at a bank 4 SRAM
+power at the workload, TT          107.2 mW, with 3 mW charged for each SRAM
+energy of the workload             442.9 nJ
+SLVT share                         8.6% of cells
+scan chains                        16 of 746 or 747 flops, 11,946 in all (run views-13), one lockup latch
+spare cells                        1,154 in 47 groups, 16.45 um from any row point at the most, 12.31 um
+                                   over the register block
+SRAM clock lead at FF              61.0 ps at the least (project's clock report)
+=================================  ======================================================================
+
 Clocks
 ------
 
@@ -81,13 +125,13 @@ shift       10 ns on both ports   10 ns on both ports   100 MHz, both ports in p
 
 The insertion delays are the sign-off's mean clock arrivals at the registers, to which the port budgets are referenced.
 
-=======================  ==========================  ==========================  ==========================
-Mean insertion (ps)      base, SS / FF               drop, SS / FF               grade, SS / FF
-                         (signoff-9)                 (drop-signoff-2)            (fast-signoff-3)
-=======================  ==========================  ==========================  ==========================
-clk                      261.1 / 147.2               260.7 / 147.7               258.5 / 144.7
-axi_clk                  265.6 / 152.6               261.5 / 151.0               261.7 / 150.2
-=======================  ==========================  ==========================  ==========================
+=======================  ======================  ======================  ======================  ======================
+Mean insertion (ps)      base, SS / FF           drop, SS / FF           grade, SS / FF          derivative, SS / FF
+                         (signoff-9)             (drop-signoff-2)        (fast-signoff-3)        (7bank-signoff-2)
+=======================  ======================  ======================  ======================  ======================
+clk                      261.1 / 147.2           260.7 / 147.7           258.5 / 144.7           289.2 / 166.3
+axi_clk                  265.6 / 152.6           261.5 / 151.0           261.7 / 150.2           284.2 / 160.0
+=======================  ======================  ======================  ======================  ======================
 
 A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free, because the block finds the phase itself from a toggle register in the ``axi_clk`` domain. Inside the block the ``axi_clk`` tree is built against the ``clk`` tree at the crossing registers, and whatever the two trees differ by there is included in the slack below, so the phase that counts is the one at the two clock ports.
 
@@ -104,7 +148,7 @@ axi_clk to clk, setup           122.8    342.0    405.2    97.6     322.3    392
 axi_clk to clk, hold            43.3     23.4     11.4     54.8     32.4     15.6     50.7     27.6     12.8
 ==============================  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
-An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The block therefore takes a lead of 30 ps plus 11.4 ps and a lag of 30 ps plus 31.5 ps or more at every corner in every level. The project's clock report measures the same window on the extracted final layouts, on the paths between registers of the two domains: a lead of 40.3 ps and a lag of 60.6 ps at FF in the base, 43.8 ps and 60.9 ps in the drop and 41.5 ps and 60.6 ps in the grade, with setup slack on the same paths of at least +125.0 ps, +95.4 ps and +142.7 ps at SS.
+An ``axi_clk`` edge that arrives later than its ``clk`` edge takes the lag from the hold slack of the paths from ``clk`` to ``axi_clk``, and one that arrives earlier takes the lead from the hold slack of the paths from ``axi_clk`` to ``clk``. The block therefore takes a lead of 30 ps plus 11.4 ps and a lag of 30 ps plus 31.5 ps or more at every corner in the base, the drop and the grade. In the derivative run views-13 gave, at SS, TT and FF, 285.6, 330.0 and 345.8 ps of setup and 94.1, 50.8 and 27.3 ps of hold from ``clk`` to ``axi_clk``, and 149.3, 359.9 and 394.9 ps of setup and 62.0, 33.8 and 14.1 ps of hold from ``axi_clk`` to ``clk``, so it takes a lead of 30 ps plus 14.1 ps and a lag of 30 ps plus 27.3 ps. The project's clock report measures the same window on the extracted final layouts, on the paths between registers of the two domains: a lead of 40.3 ps and a lag of 60.6 ps at FF in the base, 43.8 ps and 60.9 ps in the drop and 41.5 ps and 60.6 ps in the grade, with setup slack on the same paths of at least +125.0 ps, +95.4 ps and +142.7 ps at SS. In the derivative it measures a lead of 43.0 ps and a lag of 55.8 ps at FF (layout of run 7bank-3).
 
 Port budgets, drivers and loads
 -------------------------------
@@ -127,13 +171,14 @@ Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 
 
 The registers on port paths lie close to the mean arrival of their clock, at every corner, against the 30 ps that the plan allows. The sign-off's own bar is 47.1 ps for ``clk`` and 94.1 ps for ``axi_clk`` (44.4 ps and 88.9 ps in the grade).
 
-=========================  ==================  ======================  ======================
-Port register skew (ps)    base (signoff-9)    drop (drop-signoff-2)   grade (fast-signoff-3)
-=========================  ==================  ======================  ======================
-worst, every clock         6.5                 8.3                     6.5
-=========================  ==================  ======================  ======================
+=========================  ==================  ======================  ======================  ========================
+Port register skew (ps)    base (signoff-9)    drop (drop-signoff-2)   grade (fast-signoff-3)  derivative
+                                                                                               (7bank-signoff-2)
+=========================  ==================  ======================  ======================  ========================
+worst, every clock         6.5                 8.3                     6.5                     20.5
+=========================  ==================  ======================  ======================  ========================
 
-The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[6]`` into the slave's write address register at +3.4 ps (run signoff-9), in the drop an input at +1.7 ps (run drop-signoff-2), and in the grade ``scan_in[13]`` into its chain's first flop at +5.9 ps (run fast-signoff-3), whose flow repairs hold to 10 ps instead of 5. An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths of release 1.0 read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). Those figures were not measured again on the release 1.1 layouts or on the grade, whose input paths the flow builds in the same way. A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
+The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[6]`` into the slave's write address register at +3.4 ps (run signoff-9), in the drop an input at +1.7 ps (run drop-signoff-2), and in the grade ``scan_in[13]`` into its chain's first flop at +5.9 ps (run fast-signoff-3), whose flow repairs hold to 10 ps instead of 5. The derivative repairs hold to 10 ps as well, and its worst hold at FF, +7.0 ps, lies on a path from an ``axi_clk`` register to a ``clk`` register, with every input port above that (run 7bank-signoff-2). An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths of release 1.0 read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). Those figures were not measured again on the release 1.1 layouts or on the grade, whose input paths the flow builds in the same way. A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
 
 Resets
 ------
@@ -156,15 +201,16 @@ The supply pins are VDD and VSS, as straps on M9 1.6 um wide that run the full h
 
 The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM at 1.0625 GHz and 3.18 mW in the speed grade, the same scaled with the clock. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%.
 
-===========================  ======  ======================  ======================  ======================
-Figure                       Limit   base (signoff-9)        drop (drop-signoff-2)   grade (fast-signoff-3)
-===========================  ======  ======================  ======================  ======================
-static drop, worst rail      2%      1.12% (7.84 mV)         1.12% (7.84 mV)         1.19% (8.30 mV)
-power at the workload, TT    none    94.7 mW                 94.3 mW                 100.8 mW
-energy of the workload       none    384.2 nJ                .                       385.5 nJ
-===========================  ======  ======================  ======================  ======================
+===========================  ======  ==================  ====================  ====================  ====================
+Figure                       Limit   base (signoff-9)    drop                  grade                 derivative
+                                                         (drop-signoff-2)      (fast-signoff-3)      (7bank-signoff-2)
+===========================  ======  ==================  ====================  ====================  ====================
+static drop, worst rail      2%      1.12% (7.84 mV)     1.12% (7.84 mV)       1.19% (8.30 mV)       1.12% (7.85 mV)
+power at the workload, TT    none    94.7 mW             94.3 mW               100.8 mW              107.2 mW
+energy of the workload       none    384.2 nJ            .                     385.5 nJ              442.9 nJ
+===========================  ======  ==================  ====================  ====================  ====================
 
-The drop is static, with ideal supplies on the 63 M9 pin shapes of each net. The worst points of every level lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst).
+The drop is static, with ideal supplies on the 63 M9 pin shapes of each net (66 in the derivative). The worst points of every level lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst). The derivative runs the base's workload spread over seven banks, in the same number of cycles, and draws 13.2% more power and 15.3% more energy than the base, 6 mW of the difference in its two further SRAMs at 3 mW each (run 7bank-signoff-2).
 
 Estimates from the SRAM's typical view
 --------------------------------------
@@ -172,7 +218,7 @@ Estimates from the SRAM's typical view
 The fakeram_256x64 macro has a typical timing view only and no power data of its own. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
 
 * the slack of every path into and out of an SRAM, at every corner
-* the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1), 52.8 ps in the drop (layout of run drop-spares-1) and 52.8 ps in the grade (layout of run fast-3), against the 50 ps that the plan asks for, all from the clock report of the project's final checks
+* the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1), 52.8 ps in the drop (layout of run drop-spares-1), 52.8 ps in the grade (layout of run fast-3) and 61.0 ps in the derivative (layout of run 7bank-3), against the 50 ps that the plan asks for, all from the clock report of the project's final checks
 * the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view
 * the SRAM's power, which is the assumed 3 mW each (3.18 mW in the grade), and the static drop near the SRAMs, where the worst points lie.
 
@@ -181,16 +227,16 @@ The worst setup paths (+36.4 ps at SS in the base, run signoff-9, +37.6 ps in th
 Scan
 ----
 
-Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, and the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6), the 60 spare flops included. The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The revisions place the latch beside its first ``axi_clk`` flop, and the grade beside the last ``clk`` flop, whose clock it takes. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, and the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6), the 60 spare flops included. The derivative holds 11,946 in chains of 746 or 747, its 65 spare flops included (run views-13). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The revisions place the latch beside its first ``axi_clk`` flop, and the grade and the derivative beside the last ``clk`` flop, whose clock it takes. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
-The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4), ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5) and ``build/views/fast/cc_engine_scan_chains.txt`` for the grade (run views-6), each written by ``make views`` from the level's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4, views-5 and views-6 every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
+The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4), ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5) ``build/views/fast/cc_engine_scan_chains.txt`` for the grade (run views-6) and ``build/views/7bank/cc_engine_scan_chains.txt`` for the derivative (run views-13), each written by ``make views`` from the level's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4, views-5, views-6 and views-13 every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
 
 The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing, and no separate test-capture mode is constrained.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Every level carries 1,000 spare cells in 40 groups, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. The plan's section Spare cells gives the composition and the placement.
+The base, the drop and the grade carry 1,000 spare cells in 40 groups, and the derivative 1,154 in 47 groups over its wider rows, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. The plan's section Spare cells gives the composition and the placement.
 
 A spare gate's inputs are tied low through its group's tie cell, and its output is open. The spare scan flops are clocked by ``clk`` and stitched into the scan chains, with their data inputs tied low, so a spare flop taken into use is a scan flop from the start and the chain lengths do not change. A change that needs an ``axi_clk`` register would have to move a spare flop's clock pin to an ``axi_clk`` leaf net, which has not been tried.
 
@@ -206,7 +252,7 @@ Its own sign-off configuration (``signoff/cc_engine_rehearsal.toml``) takes the 
 Views
 -----
 
-``make views`` writes the views of both revisions and the speed grade, each from its own final database, under ``build/views/base``, ``build/views/drop`` and ``build/views/fast``. ``make views-base``, ``make views-drop``, ``make views-fast`` or ``make views REVISION=base`` write one level, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
+``make views`` writes the views of both revisions, the speed grade and the derivative, each from its own final database, under ``build/views/base``, ``build/views/drop``, ``build/views/fast`` and ``build/views/7bank``. ``make views-base``, ``make views-drop``, ``make views-fast``, ``make views-7bank`` or ``make views REVISION=base`` write one level, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
 
 =========================  ===============================  ====================================================================
 View                       File                             Source
@@ -225,7 +271,7 @@ placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture`
                                                             ``runs/cc_engine_fast_units.png`` with ``REVISION=drop`` or ``fast``
 =========================  ===============================  ====================================================================
 
-Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Runs views-4 and views-5 wrote every view of the base and the drop from the layouts of runs spares-1 and drop-spares-1 at commit ab0197c, and run views-12 wrote the views of all three levels again in the release 1.2 build, with the same crossing slacks to the tenth of a picosecond. In every level, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. Run views-6 wrote every view of the grade from the layout of run fast-3 at commit c10d34f, with the same pin counts and outline. The grade's SDC copies are its own ``func.sdc`` and ``flow.sdc`` at its periods and the base's ``shift.sdc``. The placement pictures of all three levels are drawn from their final layouts in the release 1.2 build (run units-12).
+Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Runs views-4 and views-5 wrote every view of the base and the drop from the layouts of runs spares-1 and drop-spares-1 at commit ab0197c, and run views-12 wrote the views of all three levels again in the release 1.2 build, with the same crossing slacks to the tenth of a picosecond. In every level, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. Run views-6 wrote every view of the grade from the layout of run fast-3 at commit c10d34f, with the same pin counts and outline. The grade's SDC copies are its own ``func.sdc`` and ``flow.sdc`` at its periods and the base's ``shift.sdc``. The placement pictures of all three levels are drawn from their final layouts in the release 1.2 build (run units-12). Run views-13 wrote every view of the derivative from the layout of run 7bank-3 at commit 90c2230: 403 signal pins in every view, as the netlist, a LEF of 240.192 by 120.096 um with supply pins VDD and VSS, and the base's SDC files, which it shares. Its placement picture is ``runs/cc_engine_7bank_units.png`` (``make 7bank-unit-picture``).
 
 Registers
 ---------
@@ -236,7 +282,7 @@ The register maps of both revisions sit in the ``clk`` domain and answer over AX
 Offset           Name                  Reset       Drop
 ===============  ====================  ==========  ==========================================================
 0x000            ID                    0x43430100  0x43430200
-0x004            CONFIG                0x00006006  0x00086006, with the profile count (8) in [19:16]
+0x004            CONFIG                0x00006006  0x00086006, with the profile count (8) in [19:16]; 0x00007007 in the derivative
 0x010            FABRIC_BASE           8000        a write sets BASE_TARGET of all eight profiles, a read returns profile 0's
 0x014            HOP_STEP              500         a write sets all eight profiles, a read returns profile 0's
 0x018            TARGET_RANGE          10000       as base
@@ -256,7 +302,7 @@ Offset           Name                  Reset       Drop
 0x100 to 0x1F0   profiles              .           profile p at 0x100 + 0x20 p: BASE_TARGET (+0x00), HOP_STEP (+0x04), INCREASE_STEP (+0x08), DECREASE_GAIN (+0x0C), DECREASE_CAP (+0x10), reset as the base's registers (SLVERR in the base)
 ===============  ====================  ==========  ==========================================================
 
-Every other offset answers SLVERR with no effect in both revisions, and so do +0x14 to +0x1C of each profile in the drop. Software tells the revisions apart by ID or CONFIG. Because every profile resets to the base's values and a write to a base offset reaches all eight, software written for the base drives the drop exactly as it drives the base, for every class. A profile write holds the intake as a base parameter write does.
+Every other offset answers SLVERR with no effect in both revisions, and so do +0x14 to +0x1C of each profile in the drop. Software tells the revisions apart by ID or CONFIG. The derivative keeps the base's map and ID, so software tells it from the base by CONFIG alone. Because every profile resets to the base's values and a write to a base offset reaches all eight, software written for the base drives the drop exactly as it drives the base, for every class. A profile write holds the intake as a base parameter write does.
 
 Known limits
 ------------
@@ -265,10 +311,11 @@ Known limits
 * The kit has no antenna rules, so the sign-off's antenna check is not applicable and antennas are unchecked.
 * The kit has one set of RC rules, so the SS, TT and FF views share one SPEF and no RC corner is timed.
 * No test-capture mode is constrained. Capture is covered only by the functional mode's timing.
-* Input hold at FF holds only with the specified port driver, with +3.4 ps in the base, +1.7 ps in the drop and +5.9 ps in the grade (see Port budgets, drivers and loads).
+* Input hold at FF holds only with the specified port driver, with +3.4 ps in the base, +1.7 ps in the drop and +5.9 ps in the grade, and at least +7.0 ps in the derivative (see Port budgets, drivers and loads).
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
+* In the derivative, ``cc_update`` and ``cc_target`` have swapped the places that its plan gave them, and ``cc_pacing`` sits under bank 6's pair, 165 um from ``cc_update`` (the plan's section Derivative with seven banks, Placement by unit, run 7bank-3). The derivative's timing and routing were met as placed.
 * Placement departs from the floorplan for the loop, ``cc_target``, ``cc_pacing`` and ``cc_regs`` in all three levels, and the units sit in other places in the base than in the drop and the grade (the plan's section Placement by unit, drawn from the final layouts in the release 1.2 build, run units-12). No unit has a region, and every level met its timing as placed.
-* The equivalence check of a metal-only patch before routing proved the rehearsal's patched netlist in 23 s, but on two copies with one patch gate's inputs exchanged it ended undecided at its budget of 1,200 s rather than with a difference, so its failure does not point at a fault (runs/rehearsal_eco.rst).
+* The equivalence check of a metal-only patch before routing proves the rehearsal's patched netlist in under a minute, but has never decided a fault. On three bad copies of that netlist, one of them a fault that a single AXI4-Lite write would show, it ended undecided at its budget of 1,200 s, and so did two trials on that copy with a reset that counts a tick of each clock. Its failure does not point at a fault, and a faulty patch is left to the bench and sign-off's checks on the routed netlist (the verification document, section Rehearsal change).
 * A spare flip-flop is a ``clk`` register. A metal-only change that needs an ``axi_clk`` register would move a spare flop's clock pin to an ``axi_clk`` leaf net, which no run has tried.
 * The chain order files were read only by the project's scan shift check. No tool for test pattern generation runs in this flow.
 * The testbench's own limits (counters not run to their wrap, the two resets not asserted together) are listed in the verification document.

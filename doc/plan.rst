@@ -570,11 +570,13 @@ cc_out_fifo                 2,702   under the rate  215, 16         195 to 234  
 cc_regs                     3,103   below the AXI   120, 36         97 to 162    16 to 49    as planned (slave at 115, 58)
                                     slave
 cc_pacing                   1,440   not planned     22, 11          6 to 28      5 to 16     south of bank 6's pair
-banks 0 to 5                1,594   each at its     211, 182, 149,  see centres  51 to 70,   0 to 14 um west of their channels (220,
-                            to      channel mouth   103, 63, 30;                 banks 4 and 185, 149, 113, 78 and 42); banks 4
-                            1,749                   y 61 to 80                   5 to 107    and 5 reach into the north-west corner
+banks 0 to 5                1,594   at their        see below       see below    51 to 107   0 to 14 um west of their channels
+                            to      channel
+                            1,749   mouths
 bank 6                      1,796   at its channel  22, 69          6 to 48      51 to 89    in the band and the corner above its
-                                    mouth                                                    mouth (channel at 20)
+                                    mouth                                                    mouth
 ==========================  ======  ==============  ==============  ===========  ==========  ==========================================
+
+The strips of banks 0 to 5 are centred at x 211, 182, 149, 103, 63 and 30 um, against their channels at 220, 185, 149, 113, 78 and 42 um, at y 61 to 70 um, and those of banks 4 and 5 reach into the north-west corner up to y 107 um. Bank 6's channel lies at x 20 um.
 
 Two units depart from the plan. ``cc_update`` lies at the east end beside the output FIFO, where it lay in the base (centre 187, 37, under bank 5's pair), and now under banks 0 and 1. ``cc_target``, which filled the west end in the base, lies in the south band from the middle eastwards, because bank 6's pair and ``cc_pacing`` now hold the west end up to x 38, so the two units have swapped the places that the plan gave them. ``cc_pacing``, which the plan does not place, sits in the south-west corner under bank 6's pair, 165 um from ``cc_update``. The strips of banks 0 and 3 to 5 lie 9 to 14 um west of their channels. The layout met setup by 36.8 ps in the flow and its global route after the tree had no gcell over capacity (run 7bank-3), so no departure was given a region or a change of floorplan.
