@@ -268,3 +268,8 @@ The plan's section Derivative with seven banks and its draft limits were reviewe
      - medium
      - ``cc_update`` is planned beside the loop registers in the middle of the south band and ``cc_out_fifo`` under the rate pins, and both are in the table of the plan against the layout.
      - The unit picture of the derivative's final layout and its table against the plan (the plan, section Derivative with seven banks; run 7bank-3).
+   * - V5
+     - Release 1.2: the pre-route equivalence check of a metal-only patch passed on the rehearsal, but both of its bad inputs ended undecided at the 1,200 s budget. That shows the check cannot pass those patches, not that it can find a wrong one.
+     - medium
+     - The undecided runs' reports are read for what stays unproven, and a bad input as shallow as the patch allows is added: the patch gate that clears the error on a status read takes the read in place of its complement. If no bad input can be decided, the reason is given from the reports and the check's limit stands in the integration notes.
+     - ``make rehearsal-equiv`` on ``tests/cases/rehearsal_equiv_error_inverted.patch`` and again on the earlier bad inputs, with reset and hint trials (runs rehearsal-equiv-bad-2b, rehearsal-equiv-bad-3 and rehearsal-equiv-trial-3 to -trial-6, runs/rehearsal_eco.rst). None was decided: once a fault is in, the hints from the rehearsal's synthesis decide no compare point, and a reset of two named clocks counts no tick, so a difference found is qualified by clocks out of step and not reported. The limit stands in the integration notes.

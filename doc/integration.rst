@@ -315,7 +315,7 @@ Known limits
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
 * In the derivative, ``cc_update`` and ``cc_target`` have swapped the places that its plan gave them, and ``cc_pacing`` sits under bank 6's pair, 165 um from ``cc_update`` (the plan's section Derivative with seven banks, Placement by unit, run 7bank-3). The derivative's timing and routing were met as placed.
 * Placement departs from the floorplan for the loop, ``cc_target``, ``cc_pacing`` and ``cc_regs`` in all three levels, and the units sit in other places in the base than in the drop and the grade (the plan's section Placement by unit, drawn from the final layouts in the release 1.2 build, run units-12). No unit has a region, and every level met its timing as placed.
-* The equivalence check of a metal-only patch before routing proves the rehearsal's patched netlist in under a minute, but has never decided a fault. On three bad copies of that netlist, one of them a fault that a single AXI4-Lite write would show, it ended undecided at its budget of 1,200 s, and so did two trials on that copy with a reset that counts a tick of each clock. Its failure does not point at a fault, and a faulty patch is left to the bench and sign-off's checks on the routed netlist (the verification document, section Rehearsal change).
+* The equivalence check of a metal-only patch before routing proves the rehearsal's patched netlist in under a minute, but has never decided a fault. On three bad copies of that netlist, one of them a fault that a single AXI4-Lite write would show, it ended undecided at its budget of 1,200 s, and so did two trials on that copy with a reset that counts a tick of each clock. Its reports give the reasons: once a fault is in, the hints from the rehearsal's synthesis decide no compare point, and a reset of the two clocks counts no tick, so a difference found holds only for clocks out of step and is not reported. Its failure does not point at a fault, and a faulty patch is left to the bench and sign-off's checks on the routed netlist (the verification document, section Rehearsal change).
 * A spare flip-flop is a ``clk`` register. A metal-only change that needs an ``axi_clk`` register would move a spare flop's clock pin to an ``axi_clk`` leaf net, which no run has tried.
 * The chain order files were read only by the project's scan shift check. No tool for test pattern generation runs in this flow.
 * The testbench's own limits (counters not run to their wrap, the two resets not asserted together) are listed in the verification document.

@@ -113,6 +113,22 @@ The floorplan check's utilization band on a placed design is the routed band div
         --config flow/drop.mk --lef-dir $FLOW_HOME/platforms/asap7/lef --utilization 60
     FAIL: utilization 51.8% (8270 um2 of cells over 15971 um2), placed band 54.2% to 60.9% for 60% routed
 
+``check_floorplan_bad.def`` holds the base's twelve SRAMs upright and abutting, with no blockage, two south pins out of order and ``clk`` on M9. Run with ``flow/config.mk`` it fails 27 of 35 checks, among them the orientations, the gaps, the blockages and the pin layers.
+
+Where the settings name ``SRAM_ARRANGEMENT``, as the seven-bank derivative's do, the check holds the SRAMs to that arrangement in place of the base's row. Twelve stand in one row of FN N pairs with 2.16 um channels along the north edge, flush with the core's west edge (east) or east edge (west), banks 0 to 5 from that end. The last bank's pair is oriented S FS and flush with the opposite edge, at least ``BANK6_BAND`` below the row. Each of the seven channels must carry a hard blockage, with a soft one at its mouth. No SRAM or core edge may lie within 2.16 um beside a mouth or 10 um beyond it. The 10 um is one bank strip's height, the band of cell rows that the derivative's floorplan puts between the row and bank 6's pair. The north pins must lie within the row's span. ``SRAM_ARRANGEMENT`` in the environment overrides the settings file, as it does for the flow. Whether each bank's strip sits at its own channel mouth is not checked here. In ``check_floorplan_7bank_closed.def`` bank 6's pair stands directly under bank 5's with no band, and ``clk`` lies east of the row::
+
+    $ python3 scripts/check_floorplan --def tests/cases/check_floorplan_7bank_closed.def \
+        --config flow/7bank.mk --lef-dir $FLOW_HOME/platforms/asap7/lef --utilization 50
+    ...
+    FAIL: lower pair flush with the core's east edge (21.840 um from it)
+    FAIL: lower pair 0.000 um below the SRAM row, at least BANK6_BAND 10.8 um
+    FAIL: 5 of 7 channel mouths open, no SRAM or core edge within 2.16 um beside and 10.0 um beyond them (closed: bank 5 by g_bank[6].u_bank.u_sram_a.u_ram, g_bank[6].u_bank.u_sram_b.u_ram; bank 6 by g_bank[5].u_bank.u_sram_a.u_ram, g_bank[5].u_bank.u_sram_b.u_ram)
+    ...
+    FAIL: north pins above the SRAM row, x 2.160 to 215.760 um (1 beyond it ['clk'])
+    ...
+
+Both cases also fail on utilization, ports and scan chains, since they hold no design. Neither is run by ``make`` or CI.
+
 The clock report's phase window fails on the base layout of release 1.0, rebuilt from its commit, under the constraints of release 1.1: ``FAIL: ff: axi_clk lag of 22.2 ps (clk to axi_clk paths), setup slack 353.0 ps, against 30 ps`` and ``FAIL: ff: axi_clk lead of 12.9 ps (axi_clk to clk paths), setup slack 256.2 ps, against 30 ps``.
 
 Speed grade
@@ -146,7 +162,7 @@ The rehearsal change's bench is the drop's with checks added to its runs (``eco/
 
 Each was applied to a copy of ``build/rehearsal/src`` and run with sign-off's bench check through a copy of the rehearsal's configuration that names that copy. Neither is part of ``make`` or CI.
 
-Before routing, ``make rehearsal-equiv`` proves the patched netlist of the metal-only ECO's first stage equal to the rehearsal's RTL. The patch's four flip-flops sit in spare scan flops, so the check reads a copy of the netlist in which each of them carries the name of the RTL register that it holds. ``scripts/eco_register_map`` derives that map from the first stage's report and the rehearsal's synthesized RTL, with each register's output pin and polarity (QN, inverted). On the netlist of run rehearsal-5 the check passed in 23 s (run rehearsal-equiv-1, runs/rehearsal_eco.rst). ``REHEARSAL_EQUIV_CASE`` names a patch to the copy of the netlist, and the check then runs in ``build/rehearsal/equivalence_case``. It fails on both bad inputs kept in ``tests/cases``, each of which exchanges the inputs of one patch gate::
+Before routing, ``make rehearsal-equiv`` proves the patched netlist of the metal-only ECO's first stage equal to the rehearsal's RTL. The patch's four flip-flops sit in spare scan flops, so the check reads a copy of the netlist in which each of them carries the name of the RTL register that it holds. ``scripts/eco_register_map`` derives that map from the first stage's report and the rehearsal's synthesized RTL, with each register's output pin and polarity (QN, inverted). On the netlist of run rehearsal-5 the check passed in 23 s (run rehearsal-equiv-1, runs/rehearsal_eco.rst). ``REHEARSAL_EQUIV_CASE`` names a patch to the copy of the netlist, and the check then runs in ``build/rehearsal/equivalence_case``. It fails on the three bad inputs kept in ``tests/cases``. The first two exchange the inputs of one patch gate, and the third feeds one gate input from the wrong polarity::
 
     $ make rehearsal-equiv REHEARSAL_EQUIV_CASE=tests/cases/rehearsal_equiv_ao22_swapped.patch
     tests/cases/rehearsal_equiv_ao22_swapped.patch       the AO22 that forms the next state of
@@ -158,9 +174,21 @@ Before routing, ``make rehearsal-equiv`` proves the patched netlist of the metal
     tests/cases/rehearsal_equiv_read_data_swapped.patch  read data bit 0 carries PROFILE_STATUS bit 0 on
                                                          every read, and the register block's own bit 0
                                                          only on a read of 0x070
-    undecided at the budget of 1,200 s, exit code 2 (run rehearsal-equiv-bad-2)
+    undecided at the budget of 1,200 s, exit code 2 (runs rehearsal-equiv-bad-2 and -bad-2b)
 
-An undecided result fails the check as a difference does, but neither case ended with a difference shown. The check found no counterexample to either fault within its budget, so its failure does not tell a fault of the patch from a correct patch that it could not prove. Neither case is part of CI.
+    $ make rehearsal-equiv REHEARSAL_EQUIV_CASE=tests/cases/rehearsal_equiv_error_inverted.patch
+    tests/cases/rehearsal_equiv_error_inverted.patch     the AND2 that clears the error on a read of
+                                                         PROFILE_STATUS takes the status read in place
+                                                         of its complement, so clk_error is set only on
+                                                         a read of 0x070 and an access to an undecoded
+                                                         offset is answered OKAY
+    undecided at the budget of 1,200 s, exit code 2 (run rehearsal-equiv-bad-3)
+
+By the logic of the patched netlist, the third fault reaches ``axi_bresp`` on the first write to an undecoded offset after reset. That is as shallow as a fault of this patch can lie, because every change that it makes reaches the ports only through an AXI4-Lite transaction. The faulty netlist was not simulated.
+
+An undecided result fails the check as a difference does, but no case ended with a difference shown. The reports of runs rehearsal-equiv-bad-2b and -bad-3 give two causes. Once the fault is in, the hints from the rehearsal's synthesis serve no compare point (49,754 are left undecided, from ``ack_ready`` on), so the search goes on without them until the budget ends. And because the job names two clocks, its reset counts no clock ticks, so a difference that the search finds holds only for a start in which ``clk`` and ``axi_clk`` do not tick in step. The block never starts that way, and the check does not report such a difference as one. Each run found a difference at one output and confirmed none. Its list of suspect points names no patch cell either. With registers paired by behaviour it lists 5,902 and 5,900 points, led by bank 0's SRAM pins.
+
+The check was also run on the third case with a reset that counts one tick of each clock, once with the rehearsal's hints and once without hints (runs rehearsal-equiv-trial-5 and -6, in the run record Metal-only ECO of the rehearsal change, section Equivalence before routing). Both ended undecided at 1,200 s. So no bad input has been decided, and a failing run of this check does not tell a fault of the patch from a correct patch that it could not prove (the integration notes, section Known limits). No case is part of CI.
 
 ``scripts/eco_register_map`` stops with an error, and the check with it, where the map could pair a spare with the wrong register. In the release 1.2 build it was run on three bad inputs made from the first stage's outputs there, and stopped with exit code 1 on each:
 
@@ -246,3 +274,55 @@ Known limits
 * That a profile read does not hold the intake is checked only through the workload run, in which profile reads beside 3000 ACKs leave them accepted one a cycle.
 * The ACK held behind a write in the field streams is of the written class, but whether its update depends on the written value is left to its random fields, so the select at the first issue edge after a write is seen in most of those writes, not in all.
 * The interface document does not say how a base offset write with a partial strobe treats profiles that differ. The model keeps each profile's bytes outside the strobe, and the drop's RTL agrees.
+
+Seven-bank derivative
+---------------------
+
+The derivative's reference model, testbench and design file are the base's with patches in ``eco/7bank``, applied with its RTL patch to a copy under ``build/7bank/src``. The model differs from the base's in ``NUM_BANKS`` and the ``CONFIG`` value alone. The bench takes the flow count from the model, so every run checks 1,792 flows and the range limit at 1,792, and its bank patterns are written in ``NUM_BANKS``, so traffic that stepped through six banks in the base steps through seven. It keeps the base's eleven runs and adds ``+test=seven_banks``.
+
+==========================  ============================================================================================
+Run                         What it changes or adds for the derivative
+==========================  ============================================================================================
+``+test=workload``          3000 ACKs one a cycle over 112 flows stepping through the seven banks in turn
+``+test=spacing``           nothing; its idle same-flow pairs (handles 7 x s + 300) all lie in bank 6
+``+test=banks``             80-ACK bursts on each of the seven banks
+``+test=backpressure``      traffic stepping through seven banks
+``+test=init_order``        handles 1535 and 1536, both flows here, 1791 (row 255 of bank 6), 1792 and 2047 by ACK and by command, and flows 0 and 255, which 1792 and 2047 would reach with the row cut to 8 bits
+``+test=arithmetic``        nothing
+``+test=registers``         ``CONFIG`` 0x00007007 through the model; mid-traffic parameter writes over seven banks
+``+test=core_reset``        traffic over seven banks; the sweep of every row checked through one update of each of the 1,792 flows
+``+test=axi_reset``         traffic over seven banks
+``+test=random``            out-of-range handles drawn from 1792 to 2047
+``+test=seven_banks``       ``CONFIG`` field by field; handles 1536 to 1791 one a cycle, each update 19 cycles after its acceptance; each of them initialized by command and updated again; 120 ACKs one a cycle alternating in and out of range (1792, 2047 and 58 others), all accepted one a cycle; out-of-range initialize and read commands answered SLVERR, with ``FLOW_CMD``, the counters and the flows that they would reach left unchanged; a 40-ACK burst on bank 6 and 12-ACK bursts on banks 0 to 5; same-flow spacings 10 to 20 on flows 1539 to 1651, idle with exact latency and inside traffic through the seven banks
+==========================  ============================================================================================
+
+In the bursts the scheduler is always ready, so the issue edge of each operation is the edge 19 cycles before ``rate_valid`` first rises with its update. A write is pending for at least 19 cycles after its issue, so the bench fails a burst in which a bank has more than 4 operations issued in any 19 consecutive cycles, and also one in which it never has 4, which would mean that the intake holds before its bound.
+
+Results
+~~~~~~~
+
+All twelve runs pass in Verilator and in the four-state simulator (11.3 s together there). The figures below are from sign-off's lock, design, bench, coverage and mutants checks on the derivative's design file (``make 7bank-function``, run 7bank-function-1).
+
+===========================================  ==================================================
+Figure                                       Value
+===========================================  ==================================================
+acks_per_cycle (workload run)                1.0 over 3000 ACKs
+latency_cycles (workload run)                19
+cycles (workload run)                        3768
+runs together (``rtl_simulation_s``)         1.7 s
+lines                                        99.7% (752 of 754)
+branches                                     99.7% (302 of 303)
+mutants, default draw                        28 of 30 over all modules, 19 of 20 in control logic
+===========================================  ==================================================
+
+The lines and the branch not reached are the ``default`` arm of the register block's state case, as in the base. The three survivors are the base's own (``sweep_row`` bit 3 in cc_sweep, ``issue_command`` with the pending term at 1 in cc_intake, ``axi_request_write`` held at 1 in cc_axi_slave), on lines that the RTL patch leaves as they are, and their reasons are given under Coverage and mutants. Of the other drawn mutants one was proved equivalent, one was set aside by sign-off's rule for SRAM pins, and all the rest were caught. Other seeds of the draw were not run.
+
+The derivative's bench fails on the base's RTL in nine of its twelve runs, on ``CONFIG``, on flow commands for handles 1536 to 1791 answered SLVERR and on the missing updates of those handles. Only spacing, backpressure and arithmetic, which use no handle above 1535, pass. A copy of the derivative's RTL whose intake takes every handle as in range fails init_order, both random runs and seven_banks, where handles 1792 and 2047 update flows 0 and 255. A copy whose register block takes every flow command handle as in range fails init_order and seven_banks, where initializations of 1792, 2047 and 1903 answer OKAY and send updates. A copy whose ``CONFIG`` reports 6 banks with 1,792 flows fails registers, core_reset, axi_reset and seven_banks. The three broken copies are kept in ``tests/cases`` as patches for ``patch -p1`` in ``build/7bank/src`` (``7bank_intake_range_open.patch``, ``7bank_command_range_open.patch`` and ``7bank_config_six_banks.patch``), and were run with ``scripts/run_bench`` on a copy of the derivative's sources. Neither they nor the base RTL with the derivative's bench are part of ``make`` or CI.
+
+Known limits
+~~~~~~~~~~~~
+
+* The issue edges of the bursts are derived from the output with the scheduler always ready, not seen at a port. The cycle in which a write leaves the pending count is not checked, only the bound of 4 over 19 cycles and that the bound is reached.
+* Same-flow spacings inside traffic are checked against the model, not for exact timing, because the tracked flow's bank can reach its write bound there and hold the intake.
+* A sample of the flows 1536 to 1791 is read back by flow read commands (the first of each bank, every 23rd, the last, and those of the spacing and burst checks), and the rest are checked through their updates.
+* The base's runs with fixed handles keep them, so the idle pairs of the spacing run all fall in bank 6 and those of the init_order run in bank 3.

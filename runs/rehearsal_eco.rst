@@ -111,4 +111,20 @@ rehearsal-equiv-bad-1      ``rehearsal_equiv_ao22_swapped.patch``             un
 rehearsal-equiv-bad-2      ``rehearsal_equiv_read_data_swapped.patch``        undecided, exit code 2      1,200 s
 =========================  =================================================  ==========================  ===========
 
+The runs below were made in the working build of release 1.3. There ``make drop-eco`` rebuilt the drop's final layout byte for byte (the SHA-256 of its DEF begins 9f72f7b0, as in release 1.2), and stage 1 and the passing check were run again (run rehearsal-equiv-3, equal in 20 s of checking and 25 s in all). Run rehearsal-equiv-bad-2b repeated bad-2 so that its report could be read. A third bad input, ``rehearsal_equiv_error_inverted.patch``, feeds the AND2 that clears the error on a read of ``PROFILE_STATUS`` (``spare_g39_and2_2``) from the status read (``eco__031``) in place of its complement (``eco__036``), so the first write to an undecoded offset would be answered OKAY. Trials 3 and 4 put a fault into the rehearsal's synthesized netlist instead (``u_regs.profile_written`` fed from its own inverted output) with a budget of 400 s. Trials 4 to 6 ran copies of the check's job with the reset counting a tick of each clock, which the project's recipe does not do, and trial 6 also without hints. All ran on 8 threads, one at a time.
+
+=========================  ====================================  ================  ===========  ======================  ===========
+Run                        Netlist and fault                     Reset counts      Hints        Result                  Time
+=========================  ====================================  ================  ===========  ======================  ===========
+rehearsal-equiv-trial-3    synthesized, ``profile_written``      no tick           rehearsal's  undecided, exit code 2  392 s
+                           toggling
+rehearsal-equiv-trial-4    the same                              a tick of each    rehearsal's  undecided, exit code 2  400 s
+rehearsal-equiv-bad-2b     patched, ``read_data_swapped``        no tick           rehearsal's  undecided, exit code 2  1,197 s
+rehearsal-equiv-trial-5    patched, ``error_inverted``           a tick of each    rehearsal's  undecided, exit code 2  1,200 s
+rehearsal-equiv-bad-3      patched, ``error_inverted``           no tick           rehearsal's  undecided, exit code 2  1,193 s
+rehearsal-equiv-trial-6    patched, ``error_inverted``           a tick of each    none         undecided, exit code 2  1,197 s
+=========================  ====================================  ================  ===========  ======================  ===========
+
+Every run found a difference at one output and confirmed none. Where the reset counts no tick, the report adds that the difference holds only if ``clk`` and ``axi_clk`` do not tick in step at first, which the block never does, because a reset of several ticks is counted only where one clock drives every register. A reset that counts a tick of each clock removed that qualifier only in trials 4 and 5, where the hints were given. Trial 6, without hints, gave it again. In every run with hints they served no compare point once the fault was in (49,641 left undecided on the synthesized netlist and 49,754 on the patched one, from ``ack_ready`` on). On the synthesized netlist of trial 3 the report's one suspect was the data input of ``u_regs.profile_written``, the faulty register. On the patched netlist it named no patch cell, but 5,902 points (bad-2b) and 5,900 points (bad-3) led by bank 0's SRAM pins, with registers paired by behaviour. No bad input has been decided, and the limit is listed in the integration notes. The verdict lines are given with the others in tools/README.rst.
+
 Sign-off's ``equiv`` and ``rtl`` checks decide the same question on the final netlist, and passed.

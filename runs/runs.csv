@@ -92,3 +92,10 @@ rebuild-1.2-check,base drop and grade laid out again after the derivative's chan
 7bank-signoff-1,sign-off of 7bank-3 (28 passed; record failed: no row yet; the clock report expected 12 SRAMs),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,working tree before 90c2230
 7bank-signoff-2,sign-off of 7bank-3 with --record (PASS; 28 checks; record written; IR 1.12%; power 107.19 mW),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,90c2230
 views-13,hand-off views of the derivative (7bank-3 layout; 7bank-signoff-2; 16 chains of 746 to 747 flops flushed),,,,,,,,2026-12-21,90c2230
+rehearsal-equiv-3,equivalence before routing in the working build of release 1.3 on the drop's layout rebuilt byte for byte (equal in 20 s; 25 s with the reference),,,,,,,,2026-12-21,working tree at cca6a8b
+rehearsal-equiv-trial-3,the check on the rehearsal's synthesized netlist with profile_written fed from its own output (undecided at 392 s of a 400 s budget; clocks not in step; suspect the faulty flop's data input),,,,,,,,2026-12-21,working tree at cca6a8b
+rehearsal-equiv-trial-4,the same with a reset counting one tick of each clock (undecided at 400 s),,,,,,,,2026-12-21,working tree at cca6a8b
+rehearsal-equiv-bad-2b,rehearsal-equiv-bad-2 repeated to read its report (undecided at 1197 s: hints serve no point; clocks not in step),,,,,,,,2026-12-21,working tree at cca6a8b
+rehearsal-equiv-trial-5,rehearsal_equiv_error_inverted.patch with a reset counting one tick of each clock (undecided at 1200 s),,,,,,,,2026-12-21,working tree at 6e69763
+rehearsal-equiv-bad-3,the check on a copy whose error gate takes the status read in place of its complement (undecided at 1193 s; no counterexample),,,,,,,,2026-12-21,working tree at 6e69763
+rehearsal-equiv-trial-6,the same as trial-5 without hints (undecided at 1197 s; clocks not in step),,,,,,,,2026-12-21,working tree at 90c2230
