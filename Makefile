@@ -273,8 +273,8 @@ $(addprefix fast-,$(FAST_TARGETS)): fast-%:
 # 7bank-sources copies rtl/, tb/, model/ and design.json to build/7bank/src
 # and applies the patches of eco/7bank in the drop's order. Its design patch
 # makes the design file name the sources under build/7bank/src. Its targets
-# are the base's with the prefix 7bank-; SRAM_ARRANGEMENT=west takes the
-# mirror image of the SRAM arrangement to its own variant.
+# are the base's with the prefix 7bank-; SRAM_ARRANGEMENT naming the other
+# arrangement than flow/7bank.mk's takes that one to a variant of its own.
 BANK7_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/7bank/$(name).patch)
 BANK7_PATCHES = $(wildcard $(BANK7_NAMED)) $(sort $(filter-out $(BANK7_NAMED),$(wildcard eco/7bank/*.patch)))
 BANK7_TARGETS = $(DROP_TARGETS) unit-picture path-classes bank-paths congestion-map
