@@ -107,7 +107,7 @@ power at the workload, TT          107.2 mW, with 3 mW charged for each SRAM
 energy of the workload             442.9 nJ
 SLVT share                         8.6% of cells
 scan chains                        16 of 746 or 747 flops, 11,946 in all (run views-13), one lockup latch
-spare cells                        1,154 in 47 groups, 16.45 um from any row point at the most, 12.31 um
+spare cells                        1,140 in 47 groups, 16.45 um from any row point at the most, 12.31 um
                                    over the register block
 SRAM clock lead at FF              61.0 ps at the least (project's clock report)
 =================================  ======================================================================
@@ -236,7 +236,7 @@ The constraints time the functional and the shift modes only. Capture with ``sca
 Spare cells and metal-only changes
 ----------------------------------
 
-The base, the drop and the grade carry 1,000 spare cells in 40 groups, and the derivative 1,154 in 47 groups over its wider rows, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. The plan's section Spare cells gives the composition and the placement.
+The base, the drop and the grade carry 1,000 spare cells in 40 groups, and the derivative 1,140 in 47 groups over its wider rows, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. The plan's section Spare cells gives the composition and the placement.
 
 A spare gate's inputs are tied low through its group's tie cell, and its output is open. The spare scan flops are clocked by ``clk`` and stitched into the scan chains, with their data inputs tied low, so a spare flop taken into use is a scan flop from the start and the chain lengths do not change. A change that needs an ``axi_clk`` register would have to move a spare flop's clock pin to an ``axi_clk`` leaf net, which has not been tried.
 

@@ -96,6 +96,17 @@ Run 7bank-signoff-1 passed 28 checks and failed ``record`` alone, since the deri
   figures: ... die_area_um2=28846 core_area_um2=26748 cell_area_um2=8469.2 ... power_mw=107.19
            setup_slack_ns=0.043067 hold_slack_ns=0.007029 ...
 
+The workload run of the bench, 3000 ACKs one a cycle stepping through the banks, drew at TT:
+
+===========================  ==================  ==================
+Figure                       base (signoff-9)    derivative
+===========================  ==================  ==================
+power at the workload        94.65 mW            107.19 mW (+13.2%)
+energy of the workload       384.2 nJ            442.9 nJ (+15.3%)
+bench cycles                 3,768               3,768
+SRAMs at 3 mW each           36 mW               42 mW
+===========================  ==================  ==================
+
 The project's own checks on the final layout of 7bank-3 all pass: floorplan (45 items, utilization 50.1%), spares (47 groups, 16.45 um worst and 12.31 um over the register block), SLVT 8.6%, scan shift through 16 chains, no unknown output after reset, and the clock report (port registers within 22.2 ps of their mean at SS, SRAM clock lead 61.0 ps at FF at the least, phase window 43.0 ps lead and 55.8 ps lag at FF).
 
 Not run: a sweep of the band height, the mouth blockage depth or the spare grid beyond the eleven columns; the east arrangement's ECO and sign-off.

@@ -99,3 +99,8 @@ rehearsal-equiv-bad-2b,rehearsal-equiv-bad-2 repeated to read its report (undeci
 rehearsal-equiv-trial-5,rehearsal_equiv_error_inverted.patch with a reset counting one tick of each clock (undecided at 1200 s),,,,,,,,2026-12-21,working tree at 6e69763
 rehearsal-equiv-bad-3,the check on a copy whose error gate takes the status read in place of its complement (undecided at 1193 s; no counterexample),,,,,,,,2026-12-21,working tree at 6e69763
 rehearsal-equiv-trial-6,the same as trial-5 without hints (undecided at 1197 s; clocks not in step),,,,,,,,2026-12-21,working tree at 90c2230
+release-1.3-base,release 1.3 from a clean clone: make signoff (PASS; lock not applicable there and passed with --only lock; record 17/17; own checks PASS; DEF byte for byte spares-1) and --release (PASS; lock 3/3),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-21,f3ad68c
+release-1.3-drop,release 1.3 from a clean clone: make signoff (PASS; lock 2/2; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1) and --release (PASS; lock not applicable),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-21,f3ad68c
+release-1.3-fast,release 1.3 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS; lock 3/3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,f3ad68c
+release-1.3-7bank,release 1.3 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-3) and --release (PASS; lock not applicable),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,f3ad68c
+ci-13,CI dry run (make ci with the derivative) in a clean clone with an empty home beside three sign-off runs of the release build (rc 0 in 2889 s),,,,,,,,2026-12-21,c08acc9
