@@ -541,7 +541,7 @@ spare groups               47, on an 11 by 3 grid below the SRAM row with the re
 
 Bank 6's pair is flipped north-south so that its read-data pins and the working end of its channel face the band between it and the row. Flipped, its pins meet the M4 tracks with its bottom 0.024 um above the 2.16 um grid. Bank 5's channel opens into the same band. The band holds about 7.5 um of cell rows, since rows stop 2.16 um from an SRAM's top and bottom edges.
 
-The plan gave two arrangements: the row flush with the core's west edge and bank 6 on the east edge, and its mirror image, the row flush east, banks 5 to 0 from the west, and bank 6 on the west edge. Both were placed from the same netlist at the final outline and routed globally (runs/derivative_7bank.rst). Neither trial route had a gcell over capacity, and the usage at the channel mouths differed by less than 3 points. Bank 6's read data reaches its capture registers with over 500 ps of slack at placement in both, and its write-back with over 640 ps. The worst placed path was +18.1 ps with bank 6 on the east and +15.8 ps on the west, a difference within one placement's scatter. After the clock tree, the in-flow global route left six gcell edges over their adjusted capacity with bank 6 on the east, in the strips of banks 3 and 4, and none with bank 6 on the west. The mirror image is therefore the derivative's floorplan (``SRAM_ARRANGEMENT`` west in ``flow/7bank.mk``).
+The plan gave two arrangements: the row flush with the core's west edge and bank 6 on the east edge, and its mirror image, the row flush east, banks 5 to 0 from the west, and bank 6 on the west edge. Both were placed from the same netlist at the final outline and routed globally (runs/derivative_7bank.rst). Neither trial route had a gcell over capacity, and the mean usage at each channel mouth differed by at most 4 points. Bank 6's read data reaches its capture registers with over 500 ps of slack at placement in both, and its write-back with over 640 ps. The worst placed path was +18.1 ps with bank 6 on the east and +15.8 ps on the west, both in the target unit's products, far from bank 6. After the clock tree, the in-flow global route left six gcell edges over their adjusted capacity with bank 6 on the east, in the strips of banks 3 and 4, and none with bank 6 on the west. The mirror image is therefore the derivative's floorplan (``SRAM_ARRANGEMENT`` west in ``flow/7bank.mk``).
 
 The pins keep the base's names, order and layers at the derivative's own positions. The spare groups follow the base's rules and spread targets, checked on the derivative's placed layout before the count was fixed: the base's ten columns left a row corner 17.6 um from its nearest group, against 17 um, so the grid has eleven (47 groups, 16.45 um worst and 12.31 um over the register block, run 7bank-trial-2). Hold is repaired to 10 ps from the first layout, and each scan lockup latch is placed at its launching flop, as in the speed grade.
 
