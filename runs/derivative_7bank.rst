@@ -109,4 +109,6 @@ SRAMs at 3 mW each           36 mW               42 mW
 
 The project's own checks on the final layout of 7bank-3 all pass: floorplan (45 items, utilization 50.1%), spares (47 groups, 16.45 um worst and 12.31 um over the register block), SLVT 8.6%, scan shift through 16 chains, no unknown output after reset, and the clock report (port registers within 22.2 ps of their mean at SS, SRAM clock lead 61.0 ps at FF at the least, phase window 43.0 ps lead and 55.8 ps lag at FF).
 
+The derivative's placed netlist was proved equal to its RTL by ``make 7bank-equiv`` in the CI runs of the release (runs ci-13 and ci-13b), Sign-off's ``equiv`` check proved its final netlist equal to the synthesized netlist, and its ``rtl`` check compared the final netlist with the RTL, 700 of its 36,843 compare points by 20,000 random cycles rather than by proof, as its note says (run 7bank-signoff-2).
+
 Not run: a sweep of the band height, the mouth blockage depth or the spare grid beyond the eleven columns; the east arrangement's ECO and sign-off.

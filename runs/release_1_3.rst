@@ -84,7 +84,7 @@ The derivative changed two scripts that the other levels' layouts also run: the 
 Also in the release build
 -------------------------
 
-The derivative's hand-off views were written before the release build, from the layout of run 7bank-3 in the working build (run views-13), which the release build rebuilt byte for byte. They were not written again in the release build, and neither were the views of the other three levels, whose layouts are those of release 1.2 (run views-12). ``make ci`` ran in a clean clone with an empty home folder beside the release build (run ci-13) and passed, in 48 minutes under the load of three sign-off runs, and again alone (run ci-13b, below).
+The derivative's hand-off views were written before the release build, from the layout of run 7bank-3 in the working build (run views-13), which the release build rebuilt byte for byte. They were not written again in the release build, and neither were the views of the other three levels, whose layouts are those of release 1.2 (run views-12). ``make ci`` ran in a clean clone with an empty home folder beside the release build (run ci-13) and passed, in 48 minutes under the load of three sign-off runs, and again alone in 31 minutes (run ci-13b), also passing.
 
 Not run
 -------

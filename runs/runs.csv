@@ -104,3 +104,4 @@ release-1.3-drop,release 1.3 from a clean clone: make signoff (PASS; lock 2/2; f
 release-1.3-fast,release 1.3 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS; lock 3/3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-21,f3ad68c
 release-1.3-7bank,release 1.3 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-3) and --release (PASS; lock not applicable),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,f3ad68c
 ci-13,CI dry run (make ci with the derivative) in a clean clone with an empty home beside three sign-off runs of the release build (rc 0 in 2889 s),,,,,,,,2026-12-21,c08acc9
+ci-13b,CI dry run (make ci with the derivative) in a clean clone with an empty home alone on the machine (rc 0 in 1841 s),,,,,,,,2026-12-21,c08acc9
