@@ -530,8 +530,8 @@ CONGESTION_WORK = $(CHECKS_DIR)/congestion
 .PHONY: congestion-map
 congestion-map:
 	rm -rf $(CONGESTION_WORK) && mkdir -p $(CONGESTION_WORK)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_CSV=$(CONGESTION_WORK)/usage.csv \
-		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/congestion_picture.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) MAP_DEF=$(PLACED_DEF) MAP_CSV=$(CONGESTION_WORK)/usage.csv \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/congestion_map.tcl \
 		> $(CONGESTION_WORK)/openroad.log 2>&1 || { tail -20 $(CONGESTION_WORK)/openroad.log; exit 1; }
 	python3 scripts/mouth_usage --def $(PLACED_DEF) --map $(CONGESTION_WORK)/usage.csv --picture $(PICTURES)_congestion.png \
 		> $(CONGESTION_WORK)/mouths.txt || { cat $(CONGESTION_WORK)/mouths.txt; exit 1; }

@@ -44,11 +44,12 @@ export BANK6_BAND = 10.8
 
 # spares
 # Group centres on a grid over the rows below the SRAM row, two more beside
-# it in the corner that the row leaves free, and a centre that falls inside an SRAM's
-# keep-out moved to the nearest rows outside it. Over the derivative's wider
-# rows the base's ten columns left the south-east corner 17.6 um from a group
-# in the placed trial of the mirror image, against 17 um, so the grid has
-# eleven: 21.4 by 23.0 um, at most 15.6 um from any row point.
+# it in the corner that the row leaves free, and a centre that falls inside
+# an SRAM's keep-out moved to the nearest rows outside it. Over the
+# derivative's wider rows the base's ten columns left the south-east corner
+# 17.6 um from a group in the placed trial of the mirror image, against 17 um,
+# so the grid has eleven, 21.4 by 23.0 um. Placed, the groups lie at most
+# 16.45 um from any row point (run 7bank-trial-2).
 export SPARE_AROUND_MACROS = 1
 export SPARE_COLUMNS = 11
 export SPARE_BANDS = 3

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 adds the seven-bank derivative ``cc_engine_7bank`` to the base revision, the final RTL drop and the speed grade of release 1.2. It was built in a fresh clone with an empty ``build`` folder and an empty home folder, on the machine of the derivative's development runs. The flow ran on 8 threads. The clone was made at commit 90c2230, which holds every build input of the four levels as released, and the four layouts were built there. Before the sign-off runs it was brought to commit f3ad68c, which adds the derivative's row of ``runs/signoff.csv`` that its ``record`` check compares with, and records and documents. ``make signoff`` ran at commit f3ad68c. The commits after it, up to the release commit, change records, documents, pictures, a comment of the Makefile and ``tools/README.rst`` only, so no build input of any level changed. Release 1.3 is commit c6ac9d2.
+Release 1.3 adds the seven-bank derivative ``cc_engine_7bank`` to the base revision, the final RTL drop and the speed grade of release 1.2. It was built in a fresh clone with an empty ``build`` folder and an empty home folder, on the machine of the derivative's development runs. The flow ran on 8 threads. The clone was made at commit 90c2230, which holds every build input of the four levels as released, and the four layouts were built there. Before the sign-off runs it was brought to commit f3ad68c, which adds the derivative's row of ``runs/signoff.csv`` that its ``record`` check compares with, and records and documents. ``make signoff`` ran at commit f3ad68c. The commits after it, up to the release commit, change records, documents, pictures, a comment of the Makefile and ``tools/README.rst`` only, so no build input of any level changed. Release 1.3 is commit c6ac9d2. A later commit changed a comment of ``flow/7bank.mk`` and renamed the script that dumps the usage map, whose routing settings it now takes from the flow's file; the map it gave on the derivative's placement is byte for byte the one in this record.
 
 make signoff
 ------------
