@@ -13,12 +13,12 @@ foreach vt {L SL} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group]
   }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$::env(SRAM_MASTER).lib
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $lef_dir/fakeram_256x64.lef
+read_lef $lef_dir/$::env(SRAM_MASTER).lef
 
 # cells barred
 # Every flip-flop must have a scan twin for the swap after the floorplan, so
