@@ -9,6 +9,10 @@ REHEARSAL_STAMPS = build/rehearsal/stamps
 FAST_STAMPS = build/fast/stamps
 BANK7_SOURCES = build/7bank/src
 BANK7_STAMPS = build/7bank/stamps
+WIDE_SOURCES = build/wide/src
+WIDE_STAMPS = build/wide/stamps
+SRAM_MASTER = fakeram_256x64
+SRAMS_PER_BANK = 2
 
 # The revision selects the sources, the settings, the layout variant and the
 # folders. The base revision is signed off and builds from the checkout. The
@@ -19,7 +23,10 @@ BANK7_STAMPS = build/7bank/stamps
 # its own constraints and settings, through the targets with the prefix fast-.
 # The seven-bank derivative builds from build/7bank/src, the base sources with
 # the patches of eco/7bank applied by 7bank-sources, through the targets with
-# the prefix 7bank-, in an outline of its own.
+# the prefix 7bank-, in an outline of its own. The wide derivative builds
+# from build/wide/src, the base sources with the patches of eco/wide applied
+# by wide-sources, through the targets with the prefix wide-, in the base's
+# slot with one fakeram_256x128 a bank.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_JSON = design.json
@@ -38,7 +45,8 @@ VIEWS_DIR = build/views/base
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_DIR = build/signoff
 PICTURES = runs/$(TOP)
-EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES),$(wildcard signoff/*))
+EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES) \
+	$(WIDE_SIGNOFF_FILES),$(wildcard signoff/*))
 else ifeq ($(REVISION),drop)
 DESIGN_JSON = $(DROP_SOURCES)/design.json
 FLOW_CONFIG = flow/drop.mk
@@ -56,7 +64,8 @@ VIEWS_DIR = build/views/drop
 SIGNOFF_CONFIG = signoff/$(TOP)_drop.toml
 SIGNOFF_DIR = build/drop/signoff
 PICTURES = runs/$(TOP)_drop
-EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
+EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES) \
+	$(WIDE_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
 else ifeq ($(REVISION),fast)
 DESIGN_JSON = design_fast.json
@@ -107,6 +116,37 @@ SIGNOFF_DIR = build/7bank/signoff
 PICTURES = runs/$(TOP)_7bank$(BANK7_SUFFIX)
 EARLY_INPUTS = $(BANK7_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make 7bank-sources writes it))
+else ifeq ($(REVISION),wide)
+# flow/wide.mk names the SRAM arrangement that the derivative is built with,
+# the comb (comb) or pairs back to back (back_to_back). Make
+# SRAM_ARRANGEMENT=<the other> builds the other in a layout variant of its
+# own (wide_comb or wide_back_to_back), from the same netlist.
+SRAM_MASTER = fakeram_256x128
+SRAMS_PER_BANK = 1
+WIDE_ARRANGEMENT := $(shell sed -n 's/^export SRAM_ARRANGEMENT *?= *//p' flow/wide.mk)
+SRAM_ARRANGEMENT ?= $(WIDE_ARRANGEMENT)
+$(if $(filter comb back_to_back,$(SRAM_ARRANGEMENT)),,$(error SRAM_ARRANGEMENT is comb or back_to_back, not '$(SRAM_ARRANGEMENT)'))
+WIDE_SUFFIX = $(if $(filter-out $(WIDE_ARRANGEMENT),$(SRAM_ARRANGEMENT)),_$(SRAM_ARRANGEMENT))
+export SRAM_ARRANGEMENT WIDE_SUFFIX
+DESIGN_JSON = $(WIDE_SOURCES)/design.json
+FLOW_CONFIG = flow/wide.mk
+FLOW_SETTINGS = flow/config.mk flow/wide.mk
+CONSTRAINTS = constraints
+VARIANT = wide$(WIDE_SUFFIX)
+ECO_VARIANT = wide$(WIDE_SUFFIX)_eco
+UTILIZATION = 50
+STAMPS = $(WIDE_STAMPS)$(WIDE_SUFFIX)
+SYNTH_STAMP = $(WIDE_STAMPS)/synth.sha
+SYNTH_DIR = build/wide/synth
+EQUIV_DIR = build/wide/equivalence$(WIDE_SUFFIX)
+FLOW_LOGS = build/wide/logs$(WIDE_SUFFIX)
+CHECKS_DIR = build/wide/checks$(WIDE_SUFFIX)
+VIEWS_DIR = build/views/wide
+SIGNOFF_CONFIG = signoff/$(TOP)_wide.toml
+SIGNOFF_DIR = build/wide/signoff
+PICTURES = runs/$(TOP)_wide$(WIDE_SUFFIX)
+EARLY_INPUTS = $(WIDE_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
+$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make wide-sources writes it))
 else ifeq ($(REVISION),rehearsal)
 # The rehearsal change is a metal-only ECO on the drop's layout, so only its
 # function checks, its synthesis and the equivalence of its patched netlist
@@ -126,13 +166,18 @@ SIGNOFF_DIR = build/rehearsal/signoff
 EQUIV_DIR = build/rehearsal/equivalence
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make rehearsal-sources writes it))
 else
-$(error REVISION is base, drop, fast, 7bank or rehearsal, not $(REVISION))
+$(error REVISION is base, drop, fast, 7bank, wide or rehearsal, not $(REVISION))
 endif
 
 # the grade's sign-off files, which the revisions' early checks leave out
 FAST_SIGNOFF_FILES = signoff/$(TOP)_fast.toml signoff/$(TOP)_fast.limits.toml
 # the derivative's, which the others' early checks leave out
 BANK7_SIGNOFF_FILES = signoff/$(TOP)_7bank.toml signoff/$(TOP)_7bank.limits.toml
+WIDE_SIGNOFF_FILES = signoff/$(TOP)_wide.toml signoff/$(TOP)_wide.limits.toml
+
+# The SRAM master and the SRAMs a bank reach the layout scripts and checks
+# through the environment.
+export SRAM_MASTER SRAMS_PER_BANK
 
 # Each revision's layout reads its flow.sdc alone, and sign-off and the
 # project's checks its func.sdc. Scan shift runs at 100 MHz in every revision.
@@ -154,9 +199,10 @@ PLACED_NETLIST = $(RESULTS)/3_place.v
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,\
-	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 
-FLOOR_SCRIPTS = $(FLOW_SETTINGS) flow/rc.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
+FLOOR_SCRIPTS = $(FLOW_SETTINGS) flow/rc.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_wide.tcl \
+	flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/padding.tcl flow/global_place_finish.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_checks.tcl
 CTS_SCRIPTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl flow/scan_reorder.tcl flow/hold_repair.tcl
 ROUTE_SCRIPTS = flow/padding.tcl flow/fastroute.tcl flow/groute_repair.tcl flow/hold_repair.tcl
@@ -178,7 +224,8 @@ all: check-floorplan equiv early check-vt
 ci: tools-present function synth floorplan place equiv early check-floorplan check-vt \
 	drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan \
 	fast-place fast-equiv fast-early fast-check-vt fast-check-floorplan \
-	7bank-function 7bank-place 7bank-equiv 7bank-early 7bank-check-vt 7bank-check-floorplan
+	7bank-function 7bank-place 7bank-equiv 7bank-early 7bank-check-vt 7bank-check-floorplan \
+	wide-function wide-kit-model wide-place wide-equiv wide-early wide-check-vt wide-check-floorplan
 
 # A stage runs again when the content of its inputs changes: each stamp holds
 # a digest of its inputs and is rewritten only when that digest differs. A
@@ -190,7 +237,7 @@ $(file >$@.text,$(1))
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 SYNTH_STAMP ?= $(STAMPS)/synth.sha
-$(shell mkdir -p $(STAMPS) $(dir $(SYNTH_STAMP)) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS) $(BANK7_STAMPS))
+$(shell mkdir -p $(STAMPS) $(dir $(SYNTH_STAMP)) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS) $(BANK7_STAMPS) $(WIDE_STAMPS))
 
 $(SYNTH_STAMP): $(RTL) tools/synth.tcl $(FLOW_SDC_FILE) $(FLOW_SETTINGS) FORCE
 	$(call digest,$(SYNTH) $(TOP) $(PARAMETERS))
@@ -212,7 +259,7 @@ $(STAMPS)/equivalence.sha: $(PLACED_NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call digest,$(PARAMETERS))
 $(STAMPS)/early.sha: $(PLACED_DEF) $(MODE_SDC_FILES) $(EARLY_INPUTS) FORCE
 	$(call digest)
-$(STAMPS)/check-floorplan.sha: $(PLACED_DEF) scripts/check_floorplan $(FLOW_SETTINGS) FORCE
+$(STAMPS)/check-floorplan.sha: $(PLACED_DEF) scripts/check_floorplan scripts/sram_floorplan.py $(FLOW_SETTINGS) FORCE
 	$(call digest,$(UTILIZATION))
 $(STAMPS)/check-spares.sha: $(PLACED_DEF) scripts/check_spares FORCE
 	$(call digest)
@@ -264,7 +311,7 @@ $(addprefix rehearsal-,$(REHEARSAL_TARGETS)): rehearsal-%: rehearsal-sources
 # speed grade at 1.125 GHz
 # The grade's targets are the base's, with the grade's constraints, settings
 # and folders.
-FAST_TARGETS = $(filter-out function,$(DROP_TARGETS)) unit-picture path-classes
+FAST_TARGETS = $(filter-out function,$(DROP_TARGETS)) unit-picture path-classes hold-classes
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 $(addprefix fast-,$(FAST_TARGETS)): fast-%:
 	@$(MAKE) --no-print-directory REVISION=fast $*
@@ -277,7 +324,7 @@ $(addprefix fast-,$(FAST_TARGETS)): fast-%:
 # arrangement than flow/7bank.mk's takes that one to a variant of its own.
 BANK7_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/7bank/$(name).patch)
 BANK7_PATCHES = $(wildcard $(BANK7_NAMED)) $(sort $(filter-out $(BANK7_NAMED),$(wildcard eco/7bank/*.patch)))
-BANK7_TARGETS = $(DROP_TARGETS) unit-picture path-classes bank-paths congestion-map
+BANK7_TARGETS = $(DROP_TARGETS) unit-picture path-classes hold-classes bank-paths congestion-map
 .PHONY: 7bank-sources $(addprefix 7bank-,$(BANK7_TARGETS))
 
 7bank-sources: $(BANK7_SOURCES)/design.json
@@ -288,6 +335,41 @@ $(BANK7_SOURCES)/design.json: $(BANK7_STAMPS)/sources.sha
 
 $(addprefix 7bank-,$(BANK7_TARGETS)): 7bank-%: 7bank-sources
 	@$(MAKE) --no-print-directory REVISION=7bank $*
+
+# wide derivative
+# wide-sources copies rtl/, tb/, model/ and design.json to build/wide/src and
+# applies the patches of eco/wide in the drop's order. Its targets are the
+# base's with the prefix wide-; SRAM_ARRANGEMENT naming the other arrangement
+# than flow/wide.mk's takes that one to a variant of its own.
+WIDE_NAMED = $(foreach name,$(DROP_PATCH_ORDER),eco/wide/$(name).patch)
+WIDE_PATCHES = $(wildcard $(WIDE_NAMED)) $(sort $(filter-out $(WIDE_NAMED),$(wildcard eco/wide/*.patch)))
+WIDE_TARGETS = $(BANK7_TARGETS) bank-columns
+.PHONY: wide-sources $(addprefix wide-,$(WIDE_TARGETS))
+
+wide-sources: $(WIDE_SOURCES)/design.json
+$(WIDE_STAMPS)/sources.sha: $(BASE_SOURCES) $(WIDE_PATCHES) scripts/drop_sources FORCE
+	$(call digest,$(BASE_SOURCES) $(WIDE_PATCHES))
+$(WIDE_SOURCES)/design.json: $(WIDE_STAMPS)/sources.sha
+	scripts/drop_sources --out $(WIDE_SOURCES) $(WIDE_PATCHES)
+
+$(addprefix wide-,$(WIDE_TARGETS)): wide-%: wide-sources
+	@$(MAKE) --no-print-directory REVISION=wide $*
+
+# The kit's model of the 256x128 ORs each write into the old word, so the
+# bench must fail on it with an update mismatch, or this target fails.
+WIDE_KIT_MODEL ?= $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+WIDE_KIT_TESTS = workload spacing arithmetic
+WIDE_KIT_WORK = build/wide/kit_model
+.PHONY: wide-kit-model
+wide-kit-model: wide-sources
+	rm -rf $(WIDE_KIT_WORK) && mkdir -p $(WIDE_KIT_WORK)
+	BENCH_BUILD=$(CURDIR)/$(WIDE_KIT_WORK) BENCH_DESIGN=$(WIDE_SOURCES)/design.json BENCH_SRAM_MODEL=$(WIDE_KIT_MODEL) \
+		BENCH_TESTS='$(WIDE_KIT_TESTS)' scripts/run_bench > $(WIDE_KIT_WORK)/run_bench.log 2>&1; \
+		status=$$?; cat $(WIDE_KIT_WORK)/run_bench.log; \
+		if [ $$status -eq 1 ] && grep -q ' FAIL ' $(WIDE_KIT_WORK)/run_bench.log \
+			&& grep -qs 'update mismatch' $(WIDE_KIT_WORK)/logs/test=*.log; then \
+			echo "wide-kit-model: PASS, the bench fails on $(WIDE_KIT_MODEL)"; \
+		else echo "wide-kit-model: FAIL, no update mismatch on $(WIDE_KIT_MODEL) (run_bench exit $$status)"; exit 1; fi
 
 # synthesis
 synth: $(NETLIST)
@@ -353,20 +435,30 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: 
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(PICTURES)_small.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
 
-# The whole sign-off of both revisions, the speed grade and the seven-bank
-# derivative, one after the other: each layout from a clean checkout through
-# its ECO, the sign-off command with its log under the level's sign-off
-# folder, then the project's own checks on the final layout. The base goes
-# first, because the frozen tables of the drop and the grade compare them
-# with the base's final layout. Every part runs, and any failure fails the
-# target.
+# The whole sign-off of both revisions, the speed grade and the two
+# derivatives: each layout from a clean checkout through its ECO, the sign-off
+# command with its log under the level's sign-off folder, then the project's
+# own checks on the final layout. SIGNOFF_PARALLEL levels run side by side,
+# each with the flow's pinned threads. A level's sign-off waits for the
+# base's final layout, because the frozen tables of the drop, the grade and
+# the wide derivative compare them with it. Every part runs (-k), and any
+# failure fails the target.
+SIGNOFF_LEVELS = drop fast 7bank wide
+SIGNOFF_PARALLEL ?= 2
+.PHONY: level-layout-base level-signoff-base $(addprefix level-layout-,$(SIGNOFF_LEVELS)) \
+	$(addprefix level-signoff-,$(SIGNOFF_LEVELS))
 signoff:
-	@status=0; \
-		$(MAKE) --no-print-directory revision-signoff || status=1; \
-		$(MAKE) --no-print-directory drop-revision-signoff || status=1; \
-		$(MAKE) --no-print-directory fast-revision-signoff || status=1; \
-		$(MAKE) --no-print-directory 7bank-revision-signoff || status=1; \
-		exit $$status
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) level-signoff-base $(addprefix level-signoff-,$(SIGNOFF_LEVELS))
+level-layout-base:
+	@$(MAKE) --no-print-directory -j1 eco > build/signoff_layout_base.log 2>&1 \
+		|| { tail -20 build/signoff_layout_base.log; exit 1; }
+level-signoff-base: level-layout-base
+	@$(MAKE) --no-print-directory -j1 revision-signoff
+$(addprefix level-layout-,$(SIGNOFF_LEVELS)): level-layout-%:
+	@$(MAKE) --no-print-directory -j1 $*-eco > build/signoff_layout_$*.log 2>&1 \
+		|| { tail -20 build/signoff_layout_$*.log; exit 1; }
+$(addprefix level-signoff-,$(SIGNOFF_LEVELS)): level-signoff-%: level-layout-% level-layout-base
+	@$(MAKE) --no-print-directory -j1 $*-revision-signoff
 
 revision-signoff: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(SIGNOFF_DIR)
@@ -447,7 +539,7 @@ model:
 clean:
 	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) \
 		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence \
-		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast build/7bank
+		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast build/7bank build/wide
 
 FORCE:
 
@@ -479,7 +571,7 @@ ifneq ($(SCAN_ODB),)
 	@grep -h "FLW-0983" $(CHECKS_DIR)/scan_chains/scan_chains.log
 endif
 	python3 scripts/scan_shift --netlist $(SCAN_NETLIST) --simulator '$(SIMULATE)' \
-		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/fakeram_256x64.sv --bench tests/scan_shift_tb.sv \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/$(SRAM_MASTER).sv --bench tests/scan_shift_tb.sv \
 		$(if $(STITCH_LOG),--stitch-log $(STITCH_LOG)) $(if $(SCAN_ORDER_FILE),--chain-order $(SCAN_ORDER_FILE)) \
 		--work $(CHECKS_DIR)/scan_shift
 
@@ -492,7 +584,7 @@ xprop:
 clock-report:
 	rm -rf $(CHECKS_DIR)/clock_report && mkdir -p $(CHECKS_DIR)/clock_report
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_WORK=$(CHECKS_DIR)/clock_report PLATFORM_DIR=$(PLATFORM_DIR) \
-		CLOCK_SRAMS=$$((2 * $(patsubst NUM_BANKS=%,%,$(filter NUM_BANKS=%,$(PARAMETERS))))) \
+		CLOCK_SRAMS=$$(($(SRAMS_PER_BANK) * $(patsubst NUM_BANKS=%,%,$(filter NUM_BANKS=%,$(PARAMETERS))))) \
 		openroad -exit -no_init -threads 4 scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/openroad.log 2>&1; \
 		status=$$?; report=$(CHECKS_DIR)/clock_report/report.txt; \
 		if [ -f $$report ]; then cat $$report; else tail -5 $(CHECKS_DIR)/clock_report/openroad.log; \
@@ -512,6 +604,28 @@ path-classes:
 		|| { tail -20 $(CLASS_WORK)/path_classes.log; exit 1; }
 	@cat $(CLASS_WORK)/report.txt
 
+# hold buffers of a layout by the path that each sits on, at both corners,
+# the final database of the level's ECO unless HOLD_ODB names another (with
+# HOLD_SPEF= on a database without extraction, the placement estimate)
+HOLD_ODB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_SDC ?= $(RESULTS)/6_final.sdc
+HOLD_SPEF ?= $(ECO_RESULTS)/6_final.spef
+HOLD_WORK = $(CHECKS_DIR)/hold_classes
+.PHONY: hold-classes
+hold-classes:
+	rm -rf $(HOLD_WORK) && mkdir -p $(HOLD_WORK)
+	HOLD_ODB=$(HOLD_ODB) HOLD_SDC=$(HOLD_SDC) $(if $(HOLD_SPEF),HOLD_SPEF=$(HOLD_SPEF)) \
+		HOLD_SLOW_LIBS='$(call view_libs,SS)' HOLD_FAST_LIBS='$(call view_libs,FF)' HOLD_REPORT=$(HOLD_WORK)/report.txt \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_VIEWS) flow/hold_classes.tcl > $(HOLD_WORK)/hold_classes.log 2>&1 \
+		|| { tail -20 $(HOLD_WORK)/hold_classes.log; exit 1; }
+	@cat $(HOLD_WORK)/report.txt
+
+# the hold classes' failing case: a hold buffer that drives an output port
+# alone (make hold-classes HOLD_ODB=<this> HOLD_SPEF=)
+$(CHECKS_DIR)/hold_classes_case/hold_port.odb: tests/cases/hold_classes_output_port.tcl
+	mkdir -p $(@D)
+	IN_ODB=$(ECO_RESULTS)/6_final.odb OUT_ODB=$@ $(LAYOUT_VIEWS) $< > $(@D)/build.log 2>&1 || { tail -5 $(@D)/build.log; exit 1; }
+
 # worst read-data and write-back slack of each bank on a placed layout, at
 # the slow corner
 BANK_ODB ?= $(RESULTS)/3_place.odb
@@ -524,8 +638,9 @@ bank-paths:
 	@sed -n '/^bank /,$$p' $(BANK_WORK)/bank_paths.log
 
 # routing usage of a placed layout by gcell, after the trial's global route:
-# the picture goes to runs/, the map and the usage at each channel mouth to
-# the checks folder
+# the picture goes to runs/, the map and the usage at each channel mouth (at
+# each column foot and in the band below the SRAMs, where the banks have
+# columns) to the checks folder
 CONGESTION_WORK = $(CHECKS_DIR)/congestion
 .PHONY: congestion-map
 congestion-map:
@@ -533,9 +648,21 @@ congestion-map:
 	PLATFORM_DIR=$(PLATFORM_DIR) MAP_DEF=$(PLACED_DEF) MAP_CSV=$(CONGESTION_WORK)/usage.csv \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/congestion_map.tcl \
 		> $(CONGESTION_WORK)/openroad.log 2>&1 || { tail -20 $(CONGESTION_WORK)/openroad.log; exit 1; }
-	python3 scripts/mouth_usage --def $(PLACED_DEF) --map $(CONGESTION_WORK)/usage.csv --picture $(PICTURES)_congestion.png \
+	python3 scripts/mouth_usage --def $(PLACED_DEF) --config $(FLOW_CONFIG) --lef-dir $(PLATFORM_DIR)/lef \
+		--map $(CONGESTION_WORK)/usage.csv --picture $(PICTURES)_congestion.png \
 		> $(CONGESTION_WORK)/mouths.txt || { cat $(CONGESTION_WORK)/mouths.txt; exit 1; }
 	@cat $(CONGESTION_WORK)/mouths.txt
+
+# rows and placed cell area of each bank's column beside its SRAM's pin
+# edge, and where each bank's cells lie, on a placed layout
+COLUMNS_DEF ?= $(PLACED_DEF)
+COLUMNS_WORK = $(CHECKS_DIR)/bank_columns
+.PHONY: bank-columns
+bank-columns:
+	rm -rf $(COLUMNS_WORK) && mkdir -p $(COLUMNS_WORK)
+	python3 scripts/bank_columns --def $(COLUMNS_DEF) --config $(FLOW_CONFIG) --lef-dir $(PLATFORM_DIR)/lef \
+		> $(COLUMNS_WORK)/report.txt || { cat $(COLUMNS_WORK)/report.txt; exit 1; }
+	@cat $(COLUMNS_WORK)/report.txt
 
 # the clock report's failing case: the stock tree with the SRAMs left on clk
 $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
@@ -554,6 +681,7 @@ FINAL_RESULTS_base = $(FLOW_DIR)/results/asap7/$(TOP)/eco
 FINAL_RESULTS_drop = $(FLOW_DIR)/results/asap7/$(TOP)/drop_eco
 FINAL_RESULTS_fast = $(FLOW_DIR)/results/asap7/$(TOP)/fast_eco
 FINAL_RESULTS_7bank = $(FLOW_DIR)/results/asap7/$(TOP)/7bank_eco
+FINAL_RESULTS_wide = $(FLOW_DIR)/results/asap7/$(TOP)/wide_eco
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
 VIEW_RESULTS ?= $(FINAL_RESULTS_$(REVISION))
 VIEW_CONSTRAINTS ?= $(CONSTRAINTS)
@@ -563,26 +691,27 @@ VIEW_GDS = $(VIEW_RESULTS)/6_final.gds
 VIEW_SPEF = $(VIEW_RESULTS)/6_final.spef
 view_libs = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
 	OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,\
-	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 VIEW_PLATFORM_LEFS = $(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef,$(PLATFORM_DIR)/lef/$(lef))
+	asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_MASTER).lef,$(PLATFORM_DIR)/lef/$(lef))
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(PLATFORM_DIR)
-.PHONY: views views-base views-drop views-fast views-7bank view-revision
+.PHONY: views views-base views-drop views-fast views-7bank views-wide view-revision
 
 # Liberty of one corner in a session of its own: CORNER LIBRARY_CORNER
 define view_timing
 $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(2))' VIEW_SDC=$(VIEW_SDC) $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 
-views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast 7bank))
+views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast 7bank wide))
 
 views-drop: drop-sources
 views-7bank: 7bank-sources
-views-base views-drop views-fast views-7bank: views-%:
+views-wide: wide-sources
+views-base views-drop views-fast views-7bank views-wide: views-%:
 	@$(MAKE) --no-print-directory view-revision REVISION=$*
 
 view-revision:
-	@[ -n "$(filter base drop fast 7bank,$(REVISION))" ] || { echo "views: REVISION is base, drop, fast or 7bank, not '$(REVISION)'"; exit 1; }
+	@[ -n "$(filter base drop fast 7bank wide,$(REVISION))" ] || { echo "views: REVISION is base, drop, fast, 7bank or wide, not '$(REVISION)'"; exit 1; }
 	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
 		[ -f $$file ] || { echo "views: $$file is missing, the final stage has not run"; exit 1; }; done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -603,7 +732,7 @@ view-revision:
 	SCAN_ODB=$(VIEW_ODB) SCAN_CHAINS=$(VIEW_CHAINS) $(LAYOUT_VIEWS) flow/scan_chains.tcl \
 		> $(VIEWS_DIR)/logs/scan_chains.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/scan_chains.log; exit 1; }
 	python3 scripts/scan_shift --netlist $(VIEWS_DIR)/$(TOP).v --simulator '$(SIMULATE)' \
-		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/fakeram_256x64.sv --bench tests/scan_shift_tb.sv \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --sram-model model/$(SRAM_MASTER).sv --bench tests/scan_shift_tb.sv \
 		--chain-order $(VIEW_CHAINS) --work build/checks/views_$(REVISION)/scan_shift > $(VIEWS_DIR)/logs/scan_shift.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/logs/scan_shift.log; exit 1; }
 	@grep -h "FLW-0983\|^chain order\|^scan_shift" $(VIEWS_DIR)/logs/scan_chains.log $(VIEWS_DIR)/logs/scan_shift.log
@@ -642,7 +771,7 @@ view-revision:
 
 # placement by unit, from a revision's final database: the picture goes to
 # runs/, the table of where each unit lies to build/pictures
-UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast 7bank,$(REVISION)),_$(REVISION))_units.png
+UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast 7bank wide,$(REVISION)),_$(REVISION))_units.png
 UNIT_WORK = build/pictures/$(REVISION)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: unit-picture
@@ -725,9 +854,13 @@ $(REHEARSAL_RESULTS)/6_final.gds: $(REHEARSAL_RESULTS)/6_1_fill.odb
 # hints, because the drop's lead from the drop's RTL.
 # REHEARSAL_EQUIV_CASE names a patch to that copy, a bad input that the
 # check must fail, and the check then runs in its own folder.
+# REHEARSAL_EQUIV_TIE=1 drives axi_clk from clk on both sides, so that one
+# clock drives every register, in folders of its own.
 REHEARSAL_REGISTER_MAP = $(REHEARSAL_WORK)/register_map.txt
 REHEARSAL_EQUIV_CASE ?=
-REHEARSAL_CASE_DIR = build/rehearsal/equivalence_case
+REHEARSAL_EQUIV_TIE ?=
+REHEARSAL_EQUIV_DIR = build/rehearsal/equivalence$(if $(REHEARSAL_EQUIV_TIE),_tie)
+REHEARSAL_CASE_DIR = $(REHEARSAL_EQUIV_DIR)_case
 rehearsal-equiv: rehearsal-sources rehearsal-synth $(REHEARSAL_RESULTS)/7_1_patch.odb
 	python3 scripts/eco_register_map map --report $(REHEARSAL_REPORTS)/7_1_patch.rpt \
 		--patch-netlist $(REHEARSAL_WORK)/patch.v --synthesized build/rehearsal/synth/$(TOP).v --out $(REHEARSAL_REGISTER_MAP)
@@ -737,7 +870,8 @@ ifneq ($(REHEARSAL_EQUIV_CASE),)
 	patch -s --no-backup-if-mismatch $(REHEARSAL_CASE_DIR)/7_1_patch.v < $(REHEARSAL_EQUIV_CASE)
 endif
 	@$(MAKE) --no-print-directory REVISION=rehearsal equiv-netlist EQUIV_REGISTER_MAP=$(REHEARSAL_REGISTER_MAP) \
-		$(if $(REHEARSAL_EQUIV_CASE),EQUIV_NETLIST=$(REHEARSAL_CASE_DIR)/7_1_patch.v EQUIV_DIR=$(REHEARSAL_CASE_DIR)/check,EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v)
+		$(if $(REHEARSAL_EQUIV_TIE),EQUIV_TIE=axi_clk=clk) \
+		$(if $(REHEARSAL_EQUIV_CASE),EQUIV_NETLIST=$(REHEARSAL_CASE_DIR)/7_1_patch.v EQUIV_DIR=$(REHEARSAL_CASE_DIR)/check,EQUIV_NETLIST=$(REHEARSAL_RESULTS)/7_1_patch.v EQUIV_DIR=$(REHEARSAL_EQUIV_DIR))
 .PHONY: equiv-netlist
 equiv-netlist:
 	$(EQUIV_RECIPE)

@@ -39,10 +39,10 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM has a typical view only, so its delays and its setup and hold
 # checks carry 10%. Both check derates are above 1 because the timer applies
 # the early one to hold and the late one to setup.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_*]
 
 # drivers and loads
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]

@@ -36,6 +36,10 @@ proc sram_lead {registers clock_pin corner} {
 # corners. The 42 um of wire up the channel to the clock pin takes the same
 # time at both corners while the tree scales with the corner, so the fast
 # corner's lead sets the tap and the slow corner's comes out above it.
+# Where the clock pin lies high on the macro's side (SRAM_CLOCK_BUFFER
+# beside), the buffer stands 3 um off the pin edge, level with the pin, so
+# that the tree side drives the long climb instead of the buffer.
+set beside [expr {[info exists ::env(SRAM_CLOCK_BUFFER)] && $::env(SRAM_CLOCK_BUFFER) eq "beside"}]
 set lead_slow $::env(SRAM_CLOCK_LEAD_SLOW)
 set lead_fast $::env(SRAM_CLOCK_LEAD_FAST)
 set buffer_masters [lmap name {BUFx6f BUFx8 BUFx12f} { $db findMaster ${name}_ASAP7_75t_L }]
@@ -48,7 +52,14 @@ foreach entry $::sram_clock_pins {
 
   set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] sram_clock_buffer_$index]
   lassign [$iterm getAvgXY] ok x y
-  $buffer setLocation $x [expr {[[$sram getBBox] yMin] - round(3.0 * $dbu)}]
+  if {$beside} {
+    set box [$sram getBBox]
+    set step [expr {round(3.0 * $dbu)}]
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $step - [[$buffer getMaster] getWidth] : [$box xMax] + $step}]
+    $buffer setLocation $x $y
+  } else {
+    $buffer setLocation $x [expr {[[$sram getBBox] yMin] - round(3.0 * $dbu)}]
+  }
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK

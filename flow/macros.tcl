@@ -7,7 +7,9 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # banks
-# A bank is the instance two levels above its SRAMs; its two SRAMs form a pair.
+# A bank is the instance two levels above its SRAMs; its two SRAMs form a
+# pair, unless SRAMS_PER_BANK gives one SRAM a bank.
+set per_bank [expr {[info exists ::env(SRAMS_PER_BANK)] ? $::env(SRAMS_PER_BANK) : 2}]
 set banks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -15,7 +17,11 @@ foreach inst [$block getInsts] {
   dict lappend banks [join [lrange $path 0 end-2] .] $inst
 }
 dict for {bank pair} $banks {
-  if {[llength $pair] != 2} { utl::error FLW 910 "bank $bank holds [llength $pair] SRAMs, not 2" }
+  if {[llength $pair] != $per_bank} { utl::error FLW 910 "bank $bank holds [llength $pair] SRAMs, not $per_bank" }
+}
+if {$per_bank == 1} {
+  source [file join [file dirname [info script]] macros_wide.tcl]
+  return
 }
 
 # one row along the north edge

@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch 0.078
 # SRAM row complete the mesh with M9. M8 stays off the logic, where it would
 # stand between the rails and M9. The stacks from M5 to M8 are two cuts tall,
 # so that they leave M6 free for the wires that cross the SRAMs.
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0
+define_pdn_grid -name sram -macro -cells [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}] -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.4 -offset 1.2
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}

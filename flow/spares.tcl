@@ -39,7 +39,7 @@ set register_kinds {
   xor2 XOR2x1 1
   flop SDFHx1 2
 }
-set dense_region {20 8 136 52}
+set dense_region [expr {[info exists ::env(SPARE_DENSE_REGION)] ? $::env(SPARE_DENSE_REGION) : {20 8 136 52}}]
 
 # standard-cell area
 set rows [$block getRows]
@@ -99,7 +99,42 @@ for {set column 1} {$column < $columns} {incr column} {
   }
 }
 
-if {[llength $beside]} {
+# Where the SRAMs stand in columns of rows (SPARE_COLUMN_PITCH), each column
+# beside them gets a grid of its own at about that pitch, in place of one
+# line of groups over the bounding box of the rows beside them.
+if {[llength $beside] && [info exists ::env(SPARE_COLUMN_PITCH)]} {
+  set column_pitch [expr {$::env(SPARE_COLUMN_PITCH) * $dbu}]
+  set spans {}
+  foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $beside_rows] {
+    set box [$row getBBox]
+    set index 0
+    set found 0
+    foreach span $spans {
+      lassign $span x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+        lset spans $index [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        set found 1
+        break
+      }
+      incr index
+    }
+    if {!$found} { lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  foreach span $spans {
+    lassign $span x0 y0 x1 y1
+    set across [expr {max(1, int(ceil(double($x1 - $x0) / $column_pitch)))}]
+    set down [expr {max(1, int(ceil(double($y1 - $y0) / $column_pitch)))}]
+    for {set column 0} {$column < $across} {incr column} {
+      for {set band 0} {$band < $down} {incr band} {
+        lappend centres [list [expr {round($x0 + ($x1 - $x0) * ($column + 0.5) / $across)}] \
+          [expr {round($y0 + ($y1 - $y0) * ($band + 0.5) / $down)}]]
+      }
+    }
+    utl::info FLW 954 [format "column %.2f to %.2f um: %d by %d groups" [expr {$x0 / double($dbu)}] \
+      [expr {$x1 / double($dbu)}] $across $down]
+  }
+} elseif {[llength $beside]} {
   lassign $beside beside_x0 beside_y0 beside_x1 beside_y1
   set count [expr {max(1, round(double($beside_y1 - $beside_y0) / $pitch_y))}]
   for {set index 0} {$index < $count} {incr index} {

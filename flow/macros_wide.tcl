@@ -1,0 +1,64 @@
+# one SRAM a bank, upright along the north edge
+# Every pin of the macro lies on its west edge, which MY turns to the east.
+# The bottoms sit on a cell row and on the M4 track grid, 2.16 um steps from
+# the core bottom, and each bank's logic takes a column of rows beside its
+# own pin edge: the comb (comb) puts every pin edge east with a column east
+# of each macro, and back to back (back_to_back) stands banks 0 and 1, 2 and
+# 3, 4 and 5 back to back with their pins outward, so that neighbouring pairs
+# share a column and a column runs along each core edge.
+set arrangement $::env(SRAM_ARRANGEMENT)
+set master [[lindex [dict values $banks] 0 0] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+set bank_order [lsort -dictionary [dict keys $banks]]
+set count [llength $bank_order]
+set core_width [expr {$core_right - $core_left}]
+set bottom [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / 2.16) * 2.16}]
+set edge_column [expr {[info exists ::env(SRAM_EDGE_COLUMN)] ? $::env(SRAM_EDGE_COLUMN) : 16.2}]
+
+proc on_site {x} { expr {floor($x / 0.054 + 1e-6) * 0.054} }
+
+# pin edges: x of the edge and the side its column lies on
+set pin_edges {}
+switch $arrangement {
+  comb {
+    set column [expr {($core_width - $count * $width) / $count}]
+    set index 0
+    foreach bank $bank_order {
+      set x [on_site [expr {$core_left + $index * ($width + $column)}]]
+      place_macro -macro_name [[dict get $banks $bank] getName] -location [list $x $bottom] -orientation MY -exact
+      lappend pin_edges [list [expr {$x + $width}] east]
+      incr index
+    }
+  }
+  back_to_back {
+    if {$count % 2} { utl::error FLW 914 "back to back needs an even number of banks, not $count" }
+    set pairs [expr {$count / 2}]
+    set shared [expr {($core_width - 2 * $edge_column - $count * $width) / ($pairs - 1)}]
+    set x [expr {$core_left + $edge_column}]
+    foreach {west east} $bank_order {
+      set x [on_site $x]
+      place_macro -macro_name [[dict get $banks $west] getName] -location [list $x $bottom] -orientation R0 -exact
+      lappend pin_edges [list $x west]
+      set x [expr {$x + $width}]
+      place_macro -macro_name [[dict get $banks $east] getName] -location [list $x $bottom] -orientation MY -exact
+      set x [expr {$x + $width}]
+      lappend pin_edges [list $x east]
+      set x [expr {$x + $shared}]
+    }
+  }
+  default { utl::error FLW 915 "SRAM_ARRANGEMENT is comb or back_to_back with one SRAM a bank, not $arrangement" }
+}
+
+# pin edges
+# The first 2 um of each column beside a pin edge hold no cells, so that the
+# pins' wires leave the edge on M2 to M4 before they meet a cell. The tap
+# step cuts the rows there (TAP_HALO_X), which keeps the end caps out too.
+foreach edge $pin_edges {
+  lassign $edge x side
+  utl::info FLW 916 [format "pin edge at x %.3f facing %s" $x $side]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}

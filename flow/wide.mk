@@ -1,0 +1,50 @@
+# The wide derivative takes every setting of the base revision (outline,
+# pins, power grid, corners, hooks and repairs) and changes only those below:
+# its SRAM master, the arrangement of its six SRAMs, the place of their clock
+# buffers, the placement of its spare groups and its hold margin.
+include flow/config.mk
+
+# The derivative's layout is a variant of its own beside the base's in the
+# same work folder, and its ECO stage runs as wide_eco. A trial of the other
+# SRAM arrangement runs as wide_comb or wide_back_to_back (WIDE_SUFFIX, which
+# the project's Makefile sets).
+export FLOW_VARIANT = wide$(WIDE_SUFFIX)
+
+# synthesis
+export SYNTH_NETLIST_FILES = build/wide/synth/cc_engine.v
+
+# SRAMs
+# One fakeram_256x128 a bank, 16.72 x 84 um with every pin on one edge.
+export SRAM_MASTER = fakeram_256x128
+export SRAMS_PER_BANK = 1
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# SRAM arrangement
+# The comb (comb) or pairs back to back (back_to_back), along the north
+# edge with each bank's column of rows beside its pin edge.
+export SRAM_ARRANGEMENT ?= comb
+
+# access strip
+# Rows stop 2 um from the macros' sides, so that no cell stands in the first
+# 2 um of a column along the pins.
+export TAP_HALO_X = 2.0
+
+# SRAM clocks
+# The clock pin lies 83.6 um above the macro's bottom, so each SRAM's clock
+# buffer stands in the bank's column level with the pin.
+export SRAM_CLOCK_BUFFER = beside
+
+# hold
+# Sign-off's extraction reads input-port hold 2 to 5 ps below the flow's, so
+# the derivative repairs hold to 10 ps from its first layout, as the speed
+# grade does.
+export HOLD_SLACK_MARGIN = 10
+
+# spares
+# The base's ten columns by one band over the 23.8 um band under the SRAMs,
+# and a grid of groups at about 24 um in each bank's column beside them.
+export SPARE_AROUND_MACROS = 1
+export SPARE_COLUMNS = 10
+export SPARE_BANDS = 1
+export SPARE_COLUMN_PITCH = 24
