@@ -580,3 +580,56 @@ bank 6                      1,796   at its channel  22, 69          6 to 48     
 The strips of banks 0 to 5 are centred at x 211, 182, 149, 103, 63 and 30 um, against their channels at 220, 185, 149, 113, 78 and 42 um, at y 61 to 70 um, and those of banks 4 and 5 reach into the north-west corner up to y 107 um. Bank 6's channel lies at x 20 um.
 
 Two units depart from the plan. ``cc_update`` lies at the east end beside the output FIFO, where it lay in the base (centre 187, 37, under bank 5's pair), and now under banks 0 and 1. ``cc_target``, which filled the west end in the base, lies in the south band from the middle eastwards, because bank 6's pair and ``cc_pacing`` now hold the west end up to x 38, so the two units have swapped the places that the plan gave them. ``cc_pacing``, which the plan does not place, sits in the south-west corner under bank 6's pair, 165 um from ``cc_update``. The strips of banks 0 and 3 to 5 lie 9 to 14 um west of their channels. The layout met setup by 36.8 ps in the flow and its global route after the tree had no gcell over capacity (run 7bank-3), so no departure was given a region or a change of floorplan.
+
+Derivative with one wide SRAM a bank
+------------------------------------
+
+The level ``cc_engine_wide`` is the base revision with each bank's two fakeram_256x64 replaced by one fakeram_256x128. It carries the base's function, not the final RTL drop's. Six macros, one a bank, hold the 1,536 flows. Ports, registers, ``ID`` and ``CONFIG`` (0x00006006), the cycle table, forwarding, the write-back queue, the pending-write limit, the sweep, the range check, latency, throughput, clocks and resets are the base's, so software sees no difference from the base. The derivative takes the base's slot, with the base's outline and pins.
+
+=================================  ==============================  ==============================
+Item                               Base                            Derivative
+=================================  ==============================  ==============================
+SRAMs                              12 fakeram_256x64, 2 a bank     6 fakeram_256x128, 1 a bank
+macro                              16.72 x 42.0 um                 16.72 x 84.0 um
+SRAM area                          8,427 um2                       8,427 um2
+row of a bank                      word A in the first SRAM,       word A in bits 63:0,
+                                   word B in the second            word B in bits 127:64
+SRAM pins a bank                   278                             267
+power charged for each macro       3 mW                            6 mW
+power charged for the SRAMs        36 mW                           36 mW
+=================================  ==============================  ==============================
+
+Memory
+~~~~~~
+
+fakeram_256x128 has the timing and power arcs of fakeram_256x64. The kit's two Liberty files differ only in width and area. Every pin lies on the west edge on M4:
+
+=================  ====================================
+Pins               Height above the macro's bottom
+=================  ====================================
+``rd_out[127:0]``  0.06 to 36.6 um
+``wd_in[127:0]``   39.2 to 75.8 um
+``addr_in[7:0]``   78.4 to 80.4 um
+``we_in``          83.0 um
+``ce_in``          83.3 um
+``clk``            83.6 um
+=================  ====================================
+
+``cc_sram`` wraps one fakeram_256x128 with 128-bit write and read data, and holds its chip enable low during scan shift as in the base. ``cc_bank`` instantiates one ``u_sram``, with ``{sram_data_b, sram_data_a}`` as write data and ``{read_b, read_a}`` as read data. The 6 mW for each macro is the requirement's 3 mW for a 256x64 scaled by its bits. The kit's Liberty charges the same clock energy a cycle for either width, so the derivative's lower SRAM power at the workload comes from that model and is not a saving in silicon.
+
+The kit's simulation model of fakeram_256x128 ORs each write into the old word, so a word written over another keeps the other's set bits (a window swept to 0xA000 and cut to 0x9000 reads back 0xB000). The project's simulations and sign-off use a model of its own in which a write replaces the word (``model/fakeram_256x128.sv``).
+
+Cycle table
+~~~~~~~~~~~
+
+In the base, the two SRAMs of a bank share the address, chip enable, write enable and clock, and are read and written together in one cycle. One access of the 128-bit word at the same address, with the same enables and in the same cycle, does the same work. The bank address register still drives the SRAM pins in cycle 1, the SRAM is accessed and the read data captured in cycle 2, and the write-back queue still writes both words of its oldest entry in one free cycle of the port. No row of the cycle table, no forwarding distance and no bound of the bank pipeline model changes.
+
+Size
+~~~~
+
+Synthesis of the derivative gives 43,243 cells with the six SRAMs, 11,335 registers and an area of 14,917.2 um2 with the SRAMs (8,255.6 um2 by their Liberty area) included, of which 6.3% of cells are SLVT (run wide-synth-1). Without the macros, as sign-off counts them, that is 43,237 cells (run wide-size-1) against the base's 43,222 (run release-1.3-base), 15 more (0.03%). The base also has 11,335 registers (run signoff-7). The RTL change adds no logic, and where the 15 cells come from in the mapping was not traced.
+
+Build
+~~~~~
+
+The base's RTL, reference model, testbench and design file stay as they are. The derivative's changes to the RTL and the design file are patches in ``eco/wide`` that make applies to a copy under ``build/wide/src``, as for the seven-bank derivative, and its targets are the base's with the prefix ``wide-``. The model and the testbench are not patched. ``SRAM_MASTER`` (fakeram_256x64, or fakeram_256x128 for the derivative) and ``SRAMS_PER_BANK`` (2 or 1) select the macro in synthesis, the layout scripts and the project's simulations, and their defaults leave the other levels as they are. The derivative is signed off by ``signoff/cc_engine_wide.toml``.

@@ -326,3 +326,48 @@ Known limits
 * Same-flow spacings inside traffic are checked against the model, not for exact timing, because the tracked flow's bank can reach its write bound there and hold the intake.
 * A sample of the flows 1536 to 1791 is read back by flow read commands (the first of each bank, every 23rd, the last, and those of the spacing and burst checks), and the rest are checked through their updates.
 * The base's runs with fixed handles keep them, so the idle pairs of the spacing run all fall in bank 6 and those of the init_order run in bank 3.
+
+Wide derivative
+---------------
+
+The derivative with one wide SRAM a bank runs the base's reference model, testbench and eleven runs unchanged. Only its RTL and design file are patched (``eco/wide``), so every run checks the base's function with state A and state B read from and written to one 128-bit word. ``scripts/run_bench`` takes the design file from ``BENCH_DESIGN`` (default ``design.json``) and the SRAM model from ``SRAM_MASTER`` (default fakeram_256x64, ``model/fakeram_256x128.sv`` for the derivative), and ``scripts/xprop_check`` takes the model in the same way. Sign-off takes it from the derivative's configuration.
+
+Results
+~~~~~~~
+
+All eleven runs pass in Verilator and in the four-state simulator (``scripts/run_bench`` on the derivative's design file, 6.4 s together, run wide-bench-4state-1), and ``make wide-xprop`` passed with no unknown sample over 1,615 cycles (run wide-xprop-1). The figures below are from sign-off's lock, design, bench, coverage and mutants checks on the derivative's design file (``make wide-function``, run wide-function-1).
+
+===========================================  ==================================================
+Figure                                       Value
+===========================================  ==================================================
+acks_per_cycle (workload run)                1.0 over 3000 ACKs
+latency_cycles (workload run)                19
+cycles (workload run)                        3768
+runs together (``rtl_simulation_s``)         1.2 s
+lines                                        99.7% (752 of 754)
+branches                                     99.7% (302 of 303)
+mutants, default draw                        28 of 30 over all modules, 19 of 20 in control logic
+===========================================  ==================================================
+
+Every figure but the run time equals the base's. The lines and the branch not reached are the ``default`` arm of the register block's state case, as in the base. The three survivors are the base's own (``sweep_row`` bit 3 in cc_sweep, ``issue_command`` with the pending term at 1 in cc_intake, ``axi_request_write`` held at 1 in cc_axi_slave), on lines that the RTL patch leaves as they are, and their reasons are given under Coverage and mutants. Of the other drawn mutants one was proved equivalent (the reset of ``parameter_hold_q`` in cc_intake), one was set aside by sign-off's rule for SRAM pins and scan mode (``scan_en`` at 0 in a bank's ``cc_sram``), and all the rest were caught. Sign-off set aside and redrew 13 drawn mutants by the same rule, against 11 in run 7bank-function-1. Other seeds of the draw were not run.
+
+Kit model
+~~~~~~~~~
+
+The kit's simulation model of fakeram_256x128 ORs each write into the old word. All eleven runs fail on it (run wide-kit-bench-1), with 206 update mismatches logged over the eleven runs and 14 wrong ``FLOW_STATE`` words read by flow read commands in the arithmetic and init_order runs. The first mismatch of the workload run is an update of handle 66 with window 72,696 against the model's 67,176, computed from a row that still held the bits of the state written before it::
+
+    ERROR cycle 765: update mismatch for ACK accepted at cycle 746
+          expected handle 66 window 67176 pacing e0/m0 paced 0 init 0 decrease 1 host 0 nack 0 top 0x0
+          actual   handle 66 window 72696 pacing e0/m0 paced 0 init 0 decrease 1 host 0 nack 0 top 0x0
+
+``make wide-kit-model`` builds the bench on the derivative's RTL with that model, read in place from the kit's platform folder, and runs workload, spacing and arithmetic. It passes only if the bench builds and fails with an update mismatch. In run wide-kit-model-1 all three runs failed and the target passed. Given the corrected model instead (``WIDE_KIT_MODEL=model/fakeram_256x128.sv``), the three runs pass and the target fails (run wide-kit-model-2)::
+
+    wide-kit-model: FAIL, no update mismatch on model/fakeram_256x128.sv (run_bench exit 0)
+
+CI runs ``make wide-kit-model``.
+
+Known limits
+~~~~~~~~~~~~
+
+* The order of the two words in the row is not seen at any port. RTL that wrote and read state B in bits 63:0 and state A in bits 127:64 would pass every run, so the row layout of the plan is held by the RTL patch alone.
+* Gate-level simulation of the derivative's netlists is left to sign-off's gatesim check, which needs the final layout, and has not been run.
