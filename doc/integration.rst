@@ -103,7 +103,7 @@ Figure                             Derivative (run 7bank-signoff-2 on the layout
 setup, every mode and corner       +43.1 ps at SS
 hold, every mode and corner        +7.0 ps at FF, on a path from ``axi_clk`` to ``clk`` registers
 static drop, worst rail            1.12% (7.85 mV) at a bank 4 SRAM
-power at the workload, TT          107.2 mW, with 3 mW charged for each SRAM
+power at the workload, TT          107.2 mW, 84.1 mW of it in the SRAMs (6.0 mW each)
 energy of the workload             442.9 nJ
 SLVT share                         8.6% of cells
 scan chains                        16 of 746 or 747 flops, 11,946 in all (run views-13), one lockup latch
@@ -210,17 +210,17 @@ power at the workload, TT    none    94.7 mW             94.3 mW               1
 energy of the workload       none    384.2 nJ            .                     385.5 nJ              442.9 nJ
 ===========================  ======  ==================  ====================  ====================  ====================
 
-The drop is static, with ideal supplies on the 63 M9 pin shapes of each net (66 in the derivative). The worst points of every level lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst). The derivative runs the base's workload spread over seven banks, in the same number of cycles, and draws 13.2% more power and 15.3% more energy than the base, 6 mW of the difference in its two further SRAMs at 3 mW each (run 7bank-signoff-2).
+The drop is static, with ideal supplies on the 63 M9 pin shapes of each net (66 in the derivative). The worst points of every level lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst). The derivative runs the base's workload spread over seven banks and draws 13.2% more power than the base, 12.0 mW of the 12.5 mW difference in its two further SRAMs, since each SRAM draws 6.0 mW at the workload (the 3 mW charged for it and 3.0 mW from its Liberty view). Its run reads back one flow more at the end and is 1.8% longer (4,386 against 4,308 cycles of ``clk``), so its energy of the workload is 15.3% higher (runs release-1.3-base and 7bank-signoff-2).
 
 Estimates from the SRAM's typical view
 --------------------------------------
 
-The fakeram_256x64 macro has a typical timing view only and no power data of its own. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
+The fakeram_256x64 macro has a typical view only, whose power data are a fixed energy an edge on each pin (1.345 pJ on the clock) and 128.9 uW of leakage. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
 
 * the slack of every path into and out of an SRAM, at every corner
 * the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1), 52.8 ps in the drop (layout of run drop-spares-1), 52.8 ps in the grade (layout of run fast-3) and 61.0 ps in the derivative (layout of run 7bank-3), against the 50 ps that the plan asks for, all from the clock report of the project's final checks
 * the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view
-* the SRAM's power, which is the assumed 3 mW each (3.18 mW in the grade), and the static drop near the SRAMs, where the worst points lie.
+* the SRAM's power, which is that view's 3.0 mW each at the workload (3.2 mW in the grade) and the assumed 3 mW each on top (3.18 mW in the grade), and the static drop near the SRAMs, where the worst points lie.
 
 The worst setup paths (+36.4 ps at SS in the base, run signoff-9, +37.6 ps in the drop, run drop-signoff-2, and +35.1 ps in the grade, run fast-signoff-3) and the worst hold paths (+3.4 ps, +1.7 ps and +5.9 ps at FF, all from input ports) do not pass through an SRAM.
 
