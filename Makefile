@@ -516,11 +516,11 @@ check-vt: $(PLACED_DEF)
 
 # the testbench on the RTL, every run, in the simulator that sign-off uses
 bench:
-	scripts/run_bench
+	BENCH_DESIGN=$(DESIGN_JSON) scripts/run_bench
 
 # the same runs in the four-state simulator
 bench-4state:
-	BENCH_BUILD=$(CURDIR)/build/tb4 BENCH_SIMULATOR='$(SIMULATE)' scripts/run_bench
+	BENCH_DESIGN=$(DESIGN_JSON) BENCH_BUILD=$(CURDIR)/build/tb4 BENCH_SIMULATOR='$(SIMULATE)' scripts/run_bench
 
 # sign-off's function checks: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

@@ -60,6 +60,15 @@ export SPARE_BANDS = 3
 # placed at its launching flop, as in the speed grade.
 export SCAN_LOCKUP_AT_LAUNCH = 1
 
+# clock tree
+# The derivative's tree is longer than the base's, so the root's output
+# leads its SRAMs by 124 to 150 ps at SS. Aimed at the base's 100 ps, the
+# SRAM tap search hung four of them on one of the root's two branches, whose
+# registers then arrived up to 29 ps after the other half's at FF and took
+# about 330 more hold buffers (runs hold-classes-7bank-1 and e2-trial-1).
+# Every SRAM is clocked from the root's output.
+export SRAM_CLOCK_LEAD_SLOW = 150
+
 # hold
 # Sign-off's extraction reads input-port hold 2 to 5 ps below the flow's, so
 # the derivative repairs hold to 10 ps from its first layout, as the speed

@@ -35,6 +35,14 @@ export TAP_HALO_X = 2.0
 # buffer stands in the bank's column level with the pin.
 export SRAM_CLOCK_BUFFER = beside
 
+# clock tree
+# The derivative's tree is longer than the base's, so the root's output
+# leads its SRAMs by about 170 ps at SS. Aimed at the base's 100 ps, the SRAM
+# tap search hung four of the six on branches, where their earliest input
+# registers led them by only 30 to 49 ps at FF (run wide-cts-1). Every SRAM is
+# clocked from the root's output, as in the seven-bank derivative.
+export SRAM_CLOCK_LEAD_SLOW = 150
+
 # hold
 # Sign-off's extraction reads input-port hold 2 to 5 ps below the flow's, so
 # the derivative repairs hold to 10 ps from its first layout, as the speed
