@@ -14,6 +14,10 @@ foreach inst [$block getInsts] {
   set path [split [$inst getName] ./]
   dict lappend banks [join [lrange $path 0 end-2] .] [$inst getName]
 }
+set per_bank [expr {[info exists ::env(SRAMS_PER_BANK)] ? $::env(SRAMS_PER_BANK) : 2}]
+dict for {bank srams} $banks {
+  if {[llength $srams] != $per_bank} { utl::error FLW 992 "bank $bank holds [llength $srams] SRAMs, not $per_bank" }
+}
 proc worst {paths} {
   if {![llength $paths]} { return [list "" none] }
   set path [lindex $paths 0]

@@ -5,10 +5,11 @@ import klayout.db as db
 import klayout.lay as lay
 
 # legend order, label and colour of each unit
+# The two bank colours are labelled with the banks that the map holds.
 UNITS = [
     ("sram", "SRAMs", "#d9d9d9"),
-    ("bank_even", "cc_bank 0, 2, 4", "#2ca02c"),
-    ("bank_odd", "cc_bank 1, 3, 5", "#98df8a"),
+    ("bank_even", "cc_bank", "#2ca02c"),
+    ("bank_odd", "cc_bank", "#98df8a"),
     ("intake", "cc_intake", "#d62728"),
     ("forward", "cc_forward", "#9467bd"),
     ("delay", "cc_delay", "#17becf"),
@@ -68,9 +69,15 @@ def main():
     if die is None or not any(cells.values()):
         sys.exit(f"{map_file}: no die or no cells")
 
+    labels = {unit: label for unit, label, _ in UNITS}
+    numbers = sorted(int(name[5:]) for name in banks if name.startswith("bank_"))
+    for unit, parity in (("bank_even", 0), ("bank_odd", 1)):
+        held = [str(number) for number in numbers if number % 2 == parity]
+        labels[unit] = f"cc_bank {', '.join(held)}" if held else "cc_bank, none"
+
     # where each unit lies
     print(f"{'unit':28} {'cells':>6} {'um2':>8} {'centre x':>9} {'centre y':>9} {'x p10-p90':>15} {'y p10-p90':>15}")
-    groups = [(label, cells[unit]) for unit, label, _ in UNITS] + sorted(banks.items())
+    groups = [(labels[unit], cells[unit]) for unit, _, _ in UNITS] + sorted(banks.items())
     for label, boxes in groups:
         if not boxes:
             continue
@@ -115,7 +122,7 @@ def main():
     legend_x = die[2] + 8
     step = (die[3] - die[1]) / len(UNITS)
     texts = layer(2, "#000000", "#000000", text=True)
-    for number, (unit, label, colour) in enumerate(UNITS):
+    for number, (unit, _, colour) in enumerate(UNITS):
         shapes = layer(10 + number, colour, "#404040" if unit in ("sram", "scan") else colour)
         for values in cells[unit]:
             if unit == "scan":
@@ -124,7 +131,7 @@ def main():
             shapes.insert(box(values))
         y = die[3] - (number + 1) * step
         shapes.insert(db.DBox(legend_x, y + 0.15 * step, legend_x + 6, y + 0.85 * step))
-        texts.insert(db.DText(f"{label} ({len(cells[unit])})", db.DTrans(db.DVector(legend_x + 8, y + 0.5 * step))))
+        texts.insert(db.DText(f"{labels[unit]} ({len(cells[unit])})", db.DTrans(db.DVector(legend_x + 8, y + 0.5 * step))))
 
     # pins, drawn longer than they are so that the edges show their groups
     for number, (group, colour) in enumerate(PIN_COLOURS.items()):

@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set def_file $::env(CLOCK_DEF)
 set sdc_file $::env(CLOCK_SDC)
 set work [expr {[info exists ::env(CLOCK_WORK)] ? $::env(CLOCK_WORK) : "build/checks/clock_report"}]
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
 set port_skew_limit 30.0
 set sram_lead_limit 50.0
 set phase_window_limit 30.0
@@ -98,6 +99,27 @@ proc count_beyond {times centre limit} {
   return $count
 }
 
+# hold buffers in front of an SRAM's inputs
+# The repairs name their buffers hold<n> (the stock repair after the tree),
+# grt_hold_<n> (after global route) and eco_hold_<n> (in the ECO). A buffer
+# counts where a chain of such buffers leads from it to an input of the SRAM.
+proc hold_buffers {sram} {
+  set found [dict create]
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    while {1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} break
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(hold[0-9]+|(grt|eco)_hold_[0-9]+)$} [get_full_name $cell]]} break
+      dict set found [get_full_name $cell] 1
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+  dict size $found
+}
+
 if {[catch {
   foreach file [list $def_file $sdc_file] {
     if {![file exists $file]} { error "missing $file" }
@@ -108,11 +130,11 @@ if {[catch {
   # The SRAM has one typical view. The fast corner reads a copy under its own
   # library name, since a library name is read once.
   define_corners ss ff
-  set sram_lib $platform/lib/NLDM/fakeram_256x64.lib
-  set sram_copy $work/fakeram_256x64_ff.lib
+  set sram_lib $platform/lib/NLDM/$sram_master.lib
+  set sram_copy $work/${sram_master}_ff.lib
   set stream [open $sram_copy w]
-  puts -nonewline $stream [regsub {library\s*\(\s*fakeram_256x64\s*\)} [read [set input [open $sram_lib]]] \
-    {library (fakeram_256x64_ff)}]
+  puts -nonewline $stream [regsub "library\\s*\\(\\s*$sram_master\\s*\\)" [read [set input [open $sram_lib]]] \
+    "library (${sram_master}_ff)"]
   close $input
   close $stream
   foreach {corner tag sram} [list ss SS $sram_lib ff FF $sram_copy] {
@@ -130,7 +152,7 @@ if {[catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/$sram_master.lef
   read_def $def_file
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
@@ -172,7 +194,7 @@ if {[catch {
     }
     dict set registers $clock $pins
   }
-  set srams [get_cells -filter "ref_name == fakeram_256x64"]
+  set srams [get_cells -filter "ref_name == $sram_master"]
   if {[llength $srams] != $::env(CLOCK_SRAMS)} { error "[llength $srams] SRAMs found, $::env(CLOCK_SRAMS) expected" }
 
   set port_inputs [get_ports -filter "direction == input" {ack_* rate_* axi_*}]
@@ -268,10 +290,14 @@ if {[catch {
   # The lead is the register's arrival less the SRAM clock pin's, each taken
   # midway between early and late; the worst register of each SRAM counts.
   lappend report ""
-  lappend report [format "%-44s %6s %8s %8s %8s %8s" "SRAM clock lead in ps" inputs clock "min lead" "mean" "ocv min"]
+  lappend report [format "%-44s %6s %8s %8s %8s %8s %9s" "SRAM clock lead in ps" inputs clock "min lead" "mean" "ocv min" \
+    "hold bufs"]
   set clk_table [by_instance [dict get $registers clk]]
+  set hold_total 0
   foreach sram $srams {
     set name [get_full_name $sram]
+    set buffers [hold_buffers $sram]
+    incr hold_total $buffers
     set inputs [get_pins -of_objects $sram -filter "direction == input"]
     set sources [pick $clk_table [get_fanin -to $inputs -startpoints_only -flat]]
     if {![llength $sources]} { error "no input registers found for $name" }
@@ -286,14 +312,15 @@ if {[catch {
         lappend pessimistic [expr {$early - $sram_late}]
       }
       set worst [tcl::mathfunc::min {*}$leads]
-      lappend report [format "%-44s %6d %8.1f %8.1f %8.1f %8.1f" "$scene $name" [llength $sources] $sram_mid \
-        $worst [mean $leads] [tcl::mathfunc::min {*}$pessimistic]]
+      lappend report [format "%-44s %6d %8.1f %8.1f %8.1f %8.1f %9d" "$scene $name" [llength $sources] $sram_mid \
+        $worst [mean $leads] [tcl::mathfunc::min {*}$pessimistic] $buffers]
       if {$scene eq "ff" && $worst < $sram_lead_limit} {
         lappend findings [format "%s leads its earliest input register by %.1f ps at FF, under %.0f ps" \
           $name $worst $sram_lead_limit]
       }
     }
   }
+  lappend report "hold buffers on the inputs of the [llength $srams] SRAMs: $hold_total"
 } message]} {
   lappend findings "check could not run: $message"
 }
