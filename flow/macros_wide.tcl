@@ -59,6 +59,44 @@ foreach edge $pin_edges {
   utl::info FLW 916 [format "pin edge at x %.3f facing %s" $x $side]
 }
 
+# bank regions
+# A bank's registers must stand in its own column (SRAM_BANK_REGIONS), since
+# in the comb the placer drew the east-most bank's registers into its
+# neighbour's column, behind its own SRAM (run wide-comb-1). Each column is
+# an inclusive region: the bank's cells stay inside it, and other cells may
+# use its rows too.
+if {[info exists ::env(SRAM_BANK_REGIONS)] && $::env(SRAM_BANK_REGIONS)} {
+  set halo $::env(TAP_HALO_X)
+  set macro_edges [list $core_left $core_right]
+  dict for {bank sram} $banks {
+    set box [$sram getBBox]
+    lappend macro_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+  foreach bank $bank_order edge $pin_edges {
+    lassign $edge x side
+    if {$side eq "east"} {
+      set left [expr {$x + $halo}]
+      set right [tcl::mathfunc::min {*}[lmap other $macro_edges { expr {$other > $x + 1e-3 ? $other : [continue]} }]]
+    } else {
+      set right [expr {$x - $halo}]
+      set left [tcl::mathfunc::max {*}[lmap other $macro_edges { expr {$other < $x - 1e-3 ? $other : [continue]} }]]
+    }
+    set name [string map {\\ {} [ {} ] {} . _} $bank]
+    set region [odb::dbRegion_create $block ${name}_column]
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+    set group [odb::dbGroup_create $region ${name}_cells]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [string first "$bank." [$inst getName]] != 0} continue
+      $group addInst $inst
+      incr members
+    }
+    if {!$members} { utl::error FLW 917 "bank $bank has no cells for its region" }
+    utl::info FLW 918 [format "%s: %d cells in x %.3f to %.3f" [$region getName] $members $left $right]
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }

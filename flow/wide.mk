@@ -25,6 +25,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # edge with each bank's column of rows beside its pin edge.
 export SRAM_ARRANGEMENT ?= comb
 
+# bank regions
+# Each bank's registers are held in its own column.
+export SRAM_BANK_REGIONS = 1
+
 # access strip
 # Rows stop 2 um from the macros' sides, so that no cell stands in the first
 # 2 um of a column along the pins.
@@ -50,9 +54,12 @@ export SRAM_CLOCK_LEAD_SLOW = 150
 export HOLD_SLACK_MARGIN = 10
 
 # spares
-# The base's ten columns by one band over the 23.8 um band under the SRAMs,
-# and a grid of groups at about 24 um in each bank's column beside them.
+# The base's ten columns by two bands over the 23.8 um band under the SRAMs,
+# and a grid of groups at about 18 um in each bank's column beside them:
+# five down an 18.5 um column leave no row point more than 12.5 um from a
+# group, within the 13 um asked over the register block, which reaches into
+# the columns' lower parts.
 export SPARE_AROUND_MACROS = 1
 export SPARE_COLUMNS = 10
-export SPARE_BANDS = 1
-export SPARE_COLUMN_PITCH = 24
+export SPARE_BANDS = 2
+export SPARE_COLUMN_PITCH = 18
