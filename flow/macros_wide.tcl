@@ -60,31 +60,29 @@ foreach edge $pin_edges {
 }
 
 # bank regions
-# A bank's registers must stand in its own column (SRAM_BANK_REGIONS), since
-# in the comb the placer drew the east-most bank's registers into its
-# neighbour's column, behind its own SRAM (run wide-comb-1). Each column is
-# an inclusive region: the bank's cells stay inside it, and other cells may
-# use its rows too.
-if {[info exists ::env(SRAM_BANK_REGIONS)] && $::env(SRAM_BANK_REGIONS)} {
+# A bank's registers must stand in its own column beside its pins
+# (SRAM_BANK_REGION um wide), since in the comb the placer drew the
+# east-most bank's registers into its neighbour's column, behind its own
+# SRAM (run wide-comb-1). The placer keeps other cells out of a region, so
+# each is a strip along the access strip, as wide as the bank's 200 um2 of
+# registers need at the placer's density, and the rest of the column stays
+# free for the loop.
+if {[info exists ::env(SRAM_BANK_REGION)]} {
   set halo $::env(TAP_HALO_X)
-  set macro_edges [list $core_left $core_right]
-  dict for {bank sram} $banks {
-    set box [$sram getBBox]
-    lappend macro_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
-  }
+  set strip $::env(SRAM_BANK_REGION)
   foreach bank $bank_order edge $pin_edges {
     lassign $edge x side
     if {$side eq "east"} {
       set left [expr {$x + $halo}]
-      set right [tcl::mathfunc::min {*}[lmap other $macro_edges { expr {$other > $x + 1e-3 ? $other : [continue]} }]]
+      set right [expr {$left + $strip}]
     } else {
       set right [expr {$x - $halo}]
-      set left [tcl::mathfunc::max {*}[lmap other $macro_edges { expr {$other < $x - 1e-3 ? $other : [continue]} }]]
+      set left [expr {$right - $strip}]
     }
     set name [string map {\\ {} [ {} ] {} . _} $bank]
     set region [odb::dbRegion_create $block ${name}_column]
     odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-      [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+      [expr {round($right * $dbu)}] [expr {round(($bottom + $height) * $dbu)}]
     set group [odb::dbGroup_create $region ${name}_cells]
     set members 0
     foreach inst [$block getInsts] {

@@ -26,8 +26,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SRAM_ARRANGEMENT ?= comb
 
 # bank regions
-# Each bank's registers are held in its own column.
-export SRAM_BANK_REGIONS = 1
+# Each bank's registers are held in a strip of its own column along the
+# access strip: 540 cells of about 200 um2 over the macro's 84 um at the
+# placer's 63% give 3.8 um.
+export SRAM_BANK_REGION = 4.5
 
 # access strip
 # Rows stop 2 um from the macros' sides, so that no cell stands in the first
