@@ -146,6 +146,7 @@ SIGNOFF_CONFIG = signoff/$(TOP)_wide.toml
 SIGNOFF_DIR = build/wide/signoff
 PICTURES = runs/$(TOP)_wide$(WIDE_SUFFIX)
 EARLY_INPUTS = $(WIDE_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
+SIGNOFF_START = $(BASE_SLOT_DEF)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make wide-sources writes it))
 else ifeq ($(REVISION),rehearsal)
 # The rehearsal change is a metal-only ECO on the drop's layout, so only its
@@ -460,12 +461,20 @@ $(addprefix level-layout-,$(SIGNOFF_LEVELS)): level-layout-%:
 $(addprefix level-signoff-,$(SIGNOFF_LEVELS)): level-signoff-%: level-layout-% level-layout-base
 	@$(MAKE) --no-print-directory -j1 $*-revision-signoff
 
-revision-signoff: $(ECO_RESULTS)/6_final.gds
+revision-signoff: $(ECO_RESULTS)/6_final.gds $(SIGNOFF_START)
 	mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/full.log 2>&1; \
 		status=$$?; tail -1 $(SIGNOFF_DIR)/full.log; \
 		$(MAKE) --no-print-directory -k final-checks || status=1; \
 		exit $$status
+
+# The wide derivative's frozen table starts from the base's slot: the base's
+# final DEF without its cells, nets and blockages, because the derivative's
+# views hold no fakeram_256x64 to read the whole layout with.
+BASE_SLOT_DEF = build/wide/slot/base_slot.def
+$(BASE_SLOT_DEF): $(FLOW_DIR)/results/asap7/$(TOP)/eco/6_final.def scripts/slot_def
+	mkdir -p $(@D)
+	python3 scripts/slot_def $< > $@
 
 # the project's own checks on the final layout, each on its own so that -k runs all
 FINAL_CHECKS = final-check-floorplan final-check-spares final-check-vt final-scan-shift final-xprop final-clock-report

@@ -27,9 +27,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [frozen]
-start = "build/flow/results/asap7/cc_engine/eco/6_final.def"
+start = "build/wide/slot/base_slot.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the derivative takes the slot of the signed-off base revision with its outline and pins, so the base's final layout is the start"
+except = ["core"]
+reason = "the derivative takes the slot of the signed-off base revision with its die and pins; the start is the base's final layout without its SRAMs (make writes it with scripts/slot_def), since the derivative's views hold no fakeram_256x64; the core that the check takes from the rows rises from 66.96 um to 111.24 um, because the derivative's rows run up the bank columns where the base's SRAM row leaves none, while the core area of the flow is the base's"
 
 [[allow]]
 what = "latch"
