@@ -95,6 +95,24 @@ if {[info exists ::env(SRAM_BANK_REGION)]} {
   }
 }
 
+# column feet
+# A bank's traffic to the loop leaves its column at the foot beside the
+# pins, where the trial with the bank regions left two gcell edges over
+# capacity after the tree (run wide-comb-3). As at the base's channel mouths,
+# global placement keeps off a strip 5.4 um deep under each foot, from under
+# the macro's corner to past the bank's region.
+if {[info exists ::env(SRAM_BANK_REGION)]} {
+  set reach [expr {$halo + $strip + 2.16}]
+  foreach edge $pin_edges {
+    lassign $edge x side
+    if {$side eq "east"} { set left [expr {$x - 2.16}]; set right [expr {$x + $reach}] } \
+    else { set left [expr {$x - $reach}]; set right [expr {$x + 2.16}] }
+    set foot [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($bottom - 5.4) * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($bottom * $dbu)}]]
+    $foot setSoft
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
