@@ -188,7 +188,7 @@ By the logic of the patched netlist, the third fault reaches ``axi_bresp`` on th
 
 An undecided result fails the check as a difference does, but no case ended with a difference shown. The reports of runs rehearsal-equiv-bad-2b and -bad-3 give two causes. Once the fault is in, the hints from the rehearsal's synthesis serve no compare point (49,754 are left undecided, from ``ack_ready`` on), so the search goes on without them until the budget ends. And because the job names two clocks, its reset counts no clock ticks, so a difference that the search finds holds only for a start in which ``clk`` and ``axi_clk`` do not tick in step. The block never starts that way, and the check does not report such a difference as one. Each run found a difference at one output and confirmed none. Its list of suspect points names no patch cell either. With registers paired by behaviour it lists 5,902 and 5,900 points, led by bank 0's SRAM pins.
 
-The check was also run on the third case with a reset that counts one tick of each clock, once with the rehearsal's hints and once without hints (runs rehearsal-equiv-trial-5 and -6, in the run record Metal-only ECO of the rehearsal change, section Equivalence before routing). Both ended undecided at 1,200 s. So no bad input has been decided, and a failing run of this check does not tell a fault of the patch from a correct patch that it could not prove (the integration notes, section Known limits). No case is part of CI.
+The check was also run on the third case with a reset that counts one tick of each clock, once with the rehearsal's hints and once without hints (runs rehearsal-equiv-trial-5 and -6, in the run record Metal-only ECO of the rehearsal change, section Equivalence before routing). Both ended undecided at 1,200 s. So the check with its two clocks has decided no bad input, and a failing run of this check does not tell a fault of the patch from a correct patch that it could not prove (the integration notes, section Known limits). No case is part of CI.
 
 ``scripts/eco_register_map`` stops with an error, and the check with it, where the map could pair a spare with the wrong register. In the release 1.2 build it was run on three bad inputs made from the first stage's outputs there, and stopped with exit code 1 on each:
 
@@ -202,6 +202,32 @@ The check was also run on the third case with a reset that counts one tick of ea
         eco_register_map: spare_g38_flop_9 is declared 0 times in net.v, or has no pin QN
 
 On the unchanged inputs it wrote the four rows (``spare_g38_flop_1``, ``spare_g13_flop_1`` and ``spare_g39_flop_1`` to ``u_regs.profile_last[0]`` to ``[2]``, ``spare_g39_flop_0`` to ``u_regs.profile_written``, each at QN, inverted) and renamed the four flops. The bad inputs were edited copies of those outputs, made with sed; they are not kept in ``tests/cases``, and CI does not run them.
+
+One clock for both domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rehearsal-equiv REHEARSAL_EQUIV_TIE=1`` runs the same check with ``axi_clk`` driven by ``clk`` in both designs. The copies of the reference, of the patched netlist and of the synthesis stages given as hints each have ``axi_clk`` as a wire driven by ``clk`` in place of the input, and the check names ``clk`` as its only clock. One clock then drives every register, clock gate and SRAM of both designs, and the reset is held for four of its ticks. The runs are kept in ``build/rehearsal/equivalence_tie`` and, with a case, in ``build/rehearsal/equivalence_tie_case``. The hints have to be tied as well, because the check reads no stage whose ports differ from those of the reference (run rehearsal-equiv-tie-trial-1, undecided at 1,037 s). On the netlist of run rehearsal-5, with the budget of 1,200 s:
+
+=========================  =====================================  ================================  ===========
+Run                        Input                                  Result                            Checking
+=========================  =====================================  ================================  ===========
+rehearsal-equiv-tie-1      the patched netlist                    equal, exit code 0                20 s
+rehearsal-equiv-tie-bad-1  ``rehearsal_equiv_ao22_swapped``       differs at ``axi_rdata[0]``,      about 925 s
+                                                                  exit code 1
+rehearsal-equiv-tie-bad-2  ``rehearsal_equiv_read_data_swapped``  differs at ``axi_rdata[0]``,      892 s
+                                                                  exit code 1
+rehearsal-equiv-tie-bad-3  ``rehearsal_equiv_error_inverted``     differs at ``axi_rresp[1]``,      995 s
+                                                                  exit code 1
+=========================  =====================================  ================================  ===========
+
+Run rehearsal-equiv-tie-bad-1b repeated bad-1, whose report had been overwritten, and ended the same in 1,006 s. Each bad input differs at an output that its fault drives by the logic of the patched netlist, read data bit 0 for the first two and the read response for the third. The differences were found in time frame 528 after the reset (544 in bad-1b), in runs with both clocks tied, and the report gives only part of the witness. No bad netlist was simulated with it.
+
+The block runs ``axi_clk`` at half the rate of ``clk`` with rising edges in phase, so an ``axi_clk`` register takes a new value at every second edge of ``clk`` and holds at the others. Under the tie every register can take a new value at every edge, so the check looks at runs that the block never makes. A proof over those runs still holds for the block if it compares the designs register by register. When every register of one design is paired with exactly one of the other, each pair has the same next-state function of the paired registers and the inputs, and each output the same function of them, equal registers stay equal at any edge. The comparison is then combinational and the clock waveform does not enter it, provided that each pair is clocked by the same clock through the same gate in both designs. The tied check meets neither condition:
+
+* The pass does not pair the registers. The check claims equal outputs with the registers free, not paired one to one, and the two designs hold 12,308 and 12,209 register bits. It rests on a relation between the registers that the search found for runs of the tied clock, and such a relation may depend on both domains ticking together, as the crossing between them does. The difference reports list 57 registers of the netlist without partner (scan lockup latches and unused spare flops) and 156 of the reference on which no output rests, with 41 compare points resting on them that were not compared in full. Asked to pair every register by name on the passing netlist (run rehearsal-equiv-tie-trial-2), the check stopped undecided after 85 s with 23,139 registers without partner and 1,344 compare points resting on them.
+* The tie joins the two clock nets, so no check under it can tell which clock a register takes. A patch that put a flip-flop on the other clock tree, or moved a spare's clock pin to it, would pass. Ruling that out needs a comparison of the clock of every register pair in the untied designs, and the project has none.
+
+So a pass under the tie does not prove a patch under the block's own clocks, and the tied run is not the check of a metal-only patch. The default of ``rehearsal-equiv`` stays the check with two clocks, which proves the rehearsal (run rehearsal-equiv-1) and has decided no bad input. A difference under the tie shows that the two circuits differ when one clock drives both domains, but not by itself that the block differs. It can follow a failing default run to point at the output that a fault drives, and it replaces neither the bench nor sign-off's checks on the routed netlist. The limit stays listed in the integration notes, section Known limits. The check of pulses on clocks and resets stays off under the tie, as in the default.
 
 Final RTL drop
 --------------

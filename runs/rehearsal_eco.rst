@@ -127,4 +127,20 @@ rehearsal-equiv-trial-6    patched, ``error_inverted``           a tick of each 
 
 Every run found a difference at one output and confirmed none. Where the reset counts no tick, the report adds that the difference holds only if ``clk`` and ``axi_clk`` do not tick in step at first, which the block never does, because a reset of several ticks is counted only where one clock drives every register. A reset that counts a tick of each clock removed that qualifier only in trials 4 and 5, where the hints were given. Trial 6, without hints, gave it again. In every run with hints they served no compare point once the fault was in (49,641 left undecided on the synthesized netlist and 49,754 on the patched one, from ``ack_ready`` on). On the synthesized netlist of trial 3 the report's one suspect was the data input of ``u_regs.profile_written``, the faulty register. On the patched netlist it named no patch cell, but 5,902 points (bad-2b) and 5,900 points (bad-3) led by bank 0's SRAM pins, with registers paired by behaviour. No bad input has been decided, and the limit is listed in the integration notes. The verdict lines are given with the others in tools/README.rst.
 
+The last runs drive ``axi_clk`` from ``clk`` in both designs and in the hints (``make rehearsal-equiv REHEARSAL_EQUIV_TIE=1``), so that one clock drives every register and the reset counts four of its ticks. They were made in the same build, on the netlist of run rehearsal-5, on 8 threads with the budget of 1,200 s, one at a time. The pairing figures are those of the report: on all four the two designs hold 12,308 and 12,209 register bits, and every difference report lists the same registers without partner, 57 of the netlist (scan lockup latches and unused spare flops) and 156 of the reference on which no output rests, with 41 compare points resting on them.
+
+=========================  =====================  ================================  ==========  ========  ===================================
+Run                        Bad input              Result                            Checking    In all    Pairing
+=========================  =====================  ================================  ==========  ========  ===================================
+rehearsal-equiv-tie-1      none                   equal, exit code 0                20 s        57 s      registers free, not one to one
+rehearsal-equiv-tie-bad-1  ``ao22_swapped``       differs at ``axi_rdata[0]``,      about       964 s     57 and 156 without partner,
+                                                  exit code 1                       925 s                 41 points
+rehearsal-equiv-tie-bad-2  ``read_data_swapped``  differs at ``axi_rdata[0]``,      892 s       924 s     57 and 156 without partner,
+                                                  exit code 1                                             41 points
+rehearsal-equiv-tie-bad-3  ``error_inverted``     differs at ``axi_rresp[1]``,      995 s       1,031 s   57 and 156 without partner,
+                                                  exit code 1                                             41 points
+=========================  =====================  ================================  ==========  ========  ===================================
+
+The reports of bad-2 and bad-3 place the difference in time frame 528 after the reset and give only part of its witness. The report of bad-1 was overwritten by that of bad-2 before it was kept, so its checking time is read from the progress lines of its log. Run rehearsal-equiv-tie-bad-1b repeated it so that its report could be read: it differs at ``axi_rdata[0]`` in time frame 544, with the same pairing figures, after 1,006 s of checking and 1,042 s in all. In trial 1 of the tie (rehearsal-equiv-tie-trial-1) the hints kept ``axi_clk`` as an input and were read for no stage, and the passing netlist ended undecided after 1,037 s. Trial 2 ran the job of run tie-1 with every register to be paired by name, and stopped undecided after 85 s with 23,139 registers without partner. Every bad input is decided under the tie, but the pass under the tie does not pair the registers one to one and cannot see which clock a register takes, so it does not prove a patch under the block's two clocks (the verification document, section Rehearsal change). The check keeps its two clocks, and the limit stays listed. The tied runs are kept in ``build/rehearsal/equivalence_tie_runs``, one folder a run.
+
 Sign-off's ``equiv`` and ``rtl`` checks decide the same question on the final netlist, and passed.
