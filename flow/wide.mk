@@ -49,13 +49,6 @@ export SRAM_CLOCK_BUFFER = beside
 # clocked from the root's output, as in the seven-bank derivative.
 export SRAM_CLOCK_LEAD_SLOW = 150
 
-# scan
-# Sign-off of the comb's first layout read 62.1 ps of slew at the TT corner on
-# the clock pin of a lockup latch placed away from its launching flop (run
-# wide-signoff-1, 60 ps allowed), so each latch is placed at its launching
-# flop, as in the speed grade and the seven-bank derivative.
-export SCAN_LOCKUP_AT_LAUNCH = 1
-
 # hold
 # Sign-off's extraction reads input-port hold 2 to 5 ps below the flow's, so
 # the derivative repairs hold to 10 ps from its first layout, as the speed
