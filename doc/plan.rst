@@ -551,7 +551,7 @@ Placement by unit
 .. image:: ../runs/cc_engine_7bank_units.png
    :width: 100%
 
-The picture is the derivative's final layout (run 7bank-3), drawn by ``make 7bank-unit-picture``. The plan placed ``cc_target`` at the end of the block under banks 0 and 1, ``cc_intake`` under the ACK pins at the south-west, ``cc_update`` beside the loop registers in the middle of the south band, ``cc_out_fifo`` under the rate pins at the south-east, ``cc_regs`` below the AXI slave, and each bank's strip at its channel mouth. In the mirror image that was built, banks 0 and 1 stand at the east end. Figures are area-weighted centres and the span of the middle 80% of the cells, in um.
+The picture is the derivative's final layout (run 7bank-4), drawn by ``make 7bank-unit-picture``; the table gives the figures of run 7bank-3, of release 1.3, from which no unit centre of 7bank-4 lies more than 2 um. The plan placed ``cc_target`` at the end of the block under banks 0 and 1, ``cc_intake`` under the ACK pins at the south-west, ``cc_update`` beside the loop registers in the middle of the south band, ``cc_out_fifo`` under the rate pins at the south-east, ``cc_regs`` below the AXI slave, and each bank's strip at its channel mouth. In the mirror image that was built, banks 0 and 1 stand at the east end. Figures are area-weighted centres and the span of the middle 80% of the cells, in um.
 
 ==========================  ======  ==============  ==============  ===========  ==========  ==========================================
 Unit                        Cells   Plan            Centre x, y     x span       y span      Against the plan

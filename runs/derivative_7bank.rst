@@ -1,7 +1,7 @@
 Seven-bank derivative
 =====================
 
-The derivative ``cc_engine_7bank`` is the base revision's function with seven banks, fourteen SRAMs and 1,792 flows, laid out at the base's clocks in an outline of its own (the plan, section Derivative with seven banks). Its netlist (44,925 cells, run 7bank-synth-1) was placed in both SRAM arrangements of the plan, laid out once at the plan's estimate of the outline to measure its cell area, then again in the outline set from that measure, in both arrangements. The mirror image, bank 6 on the west edge, is the derivative's layout (run 7bank-3), signed off in run 7bank-signoff-2. All layout runs are at 8 threads.
+The derivative ``cc_engine_7bank`` is the base revision's function with seven banks, fourteen SRAMs and 1,792 flows, laid out at the base's clocks in an outline of its own (the plan, section Derivative with seven banks). Its netlist (44,925 cells, run 7bank-synth-1) was placed in both SRAM arrangements of the plan, laid out once at the plan's estimate of the outline to measure its cell area, then again in the outline set from that measure, in both arrangements. The mirror image, bank 6 on the west edge, was the derivative's layout of release 1.3 (run 7bank-3), signed off in run 7bank-signoff-2. Release 1.4 lays it out again with every SRAM clocked from the root of the register tree (run 7bank-4, signed off in runs 7bank-signoff-3 and -4, section Hold buffers by path). All layout runs are at 8 threads.
 
 .. image:: cc_engine_7bank_small.png
    :width: 640
@@ -175,4 +175,21 @@ overflow after the tree             0                   0
 
 Sign-off's figures for 7bank-3 are those of run 7bank-signoff-2, and for e2-trial-1 its slack check alone (36 of 36 items). The worst setup path of e2-trial-1 is the host update loop's multiply halves (``increase_high_c7[42]``), not an SRAM path. That endpoint had +40.4 ps in 7bank-3, where its capturing clock also arrived about 45 ps before the launching one, and the trial's data path to it is 15.8 ps slower after the repairs, for a reason not traced. On e2-trial-1's final layout the scan shift flushed all 16 chains, and the spares, SLVT, unknown-output and clock report checks passed. The floorplan check failed on it: the repairs had rebuffered the nets of ``scan_in[1]`` to ``scan_in[5]`` through CKINVDCx20 clock inverters, at which that check's chain trace stops (chains 1 to 5 read 0 flops), while the scan shift check follows them. The floorplan check's trace has to follow such inverters before this layout can pass it. The SLVT share does not follow the hold buffers, which are all LVT: e2-trial-1 holds 9.1% against 7bank-3's 8.6%, and 7bank-1's 4.1% was not traced. Of the 196 stock buffers that e2-trial-1 still holds over the grade, 167 sit on input port paths, into ``desc`` (214 against 115) and ``skid`` (379 against 313). They were not traced further.
 
-The cause lies in the flow's SRAM tap search, which judges a tap by the SRAM's own lead and not by the load that it puts on a branch of the register tree, together with the lead that it aims at at SS (``SRAM_CLOCK_LEAD_SLOW``, 100 ps), which was set for the base's shorter tree. Clocking every SRAM from the root's output, as e2-trial-1 does by its setting, kept each target checked on it: setup and hold at SS and FF, the SRAM clock lead at FF, the SLVT share, scan shift and the global route without overflow, at a cost of 16.6 ps of setup slack at sign-off. The floorplan check's chain trace and the whole sign-off were not run to a pass on it. The derivative's settings and layout stay those of 7bank-3.
+The cause lies in the flow's SRAM tap search, which judges a tap by the SRAM's own lead and not by the load that it puts on a branch of the register tree, together with the lead that it aims at at SS (``SRAM_CLOCK_LEAD_SLOW``, 100 ps), which was set for the base's shorter tree. Clocking every SRAM from the root's output, as e2-trial-1 does by its setting, kept each target checked on it: setup and hold at SS and FF, the SRAM clock lead at FF, the SLVT share, scan shift and the global route without overflow, at a cost of 16.6 ps of setup slack at sign-off. The floorplan check's chain trace and the whole sign-off were not run to a pass on it.
+
+Release 1.4 takes the change. ``flow/7bank.mk`` sets ``SRAM_CLOCK_LEAD_SLOW`` to 150 ps, so every SRAM is clocked from the root's output, and the floorplan check's chain trace now follows clock inverters. Run 7bank-4 laid the derivative out again from the same netlist with it (final DEF sha256 a30a3779…); its hold buffers and figures are e2-trial-1's:
+
+==================================  ==================  ==================
+Figure                              7bank-3             7bank-4
+==================================  ==================  ==================
+stock / all hold buffers            1,117 / 1,319       798 / 1,015
+setup / hold, sign-off              +43.1 / +7.0 ps     +26.5 / +7.7 ps
+power at the workload, sign-off     107.19 mW           107.14 mW
+cell area, sign-off                 8,469.2 um2         8,426.4 um2
+wire length, sign-off               381,112 um          384,026 um
+SLVT share                          8.6%                9.1%
+==================================  ==================  ==================
+
+(runs 7bank-signoff-2 and hold-classes-7bank-1 for 7bank-3; 7bank-signoff-3 and hold-classes-7bank-2 for 7bank-4)
+
+Sign-off run 7bank-signoff-3 ended ``SIGNOFF PASS`` with 29 checks, and the project's own checks passed on the final layout: the floorplan check (45 passed), spares, SLVT, the scan shift of all 16 chains, unknown outputs and the clock report, whose least SRAM lead at FF is 62.1 ps with no hold buffer on an SRAM input. Run 7bank-signoff-4 repeated the sign-off with ``--record`` and wrote the derivative's row of ``runs/signoff.csv`` (``SIGNOFF PASS``, 28 checks, record not applicable while it writes). The unit picture was drawn again from 7bank-4 (below, and the plan's table), and every unit's centre lies within 2 um of 7bank-3's, since placement is unchanged up to the tree.

@@ -17,18 +17,18 @@ cc_engine,wire_length_um,337777
 cc_engine_7bank,bench_acks_per_cycle,1
 cc_engine_7bank,bench_cycles,3768
 cc_engine_7bank,bench_latency_cycles,19
-cc_engine_7bank,cell_area_um2,8469.23
+cc_engine_7bank,cell_area_um2,8426.35
 cc_engine_7bank,core_area_um2,26747.9
 cc_engine_7bank,die_area_um2,28846.1
 cc_engine_7bank,excepted_endpoints,0
 cc_engine_7bank,exceptions,2
-cc_engine_7bank,hold_slack_ns,0.007029
+cc_engine_7bank,hold_slack_ns,0.007685
 cc_engine_7bank,period_ns,0.941176
-cc_engine_7bank,power_mw,107.193
-cc_engine_7bank,setup_slack_ns,0.043067
+cc_engine_7bank,power_mw,107.144
+cc_engine_7bank,setup_slack_ns,0.026501
 cc_engine_7bank,synth_cells,44911
 cc_engine_7bank,timed_endpoints,49412
-cc_engine_7bank,wire_length_um,381112
+cc_engine_7bank,wire_length_um,384026
 cc_engine_drop,bench_acks_per_cycle,1
 cc_engine_drop,bench_cycles,4552
 cc_engine_drop,bench_latency_cycles,19
