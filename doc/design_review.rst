@@ -209,7 +209,7 @@ The plan's section Speed grade at 1.125 GHz and its draft limits were reviewed b
      - Fix
      - Covered by
    * - G1
-     - The draft limits charged each SRAM 3 mW, its power at 1.0625 GHz. At 1.125 GHz each draws about 3.18 mW, so the twelve draw 38.1 mW rather than 36 mW, and the IR drop check and the power comparison with the base ran 2.1 mW light at the SRAM row, where both worst IR points lie.
+     - The draft limits charged each SRAM 3 mW, its power at 1.0625 GHz. Scaled to 1.125 GHz the charge is about 3.18 mW, 38.1 mW for the twelve rather than 36 mW, on top of the power of the SRAM's Liberty view, so the IR drop check and the power comparison with the base ran 2.1 mW light at the SRAM row, where both worst IR points lie.
      - medium
      - The grade's limits charge 3.18 mW a SRAM, the 3 mW scaled with the clock.
      - The grade's sign-off power and IR figures beside the base's (runs/speed_grade.rst; runs fast-signoff-3 and release-1.2-fast).
@@ -273,3 +273,63 @@ The plan's section Derivative with seven banks and its draft limits were reviewe
      - medium
      - The undecided runs' reports are read for what stays unproven, and a bad input as shallow as the patch allows is added: the patch gate that clears the error on a status read takes the read in place of its complement. If no bad input can be decided, the reason is given from the reports and the check's limit stands in the integration notes.
      - ``make rehearsal-equiv`` on ``tests/cases/rehearsal_equiv_error_inverted.patch`` and again on the earlier bad inputs, with reset and hint trials (runs rehearsal-equiv-bad-2b, rehearsal-equiv-bad-3 and rehearsal-equiv-trial-3 to -trial-6, runs/rehearsal_eco.rst). None was decided: once a fault is in, the hints from the rehearsal's synthesis decide no compare point, and a reset of two named clocks counts no tick, so a difference found is qualified by clocks out of step and not reported. The limit stands in the integration notes.
+
+Wide derivative and the review of release 1.3
+---------------------------------------------
+
+The plan's section Derivative with one wide SRAM a bank was reviewed before the derivative was laid out, against the macro's pin map, the outline and the shared scripts. The cycle table, the row layout of the two states and the power charge held. The three faults lie in the clock, the floorplan and the scripts that the levels share. Release 1.3 itself was reviewed after its release run, with six findings (E1 to E6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W2-1
+     - The base's clock script sets each SRAM's clock buffer 3 um below the macro, under its clock pin. The wide macro's clock pin is 83.6 um above its bottom, so the buffer would drive 86.6 um of wire instead of 44.7 um, about 30 ps more at FF, and every SRAM clock lead, 51.8 to 65.8 ps at FF in the base, would fall under the 50 ps rule, with the same hold lost at every SRAM input.
+     - high
+     - Each SRAM's clock buffer stands in its bank's column beside the clock pin, level with it, so that the climb is a tree wire on the buffer's input side (``SRAM_CLOCK_BUFFER`` beside).
+     - The clock report on each arrangement's first tree (runs wide-cts-1 and, with every SRAM on the root, wide-cts-2): least lead at FF 87.8 ps (comb) and 88.6 ps (back to back), no hold buffer on an SRAM input, as in the base; and on the final layout (run wide-7, runs/derivative_wide.rst).
+   * - W2-2
+     - An arrangement with the macros at both ends leaves bank columns of about 10 um between macros. After the 1 um row cut at each side the pieces are 8 um, under the 14 um minimum, so four banks have no rows beside their pins, and even kept, 588 um2 of rows for about 520 um2 of bank logic would push about 40% of each bank out.
+     - high
+     - Every bank column is at least 16 um wide. The arrangements taken to placement are the comb and banks back to back with pins outward, sharing a column of at least 32 um between neighbouring pairs and 16 um at the core edges.
+     - The column report (``make wide-bank-columns``) on both placements before the trial route (runs bank-columns-wide-comb-1 and bank-columns-wide-back-to-back-1) and on the final placement (run wide-7, every bank's registers in its own column), and the floorplan check's wide rules, which fail on ``tests/cases/check_floorplan_wide_facing.def``.
+   * - W2-3
+     - The plan changed only the SRAM wrapper and the macro name. The simulations would then run the kit's fakeram_256x128 model, which ORs each write into the old word (a window swept to 0xA000 and cut to 0x9000 reads back 0xB000), the macro placement stops on a bank without two SRAMs, the power grid straps only fakeram_256x64, and the clock report expects two SRAMs a bank.
+     - medium
+     - The project's own model of fakeram_256x128, in which a write replaces the word, with a bench run on the kit's model that must fail. The SRAM master and the SRAMs a bank are settings of the shared scripts, with defaults that leave the released levels byte for byte.
+     - The bench on the RTL and the netlists with the project's model (runs wide-function-1 and wide-signoff-2), ``make wide-kit-model`` (runs wide-kit-model-1 and -2), and the byte comparison of the released levels' final DEFs in the release build (runs/release_1_4.rst).
+   * - E1
+     - Release 1.3: the seven-bank record compared its power with the base's "in the same number of cycles" and put 6 mW of the difference on two further SRAMs at 3 mW each, but the energies over the powers give workload times of 4,059 and 4,132 ns, and each SRAM draws 6.0 mW at the workload.
+     - medium
+     - The record gives sign-off's breakdown (SRAMs, clock, registers, combinational, leakage, workload time, energy) beside the base's, with the cause of the longer workload run.
+     - Runs release-1.3-base and 7bank-signoff-2 in runs/derivative_7bank.rst and the integration notes; the wide derivative's breakdown in runs/derivative_wide.rst.
+   * - E2
+     - Release 1.3: the seven-bank layout held 1,104 hold buffers after the tree against the speed grade's 602 at the same margin, and they had doubled between runs 7bank-1 and 7bank-2 with the outline 0.4 um larger, with no cause in the record.
+     - medium
+     - The hold buffers are classed by path, the cause (SRAM clock taps on one branch of the longer tree) is removed by clocking every SRAM from the root, and the derivative is laid out and signed off again.
+     - ``make hold-classes`` (runs hold-classes-7bank-1, hold-classes-fast-1, hold-classes-7bank-2), run e2-trial-1, the new layout 7bank-4 and its sign-off 7bank-signoff-3 (runs/derivative_7bank.rst).
+   * - E3
+     - Release 1.3: the seven-bank unit picture counted and coloured bank 6 under the legend "cc_bank 0, 2, 4".
+     - low
+     - Each colour's legend names every bank that it holds.
+     - The unit pictures of the base and the seven-bank derivative drawn again (runs units-base-e3, units-7bank-e3 and the one of 7bank-4).
+   * - E4
+     - Release 1.3: in the release build the lock check was not applicable in three release runs, because the locked files were not where sign-off looks when they started.
+     - medium
+     - The release build is made where the lock check applies.
+     - The release 1.4 record, with the lock item of every release run (runs/release_1_4.rst).
+   * - E5
+     - The usage map derived the channel-mouth boxes from the DEF with the SRAM size typed in, while the floorplan check derived them from the DEF and the LEF, so one geometry was stated twice, once in a check.
+     - low
+     - One module (``scripts/sram_floorplan.py``) gives the SRAM boxes, pin edges, channels, mouths and column feet to the floorplan check, the usage map and the column report.
+     - The seven-bank usage table byte for byte as recorded (run congestion-7bank-e5), and the wide derivative's column feet in its map (run wide-7).
+   * - E6
+     - The pre-route equivalence check of a metal-only patch had decided none of its three bad inputs, and its reports said that a reset of several ticks is counted only where one clock drives every register.
+     - medium
+     - The check is run with ``axi_clk`` tied to ``clk`` on both sides, and the verification document states whether a pass under that tie proves a patch.
+     - Runs rehearsal-equiv-tie-1 and rehearsal-equiv-tie-bad-1 to -3 (runs/rehearsal_eco.rst): the tied check passes the patch and finds a difference on all three bad inputs, but its pass pairs no register one to one and cannot see a register's clock, so it proves no patch under the block's clocks. The check keeps its two clocks and the limit stays listed.

@@ -633,3 +633,57 @@ Build
 ~~~~~
 
 The base's RTL, reference model, testbench and design file stay as they are. The derivative's changes to the RTL and the design file are patches in ``eco/wide`` that make applies to a copy under ``build/wide/src``, as for the seven-bank derivative, and its targets are the base's with the prefix ``wide-``. The model and the testbench are not patched. ``SRAM_MASTER`` (fakeram_256x64, or fakeram_256x128 for the derivative) and ``SRAMS_PER_BANK`` (2 or 1) select the macro in synthesis, the layout scripts and the project's simulations, and their defaults leave the other levels as they are. The derivative is signed off by ``signoff/cc_engine_wide.toml``.
+
+Floorplan
+~~~~~~~~~
+
+The derivative takes the base's outline (228 x 114 um, core 2.16 to 225.828 by 2.16 to 111.24 um), pins and 50% utilization, in the base's band of 48.5% to 51.5%. The six macros stand upright along the north edge with their bottoms at y = 25.92 um, on a cell row and on the M4 tracks, and leave a band of 23.8 um below them. They block M1 to M4 over 84 um of the core's 109 um, so the band's M2 and M4 and M6 over the macros carry all traffic from west to east.
+
+Each bank's logic takes a column of rows beside the macro's pin edge, and no pin edge faces another across one channel. Rows stop 2 um from the macros' sides (``TAP_HALO_X``), which keeps the access strip along the pins free of cells, end caps included, and 2.16 um below them. The plan's two arrangements were placed and routed from the same netlist:
+
+==========================  ====================================  ====================================
+Item                        Comb                                  Back to back
+==========================  ====================================  ====================================
+macros                      banks 0 to 5 from the west, all MY,   pairs 0-1, 2-3, 4-5, even bank R0,
+                            pins east                             odd bank MY, pins outward
+columns                     six of 20.54 to 20.59 um, one east    16.2 um at each core edge, two
+                            of each macro                         shared of 45.45 um
+row pieces in a column      16.47 um (18.58 um at the east edge)  14.15 to 14.20 um at the edges,
+                                                                  41.36 um shared
+==========================  ====================================  ====================================
+
+The comb is the derivative's floorplan (``SRAM_ARRANGEMENT`` comb in ``flow/wide.mk``). Both trial global routes after placement had no gcell over capacity, and the pins of every bank had hundreds of ps to the loop in both. Back to back placed with more slack (+31.3 ps against +20.6 ps) and fewer endpoints within 52.3 ps (20 against 166), but after the clock tree its global route left one gcell edge of M2 over capacity and the comb's none, and the comb routed with +48.6 ps against +28.7 ps (runs/derivative_wide.rst).
+
+In the comb's first placement the east-most bank's registers stood in bank 4's column, behind their own macro, and the bank at the west edge kept only 66% of its registers in its column. Each bank's registers (``g_bank[i].u_bank``, about 540 cells and 196 um2) therefore form a group in an inclusive region, a strip of 4.5 um (``SRAM_BANK_REGION``) beside the access strip over the macro's height. The placer keeps other cells out of a region, so a region over the whole column would have left the band 126% full. The bank's traffic to the loop then leaves the column at its foot beside the pins, where the global route after the tree found two gcell edges over capacity, and global placement keeps off a strip 5.4 um deep under each foot, from under the macro's corner to past the region, as it keeps off the base's channel mouths (soft blockage).
+
+The SRAMs are clocked from the root of the register tree (``SRAM_CLOCK_LEAD_SLOW`` 150 ps), and each SRAM's clock buffer stands in its bank's column 3 um from the pin edge, level with the clock pin 83.6 um above the macro's bottom (``SRAM_CLOCK_BUFFER`` beside), so that the climb to the pin is a tree wire and the buffer drives a 3 um stub. Aimed at the base's 100 ps at SS, the tap search hung four of the six SRAMs on branches of the longer tree, where their earliest input registers led them by 30 to 49 ps at FF. Hold is repaired to 10 ps from the first layout.
+
+Spare groups lie on the rows as they stand around the macros: the base's ten columns over two bands in the band under the SRAMs, and five groups down each bank column (``SPARE_COLUMN_PITCH`` 18 um, two across the east-most column, which is wider), 60 groups and 1,374 cells. No row point lies more than 13.1 um from a group, and none over the register block (the base's region, x 28 to 128 and y 8 to 52 um, which reaches into the lower part of three columns) more than 12.5 um, against 17 and 13 um, checked on the placed floorplan before the count was fixed.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: ../runs/cc_engine_wide_units.png
+   :width: 100%
+
+The picture is the derivative's final layout (run wide-7), drawn by ``make wide-unit-picture``. Figures are area-weighted centres and the span of the middle 80% of the cells, in um. The ACK pins run along the south edge from x 3 to about 165 um and the rate pins from there to the east corner, and the AXI4-Lite pins lie on the north edge around x 114 um.
+
+==========================  ======  ==================  ============  ===========  ===========  ====================================
+Unit                        Cells   Plan                Centre x, y   x span       y span       Against the plan
+==========================  ======  ==================  ============  ===========  ===========  ====================================
+cc_intake                   3,445   under the ACK pins  118, 25       52 to 194    3 to 85      under the ACK pins, from the middle
+                                                                                                eastwards
+cc_out_fifo                 2,718   under the rate      215, 30       201 to 224   6 to 64      as planned, and up the east column
+                                    pins
+cc_target                   10,478  loop area           57, 34        14 to 169    6 to 78      west band and the first two columns
+cc_update, fabric and host  6,022   loop area           152, 36       119 to 184   7 to 72      middle band and bank 3's column
+cc_datapath registers       4,961   loop area           126, 65       70 to 182    10 to 102    in the columns of banks 1 to 4
+cc_regs                     2,848   below the AXI       94, 26        36 to 124    10 to 53     as planned (slave at 108, 90)
+                                    slave
+cc_pacing                   1,486   not planned         217, 96       215 to 224   83 to 108    top of the east column
+banks 0 to 5                1,572   in their columns    26 to 209     in the       33 to 104    in their regions, 100% of their
+                            to                                        regions                   registers
+                            1,816
+==========================  ======  ==================  ============  ===========  ===========  ====================================
+
+``cc_intake`` lies under the ACK pins from the middle of the band eastwards rather than at the south-west, because ``cc_target``, the largest unit, fills the west end of the band and the first two columns. The loop units spread up the columns, which hold about 58% of cells against the band's 57%. ``cc_pacing`` sits at the top of the east column beside the output FIFO. The layout met its targets as placed, so no unit was given a region besides the banks.

@@ -105,7 +105,7 @@ The crossing paths kept the release 1.1 rule: 102 delay cells at the launching r
 Power and IR drop
 -----------------
 
-Each SRAM is charged 3.18 mW in the grade and 3 mW in the base. Both are measured on the same workload, the sign-off bench's workload test, which each level runs at its own periods.
+Each SRAM is charged 3.18 mW in the grade and 3 mW in the base, on top of the power of its Liberty view. Both are measured on the same workload, the sign-off bench's workload test, which each level runs at its own periods.
 
 ===========================  ==================  ======================  =============
 Figure                       base (signoff-9)    grade (fast-signoff-3)  change
@@ -121,7 +121,7 @@ energy of the workload       384.2 nJ            385.5 nJ                +0.3%
 static IR drop, worst rail   1.12% (7.84 mV)     1.19% (8.30 mV)         +0.07 points
 ===========================  ==================  ======================  =============
 
-The grade draws 6.4% more power for the same work in 5.7% less time, so the energy of the workload is within 0.3% of the base's. The SRAMs carry the 6% of the clock in their charge, the clock network 12% with its larger tree buffers, and leakage barely moves, since the 1,353 more SLVT cells are small. Both worst IR points lie at SRAMs (bank 3's second SRAM on VDD, 8.3 mV, and bank 0's first on VSS, 7.4 mV), and the grade's drop stays within the 2% limit with the SRAMs at 3.18 mW.
+The grade draws 6.4% more power for the same work in 5.7% less time, so the energy of the workload is within 0.3% of the base's. The SRAMs carry the 6% of the clock in their charge, the clock network 12% with its larger tree buffers, and leakage barely moves, since the 1,353 more SLVT cells are small. Both worst IR points lie at SRAMs (bank 3's second SRAM on VDD, 8.3 mV, and bank 0's first on VSS, 7.4 mV), and the grade's drop stays within the 2% limit with each SRAM charged 3.18 mW on top of its view's power.
 
 Not run
 -------
