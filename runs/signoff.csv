@@ -74,3 +74,18 @@ cc_engine_rehearsal,setup_slack_ns,0.036656
 cc_engine_rehearsal,synth_cells,44680
 cc_engine_rehearsal,timed_endpoints,49768
 cc_engine_rehearsal,wire_length_um,357994
+cc_engine_wide,bench_acks_per_cycle,1
+cc_engine_wide,bench_cycles,3768
+cc_engine_wide,bench_latency_cycles,19
+cc_engine_wide,cell_area_um2,8125.33
+cc_engine_wide,core_area_um2,24397.7
+cc_engine_wide,die_area_um2,25992
+cc_engine_wide,excepted_endpoints,0
+cc_engine_wide,exceptions,2
+cc_engine_wide,hold_slack_ns,0.006519
+cc_engine_wide,period_ns,0.941176
+cc_engine_wide,power_mw,77.2384
+cc_engine_wide,setup_slack_ns,0.054542
+cc_engine_wide,synth_cells,43237
+cc_engine_wide,timed_endpoints,46854
+cc_engine_wide,wire_length_um,392587
