@@ -105,3 +105,36 @@ release-1.3-fast,release 1.3 from a clean clone: make signoff (PASS; lock 3/3; f
 release-1.3-7bank,release 1.3 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-3) and --release (PASS; lock not applicable),+43.1,0,+7.0,0,0,8469.2,50.1,2026-12-21,f3ad68c
 ci-13,CI dry run (make ci with the derivative) in a clean clone with an empty home beside three sign-off runs of the release build (rc 0 in 2889 s),,,,,,,,2026-12-21,c08acc9
 ci-13b,CI dry run (make ci with the derivative) in a clean clone with an empty home alone on the machine (rc 0 in 1841 s),,,,,,,,2026-12-21,c08acc9
+wide-synth-1,synthesis of the wide derivative (43243 cells with six fakeram_256x128; 43237 as sign-off counts),+1,,,,,14917.2,,2026-12-21,660c26f
+wide-function-1,wide derivative's function checks (lock design bench coverage mutants PASS; 99.7% lines and branches; mutants 28/30 and 19/20),,,,,,,,2026-12-21,660c26f
+wide-kit-model-1,bench on the kit's fakeram_256x128 model (ORs writes): workload spacing arithmetic fail on update mismatches; target passes,,,,,,,,2026-12-21,660c26f
+wide-kit-model-2,wide-kit-model given the project's model: the three runs pass and the target fails as it must,,,,,,,,2026-12-21,660c26f
+wide-comb-1,comb placement and trial global route (endpoints within 52.3 ps: 42 86 11 27; bank 5's registers 1.3% in its column),+20.6,0,,0,,,,2026-12-21,660c26f
+wide-back-to-back-1,back to back placement and trial global route (endpoints within 52.3 ps: 8 9 3 0; banks 0 and 5 at 40.1% and 56.7% in their columns),+31.3,0,,0,,,,2026-12-21,660c26f
+wide-cts-1,first trees of both arrangements: SRAM taps on branches; least SRAM lead at FF 41.7 ps comb and 29.8 ps back to back (clock report FAIL),+6.3,0,,,,,,2026-12-21,660c26f
+wide-cts-2,trees of both with every SRAM on the root: least SRAM lead at FF 87.8 ps comb and 88.6 ps back to back; no hold buffer on SRAM inputs,+23.5,0,+10.0,,,,,2026-12-21,1e25927
+wide-route-1,comb laid out to its ECO (route after the tree without overflow),+48.6,0,+10.1,0,0,7998.5,50.1,2026-12-21,1e25927
+wide-back-to-back-route-1,back to back laid out to its ECO (one M2 gcell edge over capacity after the tree),+28.7,0,+10.1,1,0,8039.6,50.3,2026-12-21,1e25927
+wide-signoff-1,sign-off of wide-route-1's comb: 27 passed; frozen (start DEF holds fakeram_256x64) clocks (lockup latch slew 62.1 ps at TT) and record failed,+56.9,0,+7.6,,,7998.5,,2026-12-21,1e25927
+wide-comb-2,whole bank columns as regions: global placement stopped (band 126% full),,,,,,,,2026-12-21,8b1d2f1
+wide-comb-3,bank regions of 4.5 um: every bank in its column; two M2 edges over capacity at bank 2's column foot after the tree,+29.2,0,+10.0,2,0,8108.0,50.8,2026-12-21,e42e177
+wide-comb-4,soft blockage under each column foot: route after the tree without overflow,+47.9,0,+10.0,0,0,8125.3,50.9,2026-12-21,ffe966d
+wide-5,lockup latches at their launching flops: one M2 edge over capacity in the band after the tree,+31.2,0,+10.0,1,0,8131.0,50.9,2026-12-21,542ba19
+wide-6,trial in a clone (not kept): band placement density capped at 55%; detailed placement 34753 sites short,,,,,,,,2026-12-21,542ba19
+wide-7,final wide layout (wide-comb-4's settings; DEF bc21f6bf),+47.9,0,+10.0,0,0,8125.3,50.9,2026-12-21,383f6a2
+wide-signoff-2,sign-off of wide-7 with --record: SIGNOFF PASS 29 checks; 77.24 mW; IR 1.01%; frozen 5/5; own checks PASS (wide-final-checks-1),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-21,383f6a2
+views-14-wide,hand-off views of wide-7 (403 pins; LEF 228 x 114; 16 chains flushed),,,,,,,,2026-12-21,c734b45
+hold-classes-7bank-1,hold buffers of 7bank-3 by path: 1117 stock / 1319 all (input ports 822/909),,,,,,,,2026-12-21,d019308
+hold-classes-fast-1,hold buffers of fast-3 by path: 602 stock / 866 all (input ports 432/532),,,,,,,,2026-12-21,d019308
+e2-trial-1,7bank-3 again in a clone with every SRAM clocked from the root: 773 hold buffers after the tree; slack check +26.5/+7.7 ps,+20.1,0,+9.9,0,,8426.4,49.8,2026-12-21,20f8157
+7bank-4,seven-bank derivative laid out again with every SRAM on the root of the tree (DEF a30a3779),+20.1,0,+9.9,0,0,8426.4,49.8,2026-12-21,1e25927
+7bank-signoff-3,sign-off of 7bank-4: SIGNOFF PASS 29 checks; own checks PASS,+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-21,1e25927
+7bank-signoff-4,sign-off of 7bank-4 with --record (SIGNOFF PASS 28),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-21,cc7b62e
+hold-classes-7bank-2,hold buffers of 7bank-4 by path: 798 stock / 1015 all (input ports 599/692),,,,,,,,2026-12-21,cc7b62e
+bytecheck-7bank-lead100,7bank rebuilt with the shared scripts of release 1.4 and with SRAM_CLOCK_LEAD_SLOW=100: final DEF byte for byte release 1.3's (84236505),,,,,,,,2026-12-21,cc7b62e
+bytecheck-base,base rebuilt with the shared scripts of release 1.4: final DEF byte for byte release 1.3's (0b3ef5a8),,,,,,,,2026-12-21,cc7b62e
+congestion-7bank-e5,seven-bank usage map with the shared SRAM geometry: mouth table and picture byte for byte as recorded,,,,,,,,2026-12-21,d62a8b1
+rehearsal-equiv-tie-1,rehearsal equivalence with axi_clk tied to clk on both sides: EQUIVALENT in 20 s (registers not paired one to one),,,,,,,,2026-12-21,7e72681
+rehearsal-equiv-tie-bad-1,tied check on rehearsal_equiv_ao22_swapped: NOT EQUIVALENT at axi_rdata[0] (rerun as -bad-1b),,,,,,,,2026-12-21,7e72681
+rehearsal-equiv-tie-bad-2,tied check on rehearsal_equiv_read_data_swapped: NOT EQUIVALENT at axi_rdata[0],,,,,,,,2026-12-21,7e72681
+rehearsal-equiv-tie-bad-3,tied check on rehearsal_equiv_error_inverted: NOT EQUIVALENT at axi_rresp[1],,,,,,,,2026-12-21,7e72681
