@@ -67,6 +67,9 @@ Check                             What it does
 ``scripts/check_vt``              SLVT share against 28% of cells, LVT and SLVT only
 ``make check-spares``             spare-cell groups: each group's composition, the distance from every point of the rows to the nearest group centre, in the dense region too, and the count, area, share and use of the spare cells
 ``make views``, chain order       traces every chain on the final database and compares the order file with the chains of the netlist view, which the scan shift then flushes
+``make hold-classes``             classes every hold buffer of a final layout by the worst hold path through it (scan shift, SRAM input, input port, crossing, other register paths) and counts them by stage and threshold voltage
+``make wide-bank-columns``        rows of each bank's column, the bank's placed registers in its own column and elsewhere, and each column's density
+``scripts/slot_def``              the slot of a placed layout for a level with other memories: its DEF without the SRAMs, their connections, power nets and blockages
 ================================  ================================================================================================
 
 Each of these is seen to fail on a bad input kept in ``tests/cases``. For the scan chain order, ``flow/scan_chains.tcl`` fails on ``scan_chains_broken.def``, where the third flop of chain 1 takes its scan input from the tie-low net, with three findings (that flop's input, the chain's end and one flop on no chain). The comparison of a chain order with the netlist fails on two order files written for the small netlist ``scan_shift_gated.v``, whose chain 7 sits behind a clock gate with its test enable tied low and so also fails the shift itself. In ``scan_chains_misordered.txt`` the two flops of chain 3 are swapped. In ``scan_chains_latch_polarity.txt`` the first flop of chain 5 is listed at the wrong polarity and the lockup latch of chain 15 ahead of the chain's first flop::
@@ -128,6 +131,12 @@ Where the settings name ``SRAM_ARRANGEMENT``, as the seven-bank derivative's do,
     ...
 
 Both cases also fail on utilization, ports and scan chains, since they hold no design. Neither is run by ``make`` or CI.
+
+Where the settings give one SRAM a bank, as the wide derivative's do, the check holds the six SRAMs upright on the row and M4 grid, no pin edge facing another across one channel, every bank column at least 16 um wide with its access strip free of rows or blocked, and the arrangement that the settings name. The SRAM boxes, pin edges, channels, mouths and column feet come from one module, ``scripts/sram_floorplan.py``, which reads the DEF and the LEF and which the usage map and the column report use too (the seven-bank usage table came out byte for byte as recorded, run congestion-7bank-e5). ``check_floorplan_wide_facing.def`` turns bank 2 so that its pins face bank 1's across 10 um, gives bank 3 a 12 um column, leaves rows in one access strip, turns one SRAM S and puts a fakeram_256x64 off the row grid, and fails 30 of 42 checks with ``flow/wide.mk``. The column report fails on ``bank_columns_unparsed_row.def``, the same with one ROW line cut short, and on a bank with no column. The chain trace of the floorplan check follows buffers, delay cells, inverters and clock inverters from each scan input.
+
+The hold classes stop on a hold buffer with no timed path through it or on a path that fits no class. ``tests/cases/hold_classes_output_port.tcl`` makes one hold buffer of the speed grade's final layout drive the port ``rate_valid`` alone, and the script fails on it with ``FLW-0996 hold path ends at the port rate_valid`` (a missing database fails with ``FLW-0993``). The clock report counts the hold buffers in front of each SRAM's inputs beside its lead. Six buffers put into a copy of the base's final DEF were counted as built (run hold-case-1).
+
+``scripts/slot_def`` fails on a DEF without SRAMs, such as its own output, and on an unparsed component. The wide derivative's frozen table starts from its output on the base's final layout.
 
 The clock report's phase window fails on the base layout of release 1.0, rebuilt from its commit, under the constraints of release 1.1: ``FAIL: ff: axi_clk lag of 22.2 ps (clk to axi_clk paths), setup slack 353.0 ps, against 30 ps`` and ``FAIL: ff: axi_clk lead of 12.9 ps (axi_clk to clk paths), setup slack 256.2 ps, against 30 ps``.
 

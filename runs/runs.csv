@@ -138,3 +138,5 @@ rehearsal-equiv-tie-1,rehearsal equivalence with axi_clk tied to clk on both sid
 rehearsal-equiv-tie-bad-1,tied check on rehearsal_equiv_ao22_swapped: NOT EQUIVALENT at axi_rdata[0] (rerun as -bad-1b),,,,,,,,2026-12-21,7e72681
 rehearsal-equiv-tie-bad-2,tied check on rehearsal_equiv_read_data_swapped: NOT EQUIVALENT at axi_rdata[0],,,,,,,,2026-12-21,7e72681
 rehearsal-equiv-tie-bad-3,tied check on rehearsal_equiv_error_inverted: NOT EQUIVALENT at axi_rresp[1],,,,,,,,2026-12-21,7e72681
+bytecheck-fast,speed grade rebuilt with the shared scripts of release 1.4: final DEF byte for byte release 1.3's (6c72a0d0),,,,,,,,2026-12-21,cc7b62e
+bytecheck-drop,final RTL drop rebuilt with the shared scripts of release 1.4: final DEF byte for byte release 1.3's (9f72f7b0),,,,,,,,2026-12-21,cc7b62e
