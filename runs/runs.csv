@@ -140,3 +140,4 @@ rehearsal-equiv-tie-bad-2,tied check on rehearsal_equiv_read_data_swapped: NOT E
 rehearsal-equiv-tie-bad-3,tied check on rehearsal_equiv_error_inverted: NOT EQUIVALENT at axi_rresp[1],,,,,,,,2026-12-21,7e72681
 bytecheck-fast,speed grade rebuilt with the shared scripts of release 1.4: final DEF byte for byte release 1.3's (6c72a0d0),,,,,,,,2026-12-21,cc7b62e
 bytecheck-drop,final RTL drop rebuilt with the shared scripts of release 1.4: final DEF byte for byte release 1.3's (9f72f7b0),,,,,,,,2026-12-21,cc7b62e
+pins-14,DIEAREA and PINS sections of final DEFs compared by digest: 7bank-4 equals release 1.3's 7bank-3; wide-7 equals the base's final layout; wide-7's M9 stripes equal the base's,,,,,,,,2026-12-21,e30126b
