@@ -1,10 +1,30 @@
 Hand-off views
 ==============
 
-The hand-off views of a level are written by ``make views`` from its final database, and the layout is not rebuilt for them. The views of release 1.2 are those of run views-12, which wrote all three levels in the release build, and release 1.3 adds the derivative's of run views-13. Runs views-4 (base), views-5 (drop) and views-6 (speed grade) wrote them earlier from the same three layouts, and runs views-1 to views-3, below, from layouts of release 1.0 and before.
+The hand-off views of a level are written by ``make views`` from its final database, and the layout is not rebuilt for them. The views of release 1.2 are those of run views-12, which wrote all three levels in the release build, release 1.3 adds the seven-bank derivative's of run views-13, and release 1.4 the wide derivative's of run views-14-wide and the seven-bank derivative's of its new layout, run views-14-7bank. Runs views-4 (base), views-5 (drop) and views-6 (speed grade) wrote them earlier from the same three layouts, and runs views-1 to views-3, below, from layouts of release 1.0 and before.
 
-Seven-bank derivative (run views-13)
-------------------------------------
+Release 1.4 (runs views-14-wide and views-14-7bank)
+----------------------------------------------------
+
+``make views-wide`` wrote the wide derivative's views from the final database of run wide-7 in the working build, and ``make views-7bank`` wrote the seven-bank derivative's again from the final database of run 7bank-4, which replaces release 1.3's layout. Both passed:
+
+==========================================  =========================  =========================
+Figure                                      wide (views-14-wide)       seven banks (views-14-7bank)
+==========================================  =========================  =========================
+signal pins in every view, as the netlist   403                        403
+netlist view                                48,876 cells               50,594 cells
+LEF                                         228.000 x 114.000 um       240.192 x 120.096 um
+scan chains                                 16 of 713 or 714 flops,    16 of 746 or 747 flops,
+                                            one lockup latch           one lockup latch
+chains flushed by the shift simulation      16 (20 s)                  16 (75 s)
+crossing hold at FF, clk to axi_clk         +10.6 ps                   +28.7 ps
+crossing hold at FF, axi_clk to clk         +26.5 ps                   +10.9 ps
+==========================================  =========================  =========================
+
+Each Liberty view was written in a session of its own corner, from the base's SDC files, which both derivatives share. The views of the base, the drop and the grade are those of release 1.2 (run views-12), whose layouts release 1.4 rebuilt byte for byte (``runs/release_1_4.rst``). As before, the Liberty views were read back for their pins only.
+
+Seven-bank derivative of release 1.3 (run views-13)
+---------------------------------------------------
 
 ``make views-7bank`` wrote the derivative's views from the final database of run 7bank-3 in the working build at commit 90c2230, a layout that the release 1.3 build rebuilt byte for byte, and passed. Every view holds 403 signal pins, as the netlist, the LEF is 240.192 by 120.096 um with supply pins VDD and VSS, the chain order file lists 16 chains of 746 or 747 flops (11,946 in all) and one lockup latch, and the shift simulation of the netlist view flushed all 16 chains in 23 s. Its Liberty sessions, one corner a session, gave the crossing slacks that the integration notes list under Clocks, with ``axi_clk`` to ``clk`` hold +14.1 ps and ``clk`` to ``axi_clk`` hold +27.3 ps at FF. The views of the base, the drop and the grade are those of release 1.2 (run views-12), whose layouts release 1.3 rebuilt byte for byte. As before, the Liberty views were read back for their pins only.
 
