@@ -58,7 +58,7 @@ Each record check passed 17 of 17 items. The frozen items of the drop and the gr
 Release bars
 ------------
 
-``signoff run --release`` ran in the same clone on the wide derivative, whose inputs are new, and on the seven-bank derivative, whose layout changed, each with its own output folder and 4 parallel checks, beside ``make signoff``: the seven-bank derivative's from 23:33 to 00:52 and the wide derivative's from 00:01 to 01:06. The base's, the drop's and the grade's build inputs changed in content (the shared scripts above) while their layouts rebuilt byte for byte, and their release runs were started at 01:10, beside the last sign-off of ``make signoff``.
+``signoff run --release`` ran in the same clone on all five levels, each with its own output folder and 4 parallel checks, beside ``make signoff``: the seven-bank derivative's from 23:33 to 00:52 and the wide derivative's from 00:01 to 01:06. The base's, the drop's and the grade's build inputs changed in content (the shared scripts above) while their layouts rebuilt byte for byte, so their release runs ran too, from 01:12 to 02:07 (base and grade) and to 02:14 (drop), beside the last sign-off of ``make signoff`` and a CI run.
 
 ::
 
@@ -66,6 +66,12 @@ Release bars
                PASS  lock 3 of 3; PASS  record 17 of 17
   wide:        SIGNOFF PASS cc_engine_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
                PASS  lock 3 of 3; PASS  frozen 5 of 5; PASS  record 17 of 17
+  base:        SIGNOFF PASS cc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+               PASS  lock 3 of 3; PASS  record 17 of 17
+  drop:        SIGNOFF PASS cc_engine_drop: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               PASS  lock 2 of 2; PASS  frozen 4 of 4; PASS  record 17 of 17
+  grade:       SIGNOFF PASS cc_engine_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+               PASS  lock 3 of 3; PASS  frozen 4 of 4; PASS  record 17 of 17
   (report.json of each: verdict PASS, release true, nothing left out)
 
 Their figures are those of the runs that made the layouts (``runs/signoff_excerpts/release-1.4-release_bars.txt``):

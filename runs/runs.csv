@@ -142,8 +142,8 @@ bytecheck-fast,speed grade rebuilt with the shared scripts of release 1.4: final
 bytecheck-drop,final RTL drop rebuilt with the shared scripts of release 1.4: final DEF byte for byte release 1.3's (9f72f7b0),,,,,,,,2026-12-21,cc7b62e
 pins-14,DIEAREA and PINS sections of final DEFs compared by digest: 7bank-4 equals release 1.3's 7bank-3; wide-7 equals the base's final layout; wide-7's M9 stripes equal the base's,,,,,,,,2026-12-21,e30126b
 ci-14,CI dry run (make ci with both derivatives) in a clean clone with an empty home beside the release 1.4 build (rc 0 in 3671 s; load 25 to 32 on 15 cores),,,,,,,,2026-12-22,c734b45
-release-1.4-base,release 1.4 from a clean clone where the lock check applies: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte spares-1),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-22,c734b45
-release-1.4-drop,release 1.4 from a clean clone: make signoff (PASS; lock 2/2; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-22,c734b45
-release-1.4-fast,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-22,c734b45
+release-1.4-base,release 1.4 from a clean clone where the lock check applies: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte spares-1) and --release (PASS; lock 3/3),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-22,c734b45
+release-1.4-drop,release 1.4 from a clean clone: make signoff (PASS; lock 2/2; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1) and --release (PASS; lock 2/2),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-22,c734b45
+release-1.4-fast,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS; lock 3/3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-22,c734b45
 release-1.4-7bank,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-4) and --release (PASS; lock 3/3),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-22,c734b45
 release-1.4-wide,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; frozen 5/5; record 17/17; own checks PASS; DEF byte for byte wide-7) and --release (PASS; lock 3/3; frozen 5/5),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-22,c734b45
