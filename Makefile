@@ -469,8 +469,8 @@ revision-signoff: $(ECO_RESULTS)/6_final.gds $(SIGNOFF_START)
 		exit $$status
 
 # The wide derivative's frozen table starts from the base's slot: the base's
-# final DEF without its cells, nets and blockages, because the derivative's
-# views hold no fakeram_256x64 to read the whole layout with.
+# final DEF without its SRAMs and their connections, power nets and
+# blockages, because the derivative's views hold no fakeram_256x64.
 BASE_SLOT_DEF = build/wide/slot/base_slot.def
 $(BASE_SLOT_DEF): $(FLOW_DIR)/results/asap7/$(TOP)/eco/6_final.def scripts/slot_def
 	mkdir -p $(@D)
