@@ -59,7 +59,7 @@ foreach edge $pin_edges {
   utl::info FLW 916 [format "pin edge at x %.3f facing %s" $x $side]
 }
 
-# bank regions
+# bank regions and column feet
 # A bank's registers must stand in its own column beside its pins
 # (SRAM_BANK_REGION um wide), since in the comb the placer drew the
 # east-most bank's registers into its neighbour's column, behind its own
@@ -67,17 +67,25 @@ foreach edge $pin_edges {
 # each is a strip along the access strip, as wide as the bank's 200 um2 of
 # registers need at the placer's density, and the rest of the column stays
 # free for the loop.
+# A bank's traffic to the loop leaves its column at the foot beside the
+# pins, where the trial with the bank regions left two gcell edges over
+# capacity after the tree (run wide-comb-3). As at the base's channel mouths,
+# global placement keeps off a strip 5.4 um deep under each foot, from under
+# the macro's corner to past the bank's region.
 if {[info exists ::env(SRAM_BANK_REGION)]} {
   set halo $::env(TAP_HALO_X)
   set strip $::env(SRAM_BANK_REGION)
+  set reach [expr {$halo + $strip + 2.16}]
   foreach bank $bank_order edge $pin_edges {
     lassign $edge x side
     if {$side eq "east"} {
       set left [expr {$x + $halo}]
       set right [expr {$left + $strip}]
+      set foot [list [expr {$x - 2.16}] [expr {$x + $reach}]]
     } else {
       set right [expr {$x - $halo}]
       set left [expr {$right - $strip}]
+      set foot [list [expr {$x - $reach}] [expr {$x + 2.16}]]
     }
     set name [string map {\\ {} [ {} ] {} . _} $bank]
     set region [odb::dbRegion_create $block ${name}_column]
@@ -92,24 +100,10 @@ if {[info exists ::env(SRAM_BANK_REGION)]} {
     }
     if {!$members} { utl::error FLW 917 "bank $bank has no cells for its region" }
     utl::info FLW 918 [format "%s: %d cells in x %.3f to %.3f" [$region getName] $members $left $right]
-  }
-}
-
-# column feet
-# A bank's traffic to the loop leaves its column at the foot beside the
-# pins, where the trial with the bank regions left two gcell edges over
-# capacity after the tree (run wide-comb-3). As at the base's channel mouths,
-# global placement keeps off a strip 5.4 um deep under each foot, from under
-# the macro's corner to past the bank's region.
-if {[info exists ::env(SRAM_BANK_REGION)]} {
-  set reach [expr {$halo + $strip + 2.16}]
-  foreach edge $pin_edges {
-    lassign $edge x side
-    if {$side eq "east"} { set left [expr {$x - 2.16}]; set right [expr {$x + $reach}] } \
-    else { set left [expr {$x - $reach}]; set right [expr {$x + 2.16}] }
-    set foot [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($bottom - 5.4) * $dbu)}] \
+    lassign $foot left right
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($bottom - 5.4) * $dbu)}] \
       [expr {round($right * $dbu)}] [expr {round($bottom * $dbu)}]]
-    $foot setSoft
+    $blockage setSoft
   }
 }
 

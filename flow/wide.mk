@@ -5,9 +5,10 @@
 include flow/config.mk
 
 # The derivative's layout is a variant of its own beside the base's in the
-# same work folder, and its ECO stage runs as wide_eco. A trial of the other
-# SRAM arrangement runs as wide_comb or wide_back_to_back (WIDE_SUFFIX, which
-# the project's Makefile sets).
+# same work folder, and its ECO stage runs as wide_eco. A trial of the
+# arrangement that this file does not name runs in a variant named after it,
+# wide_back_to_back while this file names the comb (WIDE_SUFFIX, which the
+# project's Makefile sets).
 export FLOW_VARIANT = wide$(WIDE_SUFFIX)
 
 # synthesis

@@ -110,11 +110,21 @@ def pin_side(lef_dir, master, width):
     return sides.pop()
 
 
-def sections(text, name):
-    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+def section(text, name):
+    """A DEF section as its match (group 1 the count, group 2 the body) and its
+    statements, each the text from its '-' through its ';' and line break,
+    which together make up the body."""
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.S | re.M)
     if not match:
         raise SystemExit(f"{program()}: the DEF has no {name} section")
-    return [item.strip() for item in match.group(1).split(";") if item.strip().startswith("-")]
+    statements = re.findall(r"\s*-[^;]*;[ \t]*\n?", match.group(2))
+    if "".join(statements) != match.group(2):
+        raise SystemExit(f"{program()}: unparsed text in the DEF's {name} section")
+    return match, statements
+
+
+def sections(text, name):
+    return [item.strip()[:-1].strip() for item in section(text, name)[1]]
 
 
 def unescape(name):
