@@ -7,6 +7,8 @@ DROP_STAMPS = build/drop/stamps
 REHEARSAL_SOURCES = build/rehearsal/src
 REHEARSAL_STAMPS = build/rehearsal/stamps
 FAST_STAMPS = build/fast/stamps
+DROP_FAST_DIR = build/drop_fast
+DROP_FAST_STAMPS = build/drop_fast/stamps
 BANK7_SOURCES = build/7bank/src
 BANK7_STAMPS = build/7bank/stamps
 WIDE_SOURCES = build/wide/src
@@ -26,7 +28,10 @@ SRAMS_PER_BANK = 2
 # the prefix 7bank-, in an outline of its own. The wide derivative builds
 # from build/wide/src, the base sources with the patches of eco/wide applied
 # by wide-sources, through the targets with the prefix wide-, in the base's
-# slot with one fakeram_256x128 a bank.
+# slot with one fakeram_256x128 a bank. The drop's speed grade at 1.125 GHz
+# builds the drop's patched copy with the grade's constraints, from a design
+# file that scripts/drop_fast_design makes of the drop's and the grade's,
+# through the targets with the prefix drop-fast-.
 REVISION ?= base
 ifeq ($(REVISION),base)
 DESIGN_JSON = design.json
@@ -46,7 +51,7 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_DIR = build/signoff
 PICTURES = runs/$(TOP)
 EARLY_INPUTS = $(filter-out signoff/$(TOP)_drop.toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES) \
-	$(WIDE_SIGNOFF_FILES),$(wildcard signoff/*))
+	$(WIDE_SIGNOFF_FILES) $(DROP_FAST_SIGNOFF_FILES),$(wildcard signoff/*))
 else ifeq ($(REVISION),drop)
 DESIGN_JSON = $(DROP_SOURCES)/design.json
 FLOW_CONFIG = flow/drop.mk
@@ -65,7 +70,7 @@ SIGNOFF_CONFIG = signoff/$(TOP)_drop.toml
 SIGNOFF_DIR = build/drop/signoff
 PICTURES = runs/$(TOP)_drop
 EARLY_INPUTS = $(filter-out signoff/$(TOP).toml signoff/$(TOP)_rehearsal.toml $(FAST_SIGNOFF_FILES) $(BANK7_SIGNOFF_FILES) \
-	$(WIDE_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
+	$(WIDE_SIGNOFF_FILES) $(DROP_FAST_SIGNOFF_FILES),$(wildcard signoff/*)) $(DESIGN_JSON)
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-sources writes it))
 else ifeq ($(REVISION),fast)
 DESIGN_JSON = design_fast.json
@@ -85,6 +90,25 @@ SIGNOFF_CONFIG = signoff/$(TOP)_fast.toml
 SIGNOFF_DIR = build/fast/signoff
 PICTURES = runs/$(TOP)_fast
 EARLY_INPUTS = $(FAST_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
+else ifeq ($(REVISION),drop_fast)
+DESIGN_JSON = $(DROP_FAST_DIR)/design.json
+FLOW_CONFIG = flow/drop_fast.mk
+FLOW_SETTINGS = flow/config.mk flow/drop.mk flow/drop_fast.mk
+CONSTRAINTS = constraints/fast
+VARIANT = drop_fast
+ECO_VARIANT = drop_fast_eco
+UTILIZATION = 53
+STAMPS = $(DROP_FAST_STAMPS)
+SYNTH_DIR = build/drop_fast/synth
+EQUIV_DIR = build/drop_fast/equivalence
+FLOW_LOGS = build/drop_fast/logs
+CHECKS_DIR = build/drop_fast/checks
+VIEWS_DIR = build/views/drop_fast
+SIGNOFF_CONFIG = signoff/$(TOP)_drop_fast.toml
+SIGNOFF_DIR = build/drop_fast/signoff
+PICTURES = runs/$(TOP)_drop_fast
+EARLY_INPUTS = $(DROP_FAST_SIGNOFF_FILES) $(wildcard signoff/pending) $(DESIGN_JSON)
+$(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make drop-fast-sources writes it))
 else ifeq ($(REVISION),7bank)
 # flow/7bank.mk names the SRAM arrangement that the derivative is built with,
 # bank 6's pair on the east edge (east) or its mirror image (west). Make
@@ -167,11 +191,13 @@ SIGNOFF_DIR = build/rehearsal/signoff
 EQUIV_DIR = build/rehearsal/equivalence
 $(if $(wildcard $(DESIGN_JSON)),,$(error $(DESIGN_JSON) is missing: make rehearsal-sources writes it))
 else
-$(error REVISION is base, drop, fast, 7bank, wide or rehearsal, not $(REVISION))
+$(error REVISION is base, drop, fast, drop_fast, 7bank, wide or rehearsal, not $(REVISION))
 endif
 
 # the grade's sign-off files, which the revisions' early checks leave out
 FAST_SIGNOFF_FILES = signoff/$(TOP)_fast.toml signoff/$(TOP)_fast.limits.toml
+# the drop's grade's
+DROP_FAST_SIGNOFF_FILES = signoff/$(TOP)_drop_fast.toml signoff/$(TOP)_drop_fast.limits.toml
 # the derivative's, which the others' early checks leave out
 BANK7_SIGNOFF_FILES = signoff/$(TOP)_7bank.toml signoff/$(TOP)_7bank.limits.toml
 WIDE_SIGNOFF_FILES = signoff/$(TOP)_wide.toml signoff/$(TOP)_wide.limits.toml
@@ -220,25 +246,56 @@ ECO_SPEF ?= $(RESULTS)/6_final.spef
 .DELETE_ON_ERROR:
 all: check-floorplan equiv early check-vt
 
-# continuous integration: for each revision and the derivative the function
-# checks, then the flow through placement
-ci: tools-present function synth floorplan place equiv early check-floorplan check-vt \
-	drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan \
-	fast-place fast-equiv fast-early fast-check-vt fast-check-floorplan \
-	7bank-function 7bank-place 7bank-equiv 7bank-early 7bank-check-vt 7bank-check-floorplan \
-	wide-function wide-kit-model wide-place wide-equiv wide-early wide-check-vt wide-check-floorplan
+# continuous integration: for each level its function checks, then the flow
+# through placement, equivalence and the early checks. Each level is a lane
+# whose steps run one after another; CI_PARALLEL lanes run side by side, each
+# step with its pinned threads (8 in the flow, the function checks and
+# equivalence), the longest lanes first. The patched sources are made once
+# before the lanes start. A lane's log goes to build/ci/LEVEL.log and is
+# printed when all lanes have ended; every lane runs (-k), and any failure
+# fails the target. The grade's RTL is the base's and the drop's grade's the
+# drop's, so their function checks are those levels' own; the drop's grade
+# runs its lock and design checks, since its design file is its own.
+CI_PARALLEL ?= 2
+CI_LANES = wide drop base 7bank drop_fast fast
+CI_STEPS_base = function synth floorplan place equiv early check-floorplan check-vt
+CI_STEPS_drop = drop-function drop-place drop-equiv drop-early drop-check-vt drop-check-floorplan
+CI_STEPS_fast = fast-place fast-equiv fast-early fast-check-vt fast-check-floorplan
+CI_STEPS_drop_fast = drop-fast-function drop-fast-place drop-fast-equiv drop-fast-early drop-fast-check-vt \
+	drop-fast-check-floorplan
+CI_VARS_drop_fast = FUNCTION_CHECKS=lock,design
+CI_STEPS_7bank = 7bank-function 7bank-place 7bank-equiv 7bank-early 7bank-check-vt 7bank-check-floorplan
+CI_STEPS_wide = wide-function wide-kit-model wide-place wide-equiv wide-early wide-check-vt wide-check-floorplan
+.PHONY: ci-sources $(addprefix ci-,$(CI_LANES))
+ci: tools-present
+	@rm -rf build/ci && mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-sources
+	@$(MAKE) --no-print-directory -k -j$(CI_PARALLEL) $(addprefix ci-,$(CI_LANES)); status=$$?; \
+		for lane in $(CI_LANES); do echo "==== ci lane $$lane"; cat build/ci/$$lane.log; done; \
+		cat build/ci/lanes.txt; exit $$status
+ci-sources: drop-sources drop-fast-sources 7bank-sources wide-sources
+$(addprefix ci-,$(CI_LANES)): ci-%:
+	@start=$$(date +%s); \
+		$(MAKE) --no-print-directory -j1 $(CI_STEPS_$*) $(CI_VARS_$*) > build/ci/$*.log 2>&1; status=$$?; \
+		line="ci lane $*: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(($$(date +%s) - start)) s"; \
+		echo "$$line"; echo "$$line" >> build/ci/lanes.txt; exit $$status
 
 # A stage runs again when the content of its inputs changes: each stamp holds
 # a digest of its inputs and is rewritten only when that digest differs. A
-# stage whose input is another's stamp takes that stage as order-only.
+# stage whose input is another's stamp takes that stage as order-only. The
+# working files carry the make process's number, since the CI lanes of the
+# drop and its grade digest the drop's sources at the same time, and the
+# stamp is replaced in one move.
+MAKE_PID := $(shell echo $$PPID)
 define digest
-$(file >$@.text,$(1))
-@{ sha256sum $(filter-out FORCE,$^) | sed 's/ .*//'; cat $@.text; } | sha256sum > $@.new
-@rm -f $@.text
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(file >$@.text.$(MAKE_PID),$(1))
+@{ sha256sum $(filter-out FORCE,$^) | sed 's/ .*//'; cat $@.text.$(MAKE_PID); } | sha256sum > $@.new.$(MAKE_PID)
+@rm -f $@.text.$(MAKE_PID)
+@if cmp -s $@.new.$(MAKE_PID) $@; then rm $@.new.$(MAKE_PID); else mv $@.new.$(MAKE_PID) $@; fi
 endef
 SYNTH_STAMP ?= $(STAMPS)/synth.sha
-$(shell mkdir -p $(STAMPS) $(dir $(SYNTH_STAMP)) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS) $(BANK7_STAMPS) $(WIDE_STAMPS))
+$(shell mkdir -p $(STAMPS) $(dir $(SYNTH_STAMP)) $(DROP_STAMPS) $(REHEARSAL_STAMPS) $(FAST_STAMPS) $(DROP_FAST_STAMPS) \
+	$(BANK7_STAMPS) $(WIDE_STAMPS))
 
 $(SYNTH_STAMP): $(RTL) tools/synth.tcl $(FLOW_SDC_FILE) $(FLOW_SETTINGS) FORCE
 	$(call digest,$(SYNTH) $(TOP) $(PARAMETERS))
@@ -316,6 +373,26 @@ FAST_TARGETS = $(filter-out function,$(DROP_TARGETS)) unit-picture path-classes 
 .PHONY: $(addprefix fast-,$(FAST_TARGETS))
 $(addprefix fast-,$(FAST_TARGETS)): fast-%:
 	@$(MAKE) --no-print-directory REVISION=fast $*
+
+# speed grade of the final RTL drop at 1.125 GHz
+# The level's sources are the drop's patched copy, and its design file is the
+# drop's with the grade's clocks and constraints, written by
+# scripts/drop_fast_design from the two files that define them. Its targets
+# are the base's with the prefix drop-fast-, with the grade's constraints and
+# the level's settings and folders.
+DROP_FAST_TARGETS = $(DROP_TARGETS) unit-picture path-classes hold-classes
+.PHONY: drop-fast-sources $(addprefix drop-fast-,$(DROP_FAST_TARGETS))
+
+drop-fast-sources: $(DROP_FAST_DIR)/design.json
+$(DROP_FAST_STAMPS)/design.sha: $(DROP_STAMPS)/sources.sha design.json design_fast.json flow/drop_fast.mk \
+	scripts/drop_fast_design FORCE | $(DROP_SOURCES)/design.json
+	$(call digest)
+$(DROP_FAST_DIR)/design.json: $(DROP_FAST_STAMPS)/design.sha
+	python3 scripts/drop_fast_design --drop $(DROP_SOURCES)/design.json --grade design_fast.json --base design.json \
+		--config flow/drop_fast.mk --out $@
+
+$(addprefix drop-fast-,$(DROP_FAST_TARGETS)): drop-fast-%: drop-fast-sources
+	@$(MAKE) --no-print-directory REVISION=drop_fast $*
 
 # seven-bank derivative
 # 7bank-sources copies rtl/, tb/, model/ and design.json to build/7bank/src
@@ -689,6 +766,7 @@ $(CHECKS_DIR)/stock_tree/stock_tree.def: tests/cases/clock_report_stock_tree.tcl
 FINAL_RESULTS_base = $(FLOW_DIR)/results/asap7/$(TOP)/eco
 FINAL_RESULTS_drop = $(FLOW_DIR)/results/asap7/$(TOP)/drop_eco
 FINAL_RESULTS_fast = $(FLOW_DIR)/results/asap7/$(TOP)/fast_eco
+FINAL_RESULTS_drop_fast = $(FLOW_DIR)/results/asap7/$(TOP)/drop_fast_eco
 FINAL_RESULTS_7bank = $(FLOW_DIR)/results/asap7/$(TOP)/7bank_eco
 FINAL_RESULTS_wide = $(FLOW_DIR)/results/asap7/$(TOP)/wide_eco
 VIEW_SDC = $(VIEWS_DIR)/func_liberty.sdc
@@ -704,23 +782,24 @@ view_libs = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz
 VIEW_PLATFORM_LEFS = $(foreach lef,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_MASTER).lef,$(PLATFORM_DIR)/lef/$(lef))
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) TOP=$(TOP) VIEW_ODB=$(VIEW_ODB) PLATFORM_DIR=$(PLATFORM_DIR)
-.PHONY: views views-base views-drop views-fast views-7bank views-wide view-revision
+.PHONY: views views-base views-drop views-fast views-drop_fast views-7bank views-wide view-revision
 
 # Liberty of one corner in a session of its own: CORNER LIBRARY_CORNER
 define view_timing
 $(VIEW_ENV) VIEW_STEP=timing VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(2))' VIEW_SDC=$(VIEW_SDC) $(LAYOUT_VIEWS) flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 
-views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast 7bank wide))
+views: $(addprefix views-,$(if $(filter command line,$(origin REVISION)),$(REVISION),base drop fast drop_fast 7bank wide))
 
 views-drop: drop-sources
+views-drop_fast: drop-fast-sources
 views-7bank: 7bank-sources
 views-wide: wide-sources
-views-base views-drop views-fast views-7bank views-wide: views-%:
+views-base views-drop views-fast views-drop_fast views-7bank views-wide: views-%:
 	@$(MAKE) --no-print-directory view-revision REVISION=$*
 
 view-revision:
-	@[ -n "$(filter base drop fast 7bank wide,$(REVISION))" ] || { echo "views: REVISION is base, drop, fast, 7bank or wide, not '$(REVISION)'"; exit 1; }
+	@[ -n "$(filter base drop fast drop_fast 7bank wide,$(REVISION))" ] || { echo "views: REVISION is base, drop, fast, drop_fast, 7bank or wide, not '$(REVISION)'"; exit 1; }
 	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
 		[ -f $$file ] || { echo "views: $$file is missing, the final stage has not run"; exit 1; }; done
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
@@ -780,7 +859,7 @@ view-revision:
 
 # placement by unit, from a revision's final database: the picture goes to
 # runs/, the table of where each unit lies to build/pictures
-UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast 7bank wide,$(REVISION)),_$(REVISION))_units.png
+UNIT_PICTURE ?= runs/$(TOP)$(if $(filter drop fast drop_fast 7bank wide,$(REVISION)),_$(REVISION))_units.png
 UNIT_WORK = build/pictures/$(REVISION)
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: unit-picture
