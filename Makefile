@@ -513,15 +513,15 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: 
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(PICTURES)_small.png PICTURE_WIDTH=640 \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
 
-# The whole sign-off of both revisions, the speed grade and the two
+# The whole sign-off of both revisions, the two speed grades and the two
 # derivatives: each layout from a clean checkout through its ECO, the sign-off
 # command with its log under the level's sign-off folder, then the project's
 # own checks on the final layout. SIGNOFF_PARALLEL levels run side by side,
 # each with the flow's pinned threads. A level's sign-off waits for the
-# base's final layout, because the frozen tables of the drop, the grade and
-# the wide derivative compare them with it. Every part runs (-k), and any
-# failure fails the target.
-SIGNOFF_LEVELS = drop fast 7bank wide
+# base's final layout, because the frozen tables of the drop, both grades
+# and the wide derivative compare them with it. Every part runs (-k), and
+# any failure fails the target.
+SIGNOFF_LEVELS = drop fast drop-fast 7bank wide
 SIGNOFF_PARALLEL ?= 2
 .PHONY: level-layout-base level-signoff-base $(addprefix level-layout-,$(SIGNOFF_LEVELS)) \
 	$(addprefix level-signoff-,$(SIGNOFF_LEVELS))
@@ -538,9 +538,12 @@ $(addprefix level-layout-,$(SIGNOFF_LEVELS)): level-layout-%:
 $(addprefix level-signoff-,$(SIGNOFF_LEVELS)): level-signoff-%: level-layout-% level-layout-base
 	@$(MAKE) --no-print-directory -j1 $*-revision-signoff
 
+# SIGNOFF_FLAGS adds options to each level's run, such as --release for the
+# release bars in the release build.
+SIGNOFF_FLAGS ?=
 revision-signoff: $(ECO_RESULTS)/6_final.gds $(SIGNOFF_START)
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/full.log 2>&1; \
 		status=$$?; tail -1 $(SIGNOFF_DIR)/full.log; \
 		$(MAKE) --no-print-directory -k final-checks || status=1; \
 		exit $$status

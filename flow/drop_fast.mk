@@ -39,3 +39,18 @@ export HOLD_SLACK_MARGIN = 10
 # five-input AO32 cells keep a free site on either side, as the cells of six
 # or more inputs do.
 export PLACE_PADDING_MORE = */AO32x*
+
+# port buffers
+# The setup repair at placement, whose moves take out buffers and rebuild
+# cones of logic, left seven axi_wdata inputs (bits 1, 2, 3, 5, 6 and two
+# more) without their buffers, although their paths end at the AXI slave's
+# write data register with about 670 ps of slack, so that those
+# ports met logic with no buffer between, which sign-off fails (run
+# drop-fast-signoff-1 on the layout of run drop-fast-1; the placement of run
+# drop-fast-2 lacks the same buffers). Keeping every port buffer under
+# dont_touch instead, which bars their sizing as well, left 17 endpoints
+# failing by up to 43.6 ps at placement and stopped the scan chain reorder
+# of the clock tree stage at a scan_out buffer (run drop-fast-3). The flow puts a buffer at each such port
+# again after the repair, of the cell that it puts at the ports.
+export PLACE_PORT_BUFFERS_AGAIN = 1
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
