@@ -44,6 +44,21 @@ cc_engine_drop,setup_slack_ns,0.03758
 cc_engine_drop,synth_cells,45105
 cc_engine_drop,timed_endpoints,49760
 cc_engine_drop,wire_length_um,357062
+cc_engine_drop_fast,bench_acks_per_cycle,1
+cc_engine_drop_fast,bench_cycles,4552
+cc_engine_drop_fast,bench_latency_cycles,19
+cc_engine_drop_fast,cell_area_um2,8454.97
+cc_engine_drop_fast,core_area_um2,14493.7
+cc_engine_drop_fast,die_area_um2,25992
+cc_engine_drop_fast,excepted_endpoints,0
+cc_engine_drop_fast,exceptions,2
+cc_engine_drop_fast,hold_slack_ns,0.007249
+cc_engine_drop_fast,period_ns,0.888889
+cc_engine_drop_fast,power_mw,99.8855
+cc_engine_drop_fast,setup_slack_ns,0.026861
+cc_engine_drop_fast,synth_cells,45372
+cc_engine_drop_fast,timed_endpoints,49760
+cc_engine_drop_fast,wire_length_um,352974
 cc_engine_fast,bench_acks_per_cycle,1
 cc_engine_fast,bench_cycles,3768
 cc_engine_fast,bench_latency_cycles,19
