@@ -333,3 +333,48 @@ The plan's section Derivative with one wide SRAM a bank was reviewed before the 
      - medium
      - The check is run with ``axi_clk`` tied to ``clk`` on both sides, and the verification document states whether a pass under that tie proves a patch.
      - Runs rehearsal-equiv-tie-1 and rehearsal-equiv-tie-bad-1 to -3 (runs/rehearsal_eco.rst): the tied check passes the patch and finds a difference on all three bad inputs, but its pass pairs no register one to one and cannot see a register's clock, so it proves no patch under the block's clocks. The check keeps its two clocks and the limit stays listed.
+
+Speed grade of the final RTL drop and the review of release 1.4
+---------------------------------------------------------------
+
+The plan's section Speed grade of the final RTL drop and its draft limits were reviewed before the level was laid out, against the drop's spare plan, its timing classes and the utilization budget. The clocks, the port budgets, the SRAM charge and the slot held. The three faults lie in the floorplan and the timing plan (DF1 to DF3). Release 1.4 itself was reviewed after its release run, with three findings (F1 to F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DF1
+     - The draft gave the level "the drop's 60 groups" of spares. The base, the drop and the grade carry 40 groups of 1,000 cells (107.3 um2, 0.67 points of utilization); 60 is the wide derivative's column grid. Twenty more groups would add about 40 um2 and 20 spare flops to the chains, put the draft's own 53.3% estimate at the top of its band, and the level's spares would no longer match the drop's for a metal-only change of the profile register map.
+     - high
+     - The drop's 40 groups on its grid, checked at 17 um and 13 um over the registers.
+     - The project's spare check on the level's placed and final layouts of run drop-fast-4: 40 groups, worst 15.94 um over the rows and 12.23 um over the registers, the same 40 groups and distances as the drop's placed and final layouts (runs spares-drop-fast-4 and spares-drop; runs/drop_speed_grade.rst).
+   * - DF2
+     - The draft filed the drop's profile register writes under ``axi_clk`` paths (104.6 ps lost) and read them at placement. The profile registers sit in ``cc_regs`` in the ``clk`` domain, so those writes are ``axi_clk`` to ``clk`` crossings timed at one ``clk`` period, which lose 52.3 ps, and their delay cells go in after the tree, so a reading at placement sees neither the loss nor the squeeze between setup and hold.
+     - medium
+     - The crossings are a class of their own, read after the tree with their delay cells and the phase window; the delay cells stay; clock skew is bounded by the phase window as well.
+     - The path classes after the tree (``make drop-fast-path-classes`` on the tree's database, runs classes-cts-drop-fast-2 and classes-cts-drop-fast-4): 147 crossings within 200 ps in drop-fast-4, worst +67.2 ps on a status read into ``u_regs.clk_read_data``, the profile register writes no nearer than +182.5 ps, 117 delay cells at 50 crossing sources; the clock report's phase window on the final layout (62.6 / 39.6 ps lag and lead at FF, 128.8 / 82.4 ps at SS).
+   * - DF3
+     - The draft kept the drop's band (50.5% to 53.5%) against an estimate of 53.3%, about 38 um2 of headroom, while the grade's three layouts of one netlist moved by 27.5 um2 and its growth came from synthesis at the shorter period, a larger clock tree and hold buffers, all of which this level incurs. A first layout at 53.6% would have failed the floorplan check with no procedure named.
+     - medium
+     - The level plans 53%, band 51.5% to 54.5% routed; the plan states the rule for a miss (three different, well-founded attempts, a pending row with the best figure, the README).
+     - The floorplan check on each layout of the level, with the utilization by run in runs/drop_speed_grade.rst: 53.1%, 53.2% and 52.9% routed (drop-fast-1, -2 and -4), 51.9% placed for drop-fast-4.
+   * - F1
+     - Release 1.4: three faults in build inputs of the wide derivative were left because the layout would have needed rebuilding: ``flow/macros_wide.tcl`` tested ``SRAM_BANK_REGION`` twice and built the column feet with variables of the other block; ``scripts/slot_def`` read DEF sections on its own beside ``scripts/sram_floorplan.py``; ``flow/wide.mk`` named a trial variant that does not exist.
+     - low
+     - The regions and feet are one block, each foot made in its bank's loop; ``scripts/slot_def`` reads the DEF's sections with the floorplan module's reader; the comment names the variant that exists.
+     - Run wide-f1-1: the wide layout rebuilt byte for byte as run wide-7 (bc21f6bf), the base's slot byte for byte (d063b6cc), the floorplan check's report on the wide layout unchanged; again in the release 1.5 build (runs/release_1_5.rst).
+   * - F2
+     - Release 1.4: with five levels CI took 61 minutes beside the release build and was never timed alone; a sixth level comes in release 1.5.
+     - medium
+     - ``make ci`` runs each level as a lane of its own, two lanes side by side at the pinned threads, after the patched sources are made once; the stamps' working files carry the make process's number so that two lanes can digest one set of sources.
+     - The CI run alone on the machine recorded in runs/release_1_5.rst.
+   * - F3
+     - Release 1.4: the derivatives' records quoted only sign-off's summary, without the worst paths and what limits them.
+     - low
+     - Every level's final sign-off run has an excerpt of its slack, clocks and IR items with their endpoints (``scripts/signoff_excerpt``), and each level's record names the worst setup path at SS and the worst hold path at FF with what limits each.
+     - The excerpts of the release 1.5 build's six sign-off runs in ``runs/signoff_excerpts`` and the worst paths in runs/release_1_5.rst and each level's record.

@@ -687,3 +687,36 @@ banks 0 to 5                1,572   in their columns    26 to 209     in the    
 ==========================  ======  ==================  ============  ===========  ===========  ====================================
 
 ``cc_intake`` lies under the ACK pins from the middle of the band eastwards rather than at the south-west, because ``cc_target``, the largest unit, fills the west end of the band and the first two columns. The loop units spread up the columns, which hold about 58% of cells against the band's 57%. ``cc_pacing`` sits at the top of the east column beside the output FIFO. The layout met its targets as placed, so no unit was given a region besides the banks.
+
+Speed grade of the final RTL drop
+---------------------------------
+
+The level ``cc_engine_drop_fast`` is the final RTL drop at the grade of the section Speed grade at 1.125 GHz: the drop's RTL and function with ``clk`` at 888.9 ps and ``axi_clk`` at 1,777.8 ps in phase, and scan shift at 100 MHz. It shares with the drop its patched sources (``eco/drop``, applied to the copy under ``build/drop/src``), its bench (the locked base bench with the drop's bench patch), its register map and its floorplan: the SRAM row, the power grid, the 40 spare groups of 1,000 cells (107.3 um2) on the drop's grid, cell padding, routing adjustments and channel mouths. It shares with the base's grade the clocks, the constraints in ``constraints/fast`` (the 30 ps phase allowance, port budgets in picoseconds: 376 ps for ``ack_`` and ``rate_``, 940 ps for ``axi_``), corners, on-chip variation, uncertainty, the Vt rule, scan, IR drop, layers, the charge of 3.18 mW a SRAM, and the settings that the grade's layouts showed it needs: the lockup latch at its launching flop and hold repaired to 10 ps. It takes the base's slot: outline, pins, pin order and pin layers, kept by a frozen table against the base's final layout.
+
+================================  ==========================================================
+Item                              Drop's grade
+================================  ==========================================================
+sources                           the drop's patched copy, ``build/drop/src``
+design file                       ``build/drop_fast/design.json``, written by ``scripts/drop_fast_design``
+                                  from the drop's design file and ``design_fast.json``
+constraints                       ``constraints/fast/flow.sdc`` (layout), ``constraints/fast/func.sdc``, ``constraints/shift.sdc``
+settings                          ``flow/drop_fast.mk``: the drop's, with the grade's and the level's own
+layout variants                   ``drop_fast`` and ``drop_fast_eco``
+make targets                      the base's with the prefix ``drop-fast-`` (``make drop-fast-eco``)
+sign-off                          ``signoff/cc_engine_drop_fast.toml``
+utilization                       53%, band 51.5% to 54.5% routed
+================================  ==========================================================
+
+Design file. The level's design file is made, not written: ``scripts/drop_fast_design`` takes the drop's design file (sources, bench, plusargs, model) and takes from the grade's only the clocks and the flow's constraints, with ``flow/drop_fast.mk`` as the settings file. It fails when the grade's design file differs from the base's in any other entry, so that a setting of the grade cannot be left behind (``tests/cases/drop_fast_grade_other_macro.json``, a grade file with another macro, fails). Each period is stated once, in ``design_fast.json``, and each drop setting once, in ``eco/drop/design.patch``.
+
+Size. Synthesis of the drop's sources at the grade's periods gives 45,372 cells as sign-off counts them (run drop-fast-signoff-1), against the drop's 45,105 at 941.2 ps (the drop's synthesis of release 1.1, ``runs/layouts_1_1.rst``), 267 more (0.6%), with 12,005 registers and 7.1% of cells SLVT (run drop-fast-synth-1; the flow's own count is 45,384 with the twelve SRAMs and the port buffers that layout builds). Synthesis at the shorter period maps the drop's selects onto 3,825 five-input AO32x1 cells against the drop's 2,888, and onto 1,699 eight-input OA332 cells against 2,381, which is why the level pads the AO32 cells (section Floorplan below).
+
+Cycle table. The level runs the drop's RTL unchanged, so every register stands where the drop's cycle table puts it, and no RTL change was made for timing: the level closed at placement with no failing endpoint (runs/drop_speed_grade.rst), so no patch set ``eco/drop_fast`` exists. The latency (19 cycles), the throughput (one ACK a cycle), the forwarding distances and the parameter hold are the drop's, and the locked bench, which counts cycles, passes unchanged at the grade's periods.
+
+Floorplan. The drop's floorplan as it stands. Utilization is a result: the grade grew 0.8 points from the base at the same RTL, from synthesis at the shorter period, a larger clock tree and hold buffers repaired to 10 ps, so the level plans 53% from the drop's 52.5%, with the floorplan check's band of 1.5 points either side (51.5% to 54.5% routed), which is never widened. The spare check holds the drop's 40 groups at 17 um over the rows and 13 um over the registers. The level's settings differ from the drop's in three places, each with its run:
+
+* the five-input AO32 cells keep a free site on either side, as the cells of six or more inputs do, since the first layout left one M2 gcell edge over capacity after the tree under the SRAM row, where they gathered among bank 0's scan flops (run drop-fast-1);
+* input ports that the setup repair at placement leaves without their buffer get one again, since sign-off failed seven ``axi_wdata`` ports that met logic directly (runs drop-fast-signoff-1 and drop-fast-4);
+* the grade's lockup latch at the launching flop and hold margin of 10 ps.
+
+Timing. At 888.9 ps every ``clk`` endpoint of the drop's layout with less than 52.3 ps of slack fails. Timed under the grade's constraints, the drop's placed layout fails 92 endpoints (run drop-at-grade-place): the multiplier halves and their sums (27, worst -20.7 ps), the target unit's excess products (38, -21.9 ps), the reciprocals (3, -7.8 ps) and the delay split's fabric delay (24, -28.1 ps). The levers are the grade's, in its order: SLVT on the cones of those endpoints, sizing, placement of the loop's stages, clock skew only within the port register, SRAM clock lead and phase window rules, and an RTL retiming last, with a reason from the placed paths, as patches in ``eco/drop_fast`` layered on the drop's. The crossings from ``axi_clk`` to ``clk``, among them every write into the profile registers in ``cc_regs``, are a class of their own, read after the tree with their delay cells and the phase window, since their delay cells go in after the tree. The level closed with the first lever: synthesis and the repairs at the grade's period spend 19.2% SLVT in the cones of the 92 endpoints against the drop's 15.4% (runs drop-fast-cones-4 and drop-cones-place), 9.7% over the whole block, and no endpoint fails at placement.
