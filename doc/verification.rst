@@ -155,6 +155,22 @@ The clock report takes the phase allowance from the constraints that it times, w
 
 Before that change the report read the allowance from ``constraints/flow.sdc`` by its path whatever constraints it timed. The phase window and its setup slack now take only the paths between registers of the two domains. Timed with the port paths, the window's setup column had read -0.1 ps on the grade's ``scan_out[15]``, an output fed by an ``axi_clk`` flop and timed against ``clk`` without the reference to the built tree that sign-off's constraints give it (sign-off: +283.3 ps in run fast-signoff-3).
 
+Speed grade of the final RTL drop
+---------------------------------
+
+The drop's grade runs the drop's patched sources, unchanged, with the locked base bench and the locked drop bench patch, from its own design file at the grade's periods. Sign-off's function checks on that design file (run drop-fast-function-1, ``make drop-fast-function``) passed lock, design (14 items), bench (16 runs), coverage (774 of 776 lines, 307 of 308 branches, the drop's figures) and mutants (28 of 30 over all modules and 19 of 20 in control logic, with the drop's three survivors, ``sweep_row`` bit 3 in cc_sweep, ``command_pending`` at 1 in cc_intake and ``axi_request_write`` at 1 in cc_axi_slave). The full sign-off of the final layout (run drop-fast-signoff-2) ran them again with gate-level simulation of the final netlist (22 items) and proved the netlists equal to the RTL (``equiv`` and ``rtl``). The placed netlist is proved equal to the RTL by ``make drop-fast-equiv``. The drop's own function checks are the level's, so CI runs only the level's lock and design checks beside them, with its synthesis, placement, equivalence and early checks.
+
+``scripts/drop_fast_design`` writes the level's design file from the drop's and the grade's and fails when the grade's design file differs from the base's in any entry but the clocks and the flow's constraints. Given ``tests/cases/drop_fast_grade_other_macro.json``, the grade's design file with another macro, it fails and writes nothing::
+
+    $ python3 scripts/drop_fast_design --drop build/drop/src/design.json \
+        --grade tests/cases/drop_fast_grade_other_macro.json --base design.json \
+        --config flow/drop_fast.mk --out /tmp/df_bad.json
+    drop_fast_design: FAIL: the grade's design file differs from the base's in macros, which this level would not take
+
+``scripts/signoff_excerpt`` writes the slack, clocks and IR drop items of a sign-off run's report and fails on a report that lacks one of those checks or has no item of them in the mode asked. On the report of a run of the function checks alone (``build/wide/signoff/function/report.json``) it fails with ``the report has no slack check`` (and the same for clocks and ir) and exit code 1. Neither case is part of ``make`` or CI.
+
+The buffers that ``flow/place_repair.tcl`` puts at input ports again (``PLACE_PORT_BUFFERS_AGAIN``) are judged by sign-off's ``electrical`` check, which failed seven ports of run drop-fast-1 without them and passed run drop-fast-4 with them; the project has no check of its own for them.
+
 Rehearsal change
 ----------------
 
