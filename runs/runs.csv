@@ -147,3 +147,22 @@ release-1.4-drop,release 1.4 from a clean clone: make signoff (PASS; lock 2/2; f
 release-1.4-fast,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3) and --release (PASS; lock 3/3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-22,c734b45
 release-1.4-7bank,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-4) and --release (PASS; lock 3/3),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-22,c734b45
 release-1.4-wide,release 1.4 from a clean clone: make signoff (PASS; lock 3/3; frozen 5/5; record 17/17; own checks PASS; DEF byte for byte wide-7) and --release (PASS; lock 3/3; frozen 5/5),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-22,c734b45
+wide-f1-1,wide layout rebuilt after the F1 mends (macros_wide.tcl one block; slot_def reads with sram_floorplan.section; wide.mk comment): DEF byte for byte wide-7 (bc21f6bf); base slot byte for byte (d063b6cc),,,,,,,,2026-12-22,e20c39c
+drop-fast-synth-1,synthesis of the drop's sources at 888.9 / 1777.8 ps (45384 cells with SRAMs and port buffers; 45372 as sign-off counts; 12005 registers; SLVT 7.1%),+3,,,,,15260.1,,2026-12-22,f80acbc
+drop-fast-function-1,sign-off function checks of the drop's grade (lock 3/3 design 14/14 bench 16/16 coverage 774/776 and 307/308 mutants 28/30 and 19/20),,,,,,,,2026-12-22,f80acbc
+drop-at-grade-place,the drop's placed layout (drop-spares-1) timed under constraints/fast/flow.sdc: 92 failing endpoints (27 multiplier halves; 38 excess products; 3 reciprocal; 24 other),-28.1,-1075.9,,,,,,2026-12-22,d61f498
+drop-fast-1,first layout of the drop's grade (DEF 37318bac): 1 M2 gcell edge over after the tree at (74.1 55.3),+31.2,0,+10.0,1,0,8479.8,53.1,2026-12-22,f80acbc
+drop-fast-signoff-1,sign-off of drop-fast-1: FAIL electrical (7 axi_wdata ports without a buffer) and record (no row yet); setup +42.1 hold +7.8; 100.2 mW,+42.1,0,+7.8,1,0,8479.8,53.1,2026-12-22,f80acbc
+drop-fast-2,AO32 cells padded (PLACE_PADDING_MORE): no overflow after the tree; same ports without buffers at placement,+19.8,0,+10.0,0,0,8489.5,53.2,2026-12-22,f80acbc
+classes-cts-drop-fast-2,path classes on drop-fast-2's tree database: crossings 162 within 200 ps (worst +41.2; profile writes +175.4),+16.0,0,,,,,,2026-12-22,f80acbc
+drop-fast-3,port buffers under dont_touch: 17 endpoints failing at placement (-43.6 ps); stopped at the tree (scan reorder at a dont_touch scan_out buffer),-43.6,-354.5,,,,,,2026-12-22,d61f498
+drop-fast-4,input ports buffered again after the placement repair (28 ports; PLACE_PORT_BUFFERS_AGAIN); final layout (DEF 0a0ced02; built twice with the same DEF),+22.3,0,+9.5,0,0,8455.0,52.9,2026-12-22,d61f498
+classes-cts-drop-fast-4,path classes on drop-fast-4's tree database: crossings 147 within 200 ps (worst +67.2; profile writes +182.5); 117 delay cells,+20.4,0,,,,,,2026-12-22,d61f498
+drop-fast-cones-4,SLVT in the fan-in cones of drop-at-grade-place's 92 endpoints on drop-fast-4's placement: 2110 of 11010 (19.2%),+20.2,0,,,,,,2026-12-22,d61f498
+drop-cones-place,SLVT in the same cones on the drop's placement: 1687 of 10961 (15.4%),,,,,,,,2026-12-22,d61f498
+drop-power-1,signoff --only power on the drop's released layout (9f72f7b0): 94.31 mW; workload 4791.6 ns; 451.9 nJ; SRAMs 71.98 mW,,,,,,,,2026-12-22,f80acbc
+drop-fast-signoff-2,sign-off of drop-fast-4 with --record: SIGNOFF PASS 29 checks; 99.89 mW; 451.2 nJ; IR 1.19%; frozen 4/4,+26.9,0,+7.2,0,0,8455.0,52.9,2026-12-22,d61f498
+drop-fast-final-checks-4,own checks on drop-fast-4: floorplan 36/36 (52.9%); spares 40 groups 15.94/12.23 um; Vt 9.7%; scan shift 16 chains; xprop; clock report (SRAM lead 63.7 ps FF; phase 62.6/39.6 ps FF),,,,,,8455.0,52.9,2026-12-22,d61f498
+spares-drop-fast-4,spare check on drop-fast-4's placed and final DEFs: 40 groups; 15.94 / 12.23 um,,,,,,,,2026-12-22,d61f498
+spares-drop,spare check on the drop's placed and final DEFs (drop-spares-1): 40 groups; 15.94 / 12.23 um,,,,,,,,2026-12-22,d61f498
+hold-classes-drop-fast-4,hold buffers of drop-fast-4 by path: 912 (682 stock; 117 crossing delay cells; 83 global route; 30 ECO); none on an SRAM input,,,,,,,,2026-12-22,d61f498
