@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. The base revision also comes in a speed grade at 1.125 GHz, ``cc_engine_fast``, laid out again from the base's RTL. All three have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves any of them. The seven-bank derivative, ``cc_engine_7bank``, is the base revision's function with fourteen SRAMs and 1,792 flows at the base's clocks, with the same ports, pin order and layers in an outline of its own, 240.192 x 120.096 um, which takes a slot of its own (section Seven-bank derivative). The wide derivative, ``cc_engine_wide``, is the base revision's function with six fakeram_256x128 SRAMs, one a bank, in place of the base's twelve fakeram_256x64. It keeps the base's 1,536 flows, registers and clocks and takes the base's slot with the base's pins, so one slot serves the base, the drop, the grade and the wide derivative (section Wide derivative). This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
+cc_engine is delivered as a hard block, flat in ASAP7, with its own outline, pins and power grid. Two revisions are delivered: the base revision, which ignores the ACK's traffic class, and the final RTL drop, which selects one of eight traffic-class profiles by ``ack_desc[165:163]``. The base revision also comes in a speed grade at 1.125 GHz, ``cc_engine_fast``, laid out again from the base's RTL, and so does the final RTL drop, ``cc_engine_drop_fast``, laid out again from the drop's RTL (section Speed grade of the final RTL drop). All four have the same 228 x 114 um outline, the same ports and the same pin positions and layers, so one floorplan slot serves any of them. The seven-bank derivative, ``cc_engine_7bank``, is the base revision's function with fourteen SRAMs and 1,792 flows at the base's clocks, with the same ports, pin order and layers in an outline of its own, 240.192 x 120.096 um, which takes a slot of its own (section Seven-bank derivative). The wide derivative, ``cc_engine_wide``, is the base revision's function with six fakeram_256x128 SRAMs, one a bank, in place of the base's twelve fakeram_256x64. It keeps the base's 1,536 flows, registers and clocks and takes the base's slot with the base's pins, so one slot serves the base, the drop, both grades and the wide derivative (section Wide derivative). This document gives what chip integration needs. What is seen at the ports and registers cycle by cycle is specified in the interface document, and the design itself in the plan.
 
 Status
 ------
@@ -20,6 +20,9 @@ seven-bank derivative   signed off, run 7bank-signoff-3 (``SIGNOFF PASS``) on th
 wide derivative         signed off, run wide-signoff-2 (``SIGNOFF PASS``) on the layout of run wide-7,
                         built at commit 383f6a2, with the project's own checks passing (run
                         wide-final-checks-1)
+drop's speed grade      signed off at 1.125 GHz, run drop-fast-signoff-2 (``SIGNOFF PASS``) on the layout of
+                        run drop-fast-4, built at commit d61f498, with the project's own checks passing
+                        (run drop-fast-final-checks-4)
 ======================  ====================================================================================
 
 Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (``runs/release_1_2.rst``) rebuilt all three byte for byte from a fresh clone of commit 2c5f285, and each passed the whole sign-off, the project's own checks and the release bars there (runs release-1.2-base, release-1.2-drop and release-1.2-fast). The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts. Release 1.3 (commit c6ac9d2, ``runs/release_1_3.rst``) rebuilt all four layouts byte for byte from a fresh clone, the base's, the drop's and the grade's as release 1.2's, and the seven-bank derivative's as run 7bank-3, signed off in run 7bank-signoff-2 and written out in run views-13. In release 1.4 the seven-bank derivative was laid out again from the same netlist with every SRAM clocked from the root of the register tree (section Seven-bank derivative). Its figures come from the layout of run 7bank-4, as signed off in run 7bank-signoff-3 and written out in run views-14-7bank, and where a figure of run 7bank-3 is given, it says so. With ``SRAM_CLOCK_LEAD_SLOW`` set to 100 ps on the command line, the scripts of release 1.4 rebuild the layout of run 7bank-3 byte for byte (run bytecheck-7bank-lead100). The wide derivative's figures come from the layout of run wide-7, as signed off in run wide-signoff-2, checked by the project's own checks in run wide-final-checks-1 and written out in run views-14-wide. Release 1.4 and its build are recorded in ``runs/release_1_4.rst``.
@@ -27,7 +30,7 @@ Every figure in this document names the run that made it. The base's come from t
 Pins
 ----
 
-The pins are identical in both revisions, the speed grade and the wide derivative. The south edge carries the transport engine's and scheduler's ports on M5 in port-list order from the west, at a pitch of about 0.86 um. The north edge carries the AXI4-Lite, clock, reset and scan ports on M7 at a pitch of 0.768 um, centred over the register block. Positions are pin centres in um from the die's south-west corner. South pins sit on y = 0 and north pins on y = 114.
+The pins are identical in both revisions, both speed grades and the wide derivative. The south edge carries the transport engine's and scheduler's ports on M5 in port-list order from the west, at a pitch of about 0.86 um. The north edge carries the AXI4-Lite, clock, reset and scan ports on M7 at a pitch of 0.768 um, centred over the register block. Positions are pin centres in um from the die's south-west corner. South pins sit on y = 0 and north pins on y = 114.
 
 ==============  =====  =====  ======  =====  ===================  ===========================================
 Port            Dir    Width  Edge    Layer  x                    Function
@@ -73,7 +76,7 @@ The drop's sign-off configuration holds a ``[frozen]`` table whose start is the 
 
 A frozen-only configuration, ``signoff/cc_engine_slot.toml``, runs the same check of each release 1.1 layout against release 1.0's base layout, which ``make slot-check`` rebuilds from commit 0afa63b. Both passed, 4 of 4, with no change in ports, pins, pin order or outline (runs slot-base and slot-drop).
 
-The wide derivative's sign-off runs the same check against the base's final layout (section Wide derivative).
+The sign-off of both speed grades and of the wide derivative runs the same check against the base's final layout (runs fast-signoff-3 and drop-fast-signoff-2, and section Wide derivative).
 
 Seven-bank derivative
 ---------------------
@@ -155,30 +158,56 @@ port registers at FF               within 6.3 ps of their mean arrival (project'
 
 Each SRAM's 9.0 mW is the 6 mW that the sign-off configuration charges for a fakeram_256x128 and about 3.0 mW from its Liberty view. The derivative's lower power against the base comes from that view and is not a saving in silicon (see Power).
 
+Speed grade of the final RTL drop
+---------------------------------
+
+``cc_engine_drop_fast`` is the final RTL drop's RTL, function and register map at the speed grade's clocks, ``clk`` at 888.889 ps and ``axi_clk`` at 1,777.778 ps in phase, with the grade's constraints and port budgets in picoseconds. It takes the base's slot: its sign-off configuration (``signoff/cc_engine_drop_fast.toml``) holds a ``[frozen]`` table that keeps ports, pins, pin order and outline against the base's final layout, and run drop-fast-signoff-2 passed it with no change in any. Its floorplan is the drop's (SRAM row, power grid, 40 spare groups at the drop's places, channel mouths), so a metal-only change made for the drop's spares has the same cells to take. Software sees the drop: ID 0x43430200 and ``CONFIG`` 0x00086006. Its layout differs from the drop's in its standard cells only; the five-input AO32 cells are padded, and the flow gives a buffer again to each input port that its setup repair at placement left without one (runs/drop_speed_grade.rst).
+
+=================================  ======================================================================
+Figure                             Drop's grade (run drop-fast-signoff-2 on the layout of run drop-fast-4)
+=================================  ======================================================================
+setup, every mode and corner       +26.9 ps at SS, in the host update loop's multiply
+hold, every mode and corner        +7.2 ps at FF, from the AXI slave's request data to the register
+                                   block's command handle (``axi_clk`` to ``clk``), and +39.3 ps at FF
+                                   at the outputs
+static drop, worst rail            1.19% (8.30 mV) at bank 3's second SRAM
+power at the workload, TT          99.9 mW, 76.2 mW of it in the SRAMs (see Power)
+energy of the workload             451.2 nJ, the drop's 451.9 nJ within 0.2%
+SLVT share                         9.7% of cells (4,886 of 50,538)
+utilization                        52.9% (project's floorplan check, run drop-fast-final-checks-4)
+scan chains                        16 of 754 or 755 flops, 12,065 in all, one lockup latch
+spare cells                        1,000 in 40 groups, 15.94 um from any row point at the most, 12.23 um
+                                   over the register block
+SRAM clock lead at FF              63.7 ps at the least, at bank 0, with no hold buffer on an SRAM input
+                                   (project's clock report, run drop-fast-final-checks-4)
+port registers at FF               within 4.9 ps of their mean arrival (project's clock report, run
+                                   drop-fast-final-checks-4)
+=================================  ======================================================================
+
 Clocks
 ------
 
 ==========  ====================  ====================  ==================================================
-Clock       Period, other levels  Period, speed grade   Relation
+Clock       Period, other levels  Period, both grades   Relation
 ==========  ====================  ====================  ==================================================
-clk         941.176 ps            888.889 ps            1.0625 GHz, 1.125 GHz in the speed grade
+clk         941.176 ps            888.889 ps            1.0625 GHz, 1.125 GHz in the speed grades
 axi_clk     1882.352 ps           1777.778 ps           clk divided by two, from the same source
 shift       10 ns on both ports   10 ns on both ports   100 MHz, both ports in phase, ``scan_en`` at 1
 ==========  ====================  ====================  ==================================================
 
 The insertion delays are the sign-off's mean clock arrivals at the registers, to which the port budgets are referenced.
 
-=======================  ======================  ======================  ======================  ======================  ======================
-Mean insertion (ps)      base, SS / FF           drop, SS / FF           grade, SS / FF          seven-bank, SS / FF     wide, SS / FF
-                         (signoff-9)             (drop-signoff-2)        (fast-signoff-3)        (7bank-signoff-3)       (wide-signoff-2)
-=======================  ======================  ======================  ======================  ======================  ======================
-clk                      261.1 / 147.2           260.7 / 147.7           258.5 / 144.7           287.2 / 160.9           245.4 / 143.4
-axi_clk                  265.6 / 152.6           261.5 / 151.0           261.7 / 150.2           288.5 / 162.0           249.1 / 147.3
-=======================  ======================  ======================  ======================  ======================  ======================
+=======================  ======================  ======================  ======================  ======================  ======================  ======================
+Mean insertion (ps)      base, SS / FF           drop, SS / FF           grade, SS / FF          drop's grade, SS / FF   seven-bank, SS / FF     wide, SS / FF
+                         (signoff-9)             (drop-signoff-2)        (fast-signoff-3)        (drop-fast-signoff-2)   (7bank-signoff-3)       (wide-signoff-2)
+=======================  ======================  ======================  ======================  ======================  ======================  ======================
+clk                      261.1 / 147.2           260.7 / 147.7           258.5 / 144.7           269.8 / 153.4           287.2 / 160.9           245.4 / 143.4
+axi_clk                  265.6 / 152.6           261.5 / 151.0           261.7 / 150.2           273.1 / 155.5           288.5 / 162.0           249.1 / 147.3
+=======================  ======================  ======================  ======================  ======================  ======================  ======================
 
 A rising edge of ``axi_clk`` must coincide at the ports with every other rising edge of ``clk``. Every path between the two domains is timed inside the block at one ``clk`` period, with no synchronizer, so the two clocks must never come from unrelated sources. Which ``clk`` edges carry an ``axi_clk`` edge is free, because the block finds the phase itself from a toggle register in the ``axi_clk`` domain. Inside the block the ``axi_clk`` tree is built against the ``clk`` tree at the crossing registers, and whatever the two trees differ by there is included in the slack below, so the phase that counts is the one at the two clock ports.
 
-The chip may deliver ``axi_clk`` up to 30 ps ahead of or behind the coincident ``clk`` edge at the ports, at every corner, with its own skew and jitter between the two included. The block's constraints add these 30 ps to the uncertainty of every check between the clocks (58 ps for setup, 38 ps for hold), so the sign-off times every phase in that window, and the hold of the crossing paths is met by delay cells at the registers that launch them. A slot for any of them must keep ``axi_clk`` within 30 ps of ``clk`` at the ports. The speed grade and both derivatives have the same 30 ps and the same delay cells at the launching registers, placed by the same rule.
+The chip may deliver ``axi_clk`` up to 30 ps ahead of or behind the coincident ``clk`` edge at the ports, at every corner, with its own skew and jitter between the two included. The block's constraints add these 30 ps to the uncertainty of every check between the clocks (58 ps for setup, 38 ps for hold), so the sign-off times every phase in that window, and the hold of the crossing paths is met by delay cells at the registers that launch them. A slot for any of them must keep ``axi_clk`` within 30 ps of ``clk`` at the ports. Both speed grades and both derivatives have the same 30 ps and the same delay cells at the launching registers, placed by the same rule.
 
 The paths between the domains lie inside the Liberty views, which cannot show them, so ``make views`` reports their worst slack at each corner, port paths included, with both clocks ideal and aligned at the ports and the block's uncertainty, the 30 ps included, and 5% OCV applied. Runs views-4 (base), views-5 (drop) and views-6 (grade) gave:
 
@@ -202,26 +231,37 @@ axi_clk to clk, setup           99.5           326.6          392.3          81.
 axi_clk to clk, hold            51.2           27.9           10.9           80.4     50.3     26.5
 ==============================  =============  =============  =============  =======  =======  =======
 
-The seven-bank derivative therefore takes a lead of 30 ps plus 10.9 ps and a lag of 30 ps plus 28.7 ps, and the wide derivative a lead of 30 ps plus 26.5 ps and a lag of 30 ps plus 10.6 ps. On the layout of release 1.3 (run 7bank-3, views in run views-13) the seven-bank derivative took a lead of 30 ps plus 14.1 ps and a lag of 30 ps plus 27.3 ps.
+The seven-bank derivative therefore takes a lead of 30 ps plus 10.9 ps and a lag of 30 ps plus 28.7 ps, and the wide derivative a lead of 30 ps plus 26.5 ps and a lag of 30 ps plus 10.6 ps. Run views-15-drop-fast (the drop's grade, layout of run drop-fast-4) gave:
+
+==============================  ==================  ==================  ==================
+Path, worst slack (ps)          drop's grade SS     drop's grade TT     drop's grade FF
+==============================  ==================  ==================  ==================
+clk to axi_clk, setup           270.0               304.9               323.7
+clk to axi_clk, hold            102.0               58.2                33.8
+axi_clk to clk, setup           90.9                300.6               349.7
+axi_clk to clk, hold            55.5                29.0                11.0
+==============================  ==================  ==================  ==================
+
+The drop's grade therefore takes a lead of 30 ps plus 11.0 ps and a lag of 30 ps plus 33.8 ps. On the layout of release 1.3 (run 7bank-3, views in run views-13) the seven-bank derivative took a lead of 30 ps plus 14.1 ps and a lag of 30 ps plus 27.3 ps.
 
 The project's clock report measures the same window on the extracted final layouts, on the paths between registers of the two domains:
 
-=========================  ================  ================  ================  ================  ================
-Figure (ps)                base              drop              grade             seven-bank        wide
-                           (spares-1)        (drop-spares-1)   (fast-3)          (7bank-4)         (wide-7)
-=========================  ================  ================  ================  ================  ================
-lead at FF                 40.3              43.8              41.5              40.1              55.0
-lag at FF                  60.6              60.9              60.6              56.9              40.6
-least setup slack at SS,   +125.0            +95.4             +142.7            +94.9             +81.6
+=========================  ================  ================  ================  ================  ================  ================
+Figure (ps)                base              drop              grade             drop's grade      seven-bank        wide
+                           (spares-1)        (drop-spares-1)   (fast-3)          (drop-fast-4)     (7bank-4)         (wide-7)
+=========================  ================  ================  ================  ================  ================  ================
+lead at FF                 40.3              43.8              41.5              39.6              40.1              55.0
+lag at FF                  60.6              60.9              60.6              62.6              56.9              40.6
+least setup slack at SS,   +125.0            +95.4             +142.7            +87.9             +94.9             +81.6
 same paths
-=========================  ================  ================  ================  ================  ================
+=========================  ================  ================  ================  ================  ================  ================
 
-The seven-bank derivative's figures come from the clock report of run 7bank-signoff-3, and the wide derivative's from that of run wide-final-checks-1. In the layout of release 1.3 (run 7bank-3) the seven-bank derivative's report read a lead of 43.0 ps and a lag of 55.8 ps at FF.
+The seven-bank derivative's figures come from the clock report of run 7bank-signoff-3, the wide derivative's from that of run wide-final-checks-1, and the drop's grade's from that of run drop-fast-final-checks-4, which also reads 128.8 ps of lag and 82.4 ps of lead at SS. In the layout of release 1.3 (run 7bank-3) the seven-bank derivative's report read a lead of 43.0 ps and a lag of 55.8 ps at FF.
 
 Port budgets, drivers and loads
 -------------------------------
 
-The budgets are the specification's. Both derivatives take the base's constraints, and the speed grade takes the same budgets in picoseconds, whose share of each port path is therefore 52.3 ps shorter on ``clk`` and 104.6 ps on ``axi_clk``. Input and output delays are given against the mean arrival of the clock at the block's registers, so they do not include the block's insertion delay. The Liberty views are timed from the clock ports through the built tree, so their arcs do.
+The budgets are the specification's. Both derivatives take the base's constraints, and both speed grades take the same budgets in picoseconds, whose share of each port path is therefore 52.3 ps shorter on ``clk`` and 104.6 ps on ``axi_clk``. Input and output delays are given against the mean arrival of the clock at the block's registers, so they do not include the block's insertion delay. The Liberty views are timed from the clock ports through the built tree, so their arcs do.
 
 =================================================  ==========  =============  =============  ======
 Ports                                              Clock       Input delay    Output delay   Mode
@@ -235,9 +275,9 @@ Ports                                              Clock       Input delay    Ou
 every port                                         its clock   4 ns, min 0    4 ns, min 0    shift
 =================================================  ==========  =============  =============  ======
 
-Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between, in any level (the sign-off's port buffer item, runs signoff-9, drop-signoff-2, fast-signoff-3, 7bank-signoff-3 and wide-signoff-2).
+Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output with a 5 fF load. No port meets logic without a buffer between, in any level (the sign-off's port buffer item, runs signoff-9, drop-signoff-2, fast-signoff-3, drop-fast-signoff-2, 7bank-signoff-3 and wide-signoff-2). In the drop's grade the flow gives a buffer again to each input port that its setup repair at placement left without one (runs/drop_speed_grade.rst, section Port buffers).
 
-The registers on port paths lie close to the mean arrival of their clock, at every corner, against the 30 ps that the plan allows. The sign-off's own bar is 47.1 ps for ``clk`` and 94.1 ps for ``axi_clk`` (44.4 ps and 88.9 ps in the grade).
+The registers on port paths lie close to the mean arrival of their clock, at every corner, against the 30 ps that the plan allows. The sign-off's own bar is 47.1 ps for ``clk`` and 94.1 ps for ``axi_clk`` (44.4 ps and 88.9 ps in both grades).
 
 =========================  ==================  ======================  ======================  ========================  ==================
 Port register skew (ps)    base (signoff-9)    drop (drop-signoff-2)   grade (fast-signoff-3)  seven-bank                wide
@@ -246,9 +286,9 @@ Port register skew (ps)    base (signoff-9)    drop (drop-signoff-2)   grade (fa
 worst, every clock         6.5                 8.3                     6.5                     12.7                      7.6
 =========================  ==================  ======================  ======================  ========================  ==================
 
-In both derivatives the worst lies on ``clk`` at SS. At FF the project's clock report puts the ``clk`` port registers within 7.0 ps of their mean in the seven-bank derivative (run 7bank-signoff-3) and 6.3 ps in the wide derivative (run wide-final-checks-1). The layout of release 1.3 (run 7bank-3) read 20.5 ps in sign-off (run 7bank-signoff-2).
+In the drop's grade the worst is 8.4 ps, on ``clk`` at SS (run drop-fast-signoff-2). In both derivatives the worst lies on ``clk`` at SS. At FF the project's clock report puts the ``clk`` port registers within 7.0 ps of their mean in the seven-bank derivative (run 7bank-signoff-3) and 6.3 ps in the wide derivative (run wide-final-checks-1). The layout of release 1.3 (run 7bank-3) read 20.5 ps in sign-off (run 7bank-signoff-2).
 
-The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[6]`` into the slave's write address register at +3.4 ps (run signoff-9), in the drop an input at +1.7 ps (run drop-signoff-2), and in the grade ``scan_in[13]`` into its chain's first flop at +5.9 ps (run fast-signoff-3), whose flow repairs hold to 10 ps instead of 5. Both derivatives repair hold to 10 ps as well. The seven-bank derivative's worst hold at FF, +7.7 ps, lies on a path from an ``axi_clk`` register to a ``clk`` register, with no input port path below that (run 7bank-signoff-3). The wide derivative's is ``scan_in[14]`` into a scan flop at +6.5 ps (run wide-signoff-2). An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths of release 1.0 read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). Those figures were not measured again on the release 1.1 layouts, on the grade or on the derivatives, whose input paths the flow builds in the same way. A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
+The tightest port paths are input holds at FF with the minimum input delay of 0. In the base it is ``axi_awaddr[6]`` into the slave's write address register at +3.4 ps (run signoff-9), in the drop an input at +1.7 ps (run drop-signoff-2), and in the grade ``scan_in[13]`` into its chain's first flop at +5.9 ps (run fast-signoff-3), whose flow repairs hold to 10 ps instead of 5. Both derivatives repair hold to 10 ps as well. The seven-bank derivative's worst hold at FF, +7.7 ps, lies on a path from an ``axi_clk`` register to a ``clk`` register, with no input port path below that (run 7bank-signoff-3). The wide derivative's is ``scan_in[14]`` into a scan flop at +6.5 ps (run wide-signoff-2). The drop's grade repairs hold to 10 ps; its worst hold at FF, +7.2 ps, lies on a path from the AXI slave's request data to the register block's command handle, from ``axi_clk`` to ``clk``, with no input port path below that (run drop-fast-signoff-2). An input must therefore hold its value until the clock edge has reached the block's registers. The margin rests on the specified driver. The sessions that write the Liberty views time the ports without a driving cell, and there the worst input paths of release 1.0 read -6.8 ps (``axi_clk``) and -7.6 ps (``clk``) of hold at FF in the base (run views-2), and -6.6 ps and -8.4 ps in the drop (run views-3). Those figures were not measured again on the release 1.1 layouts, on the grades or on the derivatives, whose input paths the flow builds in the same way. A driver faster than BUFx2_ASAP7_75t_L, or an input that changes before the clock reaches the registers, therefore fails hold at these ports. The Liberty views carry the input hold constraints as tables of input slew, so the chip's timing checks this with the real driver.
 
 Resets
 ------
@@ -269,20 +309,22 @@ Power
 
 The supply pins are VDD and VSS, as straps on M9 1.6 um wide that run the full height of the die. Straps of one net stand 10.8 um apart, and the two nets alternate 5.4 um apart: VSS at x = 3.36 + 10.8 k um and VDD at x = 8.76 + 10.8 k um (left edges, k = 0 to 20). Inside the block M1 and M2 carry the follow-pin rails, M5 and M8 straps over the SRAM row reach the SRAMs' M4 supply pins, and every rail meets M9 through stacked vias. The wide derivative's M9 straps stand in the same places as the base's (run pins-14). The chip grid must connect to every M9 strap.
 
-The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM at 1.0625 GHz and 3.18 mW in the speed grade, the same scaled with the clock. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%. A fakeram_256x128 of the wide derivative is charged 6 mW, the 3 mW of a fakeram_256x64 scaled by its bits.
+The specification allows a static drop of 2% of the supply on each rail inside the block, with 3 mW for each SRAM at 1.0625 GHz and 3.18 mW in the speed grades, the same scaled with the clock. That limit is the block's share only. The drop of the chip grid up to the M9 pins adds to it, so the chip's budget must leave the block its 2%. A fakeram_256x128 of the wide derivative is charged 6 mW, the 3 mW of a fakeram_256x64 scaled by its bits.
 
-===========================  ======  ==================  ====================  ====================  ====================  ====================
-Figure                       Limit   base (signoff-9)    drop                  grade                 seven-bank            wide
-                                                         (drop-signoff-2)      (fast-signoff-3)      (7bank-signoff-3)     (wide-signoff-2)
-===========================  ======  ==================  ====================  ====================  ====================  ====================
-static drop, worst rail      2%      1.12% (7.84 mV)     1.12% (7.84 mV)       1.19% (8.30 mV)       1.12% (7.85 mV)       1.01% (7.06 mV)
-power at the workload, TT    none    94.7 mW             94.3 mW               100.8 mW              107.1 mW              77.2 mW
-SRAMs' share of the power    none    72.0 mW (run        .                     .                     84.1 mW               54.1 mW
-                                     release-1.3-base)
-energy of the workload       none    384.2 nJ            .                     385.5 nJ              442.7 nJ              313.5 nJ
-===========================  ======  ==================  ====================  ====================  ====================  ====================
+===========================  ======  ==================  ====================  ====================  ====================  ====================  ====================
+Figure                       Limit   base (signoff-9)    drop                  grade                 drop's grade          seven-bank            wide
+                                                         (drop-signoff-2)      (fast-signoff-3)      (drop-fast-           (7bank-signoff-3)     (wide-signoff-2)
+                                                                                                     signoff-2)
+===========================  ======  ==================  ====================  ====================  ====================  ====================  ====================
+static drop, worst rail      2%      1.12% (7.84 mV)     1.12% (7.84 mV)       1.19% (8.30 mV)       1.19% (8.30 mV)       1.12% (7.85 mV)       1.01% (7.06 mV)
+power at the workload, TT    none    94.7 mW             94.3 mW               100.8 mW              99.9 mW               107.1 mW              77.2 mW
+SRAMs' share of the power    none    72.0 mW (run        72.0 mW (run          .                     76.2 mW               84.1 mW               54.1 mW
+                                     release-1.3-base)   drop-power-1)
+energy of the workload       none    384.2 nJ            451.9 nJ (run         385.5 nJ              451.2 nJ              442.7 nJ              313.5 nJ
+                                                         drop-power-1)
+===========================  ======  ==================  ====================  ====================  ====================  ====================  ====================
 
-The drop is static, with ideal supplies on the 63 M9 pin shapes of each net (66 in the seven-bank derivative). The worst points of every level but the wide derivative lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The wide derivative's worst point is a register in bank 4's column, on VSS, and its drop figure is an estimate for the same reason. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst). The seven-bank derivative runs the base's workload spread over seven banks and draws 13.2% more power than the base, 12.0 mW of the 12.5 mW difference in its two further SRAMs, since each SRAM draws 6.0 mW at the workload (the 3 mW charged for it and 3.0 mW from its Liberty view). Its run reads back one flow more at the end and is 1.8% longer (4,386 against 4,308 cycles of ``clk``), so its energy of the workload is 15.2% higher. These are the figures of the layout of run 7bank-4 (runs release-1.3-base and 7bank-signoff-3). On the layout of release 1.3 it drew 107.2 mW, 84.1 mW of it in the SRAMs, for 442.9 nJ (run 7bank-signoff-2).
+The drop is static, with ideal supplies on the 63 M9 pin shapes of each net (66 in the seven-bank derivative). The worst points of every level but the wide derivative lie at an SRAM, where the drop rests on the assumed SRAM power, so the drop figures are estimates. The wide derivative's worst point is a register in bank 4's column, on VSS, and its drop figure is an estimate for the same reason. The power is that of each level's own workload test in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The base and the grade run the same workload, the grade in 5.7% less time, so the grade draws 6.4% more power for an energy within 0.3% of the base's (runs/speed_grade.rst). The seven-bank derivative runs the base's workload spread over seven banks and draws 13.2% more power than the base, 12.0 mW of the 12.5 mW difference in its two further SRAMs, since each SRAM draws 6.0 mW at the workload (the 3 mW charged for it and 3.0 mW from its Liberty view). Its run reads back one flow more at the end and is 1.8% longer (4,386 against 4,308 cycles of ``clk``), so its energy of the workload is 15.2% higher. These are the figures of the layout of run 7bank-4 (runs release-1.3-base and 7bank-signoff-3). On the layout of release 1.3 it drew 107.2 mW, 84.1 mW of it in the SRAMs, for 442.9 nJ (run 7bank-signoff-2). The drop and its grade run the drop's workload, 4,552 cycles of ``clk``, the grade in 5.7% less time (4,516.9 against 4,791.6 ns), so the grade draws 5.9% more power for the same energy within 0.2%, 451.2 against 451.9 nJ. Its SRAMs draw 4.25 mW more, 2.16 mW of it the 0.18 mW more charged for each of the twelve (runs drop-power-1 and drop-fast-signoff-2, runs/drop_speed_grade.rst).
 
 The wide derivative runs the base's workload test, 4,308 cycles of ``clk``, and draws 17.4 mW less power and 18.4% less energy than the base, all of the difference in the SRAMs (54.1 mW against 72.0 mW). The configuration charges 36 mW for either level's SRAMs. On top of that the kit's Liberty gives every fakeram the same clock energy an edge (1.345 pJ) and the same leakage whatever its width, about 3.0 mW a macro at the workload, so six macros draw about 18 mW from their views against about 36 mW for twelve. That model accounts for the whole difference, which is therefore not a saving in silicon, and a chip's power budget should not count on it. The logic draws 0.54 mW more than the base's (runs release-1.3-base and wide-signoff-2).
 
@@ -292,25 +334,25 @@ Estimates from the SRAM's typical view
 The fakeram_256x64 macro has a typical view only, whose power data are a fixed energy an edge on each pin (1.345 pJ on the clock) and 128.9 uW of leakage. The wide derivative's fakeram_256x128 has the same kind of view with the same clock energy and leakage, its Liberty differing only in width and area. At SS and FF its delays and its setup and hold checks carry a 10% derate instead. The following therefore rest on that view and are estimates:
 
 * the slack of every path into and out of an SRAM, at every corner
-* the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1), 52.8 ps in the drop (layout of run drop-spares-1), 52.8 ps in the grade (layout of run fast-3), 62.1 ps in the seven-bank derivative (layout of run 7bank-4, 61.0 ps in release 1.3's layout of run 7bank-3) and 72.1 ps in the wide derivative (layout of run wide-7), against the 50 ps that the plan asks for, all from the clock report of the project's final checks
+* the SRAM clock lead at FF on the extracted wires, at the least 57.3 ps in the base (layout of run spares-1), 52.8 ps in the drop (layout of run drop-spares-1), 52.8 ps in the grade (layout of run fast-3), 63.7 ps in the drop's grade (layout of run drop-fast-4), 62.1 ps in the seven-bank derivative (layout of run 7bank-4, 61.0 ps in release 1.3's layout of run 7bank-3) and 72.1 ps in the wide derivative (layout of run wide-7), against the 50 ps that the plan asks for, all from the clock report of the project's final checks
 * the SRAM timing inside the slow and fast Liberty views, which are written with the same typical view
-* the SRAM's power, which is that view's 3.0 mW each at the workload (3.2 mW in the grade) and the assumed 3 mW each on top (3.18 mW in the grade, 6 mW for a fakeram_256x128), and the static drop near the SRAMs, where the worst points lie in every level but the wide derivative.
+* the SRAM's power, which is that view's 3.0 mW each at the workload (3.2 mW in the grades) and the assumed 3 mW each on top (3.18 mW in the grades, 6 mW for a fakeram_256x128), and the static drop near the SRAMs, where the worst points lie in every level but the wide derivative.
 
-The worst setup paths (+36.4 ps at SS in the base, run signoff-9, +37.6 ps in the drop, run drop-signoff-2, and +35.1 ps in the grade, run fast-signoff-3) and the worst hold paths (+3.4 ps, +1.7 ps and +5.9 ps at FF, all from input ports) do not pass through an SRAM. Neither do those of the seven-bank derivative (+26.5 ps at SS in the host update loop's multiply and +7.7 ps at FF between the clock domains, run 7bank-signoff-3) or the wide derivative (+54.5 ps at SS in the target unit's host reciprocal and +6.5 ps at FF from ``scan_in[14]``, run wide-signoff-2).
+The worst setup paths (+36.4 ps at SS in the base, run signoff-9, +37.6 ps in the drop, run drop-signoff-2, and +35.1 ps in the grade, run fast-signoff-3) and the worst hold paths (+3.4 ps, +1.7 ps and +5.9 ps at FF, all from input ports) do not pass through an SRAM. Neither do those of the drop's grade (+26.9 ps at SS in the host update loop's multiply and +7.2 ps at FF between the clock domains, run drop-fast-signoff-2), the seven-bank derivative (+26.5 ps at SS in the host update loop's multiply and +7.7 ps at FF between the clock domains, run 7bank-signoff-3) or the wide derivative (+54.5 ps at SS in the target unit's host reciprocal and +6.5 ps at FF from ``scan_in[14]``, run wide-signoff-2).
 
 Scan
 ----
 
-Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, and the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6), the 60 spare flops included. The seven-bank derivative holds 11,946 in chains of 746 or 747, its 68 spare flops included (runs views-13 and views-14-7bank), and the wide derivative 11,416 in chains of 713 or 714, its 81 spare flops included (run views-14-wide). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The revisions and the wide derivative place the latch beside its first ``axi_clk`` flop, and the grade and the seven-bank derivative beside the last ``clk`` flop, whose clock it takes. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6) and the drop's grade 12,065 in chains of 754 or 755 (run views-15-drop-fast), the 60 spare flops included. The seven-bank derivative holds 11,946 in chains of 746 or 747, its 68 spare flops included (runs views-13 and views-14-7bank), and the wide derivative 11,416 in chains of 713 or 714, its 81 spare flops included (run views-14-wide). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The revisions and the wide derivative place the latch beside its first ``axi_clk`` flop, and both grades and the seven-bank derivative beside the last ``clk`` flop, whose clock it takes. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
-The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4), ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5), ``build/views/fast/cc_engine_scan_chains.txt`` for the grade (run views-6), ``build/views/7bank/cc_engine_scan_chains.txt`` for the seven-bank derivative (run views-14-7bank) and ``build/views/wide/cc_engine_scan_chains.txt`` for the wide derivative (run views-14-wide), each written by ``make views`` from the level's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4, views-5, views-6, views-13, views-14-7bank and views-14-wide every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
+The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4), ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5), ``build/views/fast/cc_engine_scan_chains.txt`` for the grade (run views-6), ``build/views/drop_fast/cc_engine_scan_chains.txt`` for the drop's grade (run views-15-drop-fast), ``build/views/7bank/cc_engine_scan_chains.txt`` for the seven-bank derivative (run views-14-7bank) and ``build/views/wide/cc_engine_scan_chains.txt`` for the wide derivative (run views-14-wide), each written by ``make views`` from the level's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4, views-5, views-6, views-13, views-14-7bank, views-14-wide and views-15-drop-fast every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
 
 The constraints time the functional and the shift modes only. Capture with ``scan_en`` at 0 uses the functional mode's timing, and no separate test-capture mode is constrained.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The base, the drop and the grade carry 1,000 spare cells in 40 groups, the seven-bank derivative 1,140 in 47 groups over its wider rows, and the wide derivative 1,374 in 60 groups, in the band under its SRAMs and down each bank column, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave (twenty-one in each derivative) hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. In the seven-bank derivative these distances are at most 16.45 um and 12.31 um (run 7bank-signoff-3 on the layout of run 7bank-4), and in the wide derivative 13.14 um and 12.47 um (run wide-final-checks-1). The plan's section Spare cells gives the composition and the placement, and its sections on the two derivatives their grids.
+The base, the drop and both grades carry 1,000 spare cells in 40 groups, the seven-bank derivative 1,140 in 47 groups over its wider rows, and the wide derivative 1,374 in 60 groups, in the band under its SRAMs and down each bank column, so that a change after the base layers are fixed can be made in metal alone. Each group holds inverters, a buffer, a hold delay cell, two-input NAND, NOR, AND, OR and XOR gates, AO21, AOI21, OAI21, AO22 and AOI22 gates, a scan flip-flop and a tie cell. The twenty groups over the register block and the AXI4-Lite slave (twenty-one in each derivative) hold more of the two-input gates and two scan flops. Every point of the standard-cell rows lies within 17 um of a group, and every point of the register block and slave within 13 um. In the seven-bank derivative these distances are at most 16.45 um and 12.31 um (run 7bank-signoff-3 on the layout of run 7bank-4), and in the wide derivative 13.14 um and 12.47 um (run wide-final-checks-1). The drop's grade has the drop's 40 groups at the drop's places, 15.94 um and 12.23 um (run drop-fast-final-checks-4). The plan's section Spare cells gives the composition and the placement, and its sections on the two derivatives their grids.
 
 A spare gate's inputs are tied low through its group's tie cell, and its output is open. The spare scan flops are clocked by ``clk`` and stitched into the scan chains, with their data inputs tied low, so a spare flop taken into use is a scan flop from the start and the chain lengths do not change. A change that needs an ``axi_clk`` register would have to move a spare flop's clock pin to an ``axi_clk`` leaf net, which has not been tried.
 
@@ -326,7 +368,7 @@ Its own sign-off configuration (``signoff/cc_engine_rehearsal.toml``) takes the 
 Views
 -----
 
-``make views`` writes the views of both revisions, the speed grade and the two derivatives, each from its own final database, under ``build/views/base``, ``build/views/drop``, ``build/views/fast``, ``build/views/7bank`` and ``build/views/wide``. ``make views-base``, ``make views-drop``, ``make views-fast``, ``make views-7bank``, ``make views-wide`` or ``make views REVISION=base`` write one level, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
+``make views`` writes the views of both revisions, both speed grades and the two derivatives, each from its own final database, under ``build/views/base``, ``build/views/drop``, ``build/views/fast``, ``build/views/drop_fast``, ``build/views/7bank`` and ``build/views/wide``. ``make views-base``, ``make views-drop``, ``make views-fast``, ``make views-drop_fast``, ``make views-7bank``, ``make views-wide`` or ``make views REVISION=base`` write one level, and ``VIEW_RESULTS`` names another database for a single revision. A missing final database fails the target, and the layout is never rebuilt for the views.
 
 =========================  ===============================  ====================================================================
 View                       File                             Source
@@ -344,7 +386,9 @@ crossing slack             ``logs/crossing.txt``            the Liberty sessions
 placement by unit          ``runs/cc_engine_units.png``     ``make unit-picture``, and ``runs/cc_engine_drop_units.png`` and
                                                             ``runs/cc_engine_fast_units.png`` with ``REVISION=drop`` or ``fast``,
                                                             ``runs/cc_engine_7bank_units.png`` and ``runs/cc_engine_wide_units.png``
-                                                            with ``make 7bank-unit-picture`` and ``make wide-unit-picture``
+                                                            with ``make 7bank-unit-picture`` and ``make wide-unit-picture``,
+                                                            ``runs/cc_engine_drop_fast_units.png`` with
+                                                            ``make drop-fast-unit-picture``
 =========================  ===============================  ====================================================================
 
 Each Liberty view is written in a session with one corner loaded. With two corners in one session the fast view was seen to take the slow corner's minimum period. The three views share one SPEF, because the kit has one set of RC rules. The SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which a user of the views needs beside them. Every view is read back, and the pins of the LEF and of each Liberty view are compared with the netlist's ports, before the target passes. Runs views-4 and views-5 wrote every view of the base and the drop from the layouts of runs spares-1 and drop-spares-1 at commit ab0197c, and run views-12 wrote the views of all three levels again in the release 1.2 build, with the same crossing slacks to the tenth of a picosecond. In every level, every view holds 403 signal pins, as the netlist, and the LEF is 228.000 by 114.000 um with supply pins VDD and VSS. The views were read back for their pins only, and no run compared the Liberty arcs with the sign-off's timing. Run views-6 wrote every view of the grade from the layout of run fast-3 at commit c10d34f, with the same pin counts and outline. The grade's SDC copies are its own ``func.sdc`` and ``flow.sdc`` at its periods and the base's ``shift.sdc``. The placement pictures of all three levels are drawn from their final layouts in the release 1.2 build (run units-12). Run views-13 wrote every view of the seven-bank derivative from release 1.3's layout of run 7bank-3 at commit 90c2230, and run views-14-7bank wrote them again from the layout of run 7bank-4: 403 signal pins in every view, as the netlist (50,594 cells), a LEF of 240.192 by 120.096 um with supply pins VDD and VSS, and the base's SDC files, which it shares. Run views-14-wide wrote every view of the wide derivative from the layout of run wide-7 under ``build/views/wide``: 403 signal pins in every view, as the netlist (48,876 cells), a LEF of 228.000 by 114.000 um with supply pins VDD and VSS, as the base's, and the base's SDC files. The placement pictures of both derivatives are drawn from their final layouts, runs 7bank-4 and wide-7.
@@ -387,7 +431,7 @@ Known limits
 * The kit has no antenna rules, so the sign-off's antenna check is not applicable and antennas are unchecked.
 * The kit has one set of RC rules, so the SS, TT and FF views share one SPEF and no RC corner is timed.
 * No test-capture mode is constrained. Capture is covered only by the functional mode's timing.
-* Input hold at FF holds only with the specified port driver, with +3.4 ps in the base, +1.7 ps in the drop, +5.9 ps in the grade, at least +7.7 ps in the seven-bank derivative and +6.5 ps in the wide derivative (see Port budgets, drivers and loads).
+* Input hold at FF holds only with the specified port driver, with +3.4 ps in the base, +1.7 ps in the drop, +5.9 ps in the grade, at least +7.2 ps in the drop's grade, at least +7.7 ps in the seven-bank derivative and +6.5 ps in the wide derivative (see Port budgets, drivers and loads).
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
 * In the seven-bank derivative, ``cc_update`` and ``cc_target`` have swapped the places that its plan gave them, and ``cc_pacing`` sits under bank 6's pair, 165 um from ``cc_update`` (the plan's section Derivative with seven banks, Placement by unit, run 7bank-3, from which no unit centre of run 7bank-4 lies more than 2 um). Its timing and routing were met as placed.
 * In the wide derivative, ``cc_intake`` lies under the ACK pins from the middle of the band eastwards rather than at the south-west, because ``cc_target`` fills the west end of the band and the first two bank columns, and ``cc_pacing`` sits at the top of the east column beside the output FIFO (the plan's section Derivative with one wide SRAM a bank, Placement by unit, run wide-7). Only the banks' registers have regions, and its timing and routing were met as placed.

@@ -720,3 +720,5 @@ Floorplan. The drop's floorplan as it stands. Utilization is a result: the grade
 * the grade's lockup latch at the launching flop and hold margin of 10 ps.
 
 Timing. At 888.9 ps every ``clk`` endpoint of the drop's layout with less than 52.3 ps of slack fails. Timed under the grade's constraints, the drop's placed layout fails 92 endpoints (run drop-at-grade-place): the multiplier halves and their sums (27, worst -20.7 ps), the target unit's excess products (38, -21.9 ps), the reciprocals (3, -7.8 ps) and the delay split's fabric delay (24, -28.1 ps). The levers are the grade's, in its order: SLVT on the cones of those endpoints, sizing, placement of the loop's stages, clock skew only within the port register, SRAM clock lead and phase window rules, and an RTL retiming last, with a reason from the placed paths, as patches in ``eco/drop_fast`` layered on the drop's. The crossings from ``axi_clk`` to ``clk``, among them every write into the profile registers in ``cc_regs``, are a class of their own, read after the tree with their delay cells and the phase window, since their delay cells go in after the tree. The level closed with the first lever: synthesis and the repairs at the grade's period spend 19.2% SLVT in the cones of the 92 endpoints against the drop's 15.4% (runs drop-fast-cones-4 and drop-cones-place), 9.7% over the whole block, and no endpoint fails at placement.
+
+Placement by unit. The level's final layout (run drop-fast-4, drawn in ``runs/cc_engine_drop_fast_units.png`` by ``make drop-fast-unit-picture``) places its units as the grade does: ``cc_update`` in the south band east of the middle (centre 167, 19), ``cc_target`` at the west end of the band (centre 50, 25), the output FIFO at the south-east (214, 29) and the banks' logic under their SRAMs (y 48 to 66). ``cc_pacing`` lies in the middle of the band (84, 33) rather than in the north-east corner, where the grade has it, and ``cc_regs`` under the AXI slave (113, 27). No unit was given a region: the third lever, placement of the loop's stages, was not needed.

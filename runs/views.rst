@@ -3,6 +3,22 @@ Hand-off views
 
 The hand-off views of a level are written by ``make views`` from its final database, and the layout is not rebuilt for them. The views of release 1.2 are those of run views-12, which wrote all three levels in the release build, release 1.3 adds the seven-bank derivative's of run views-13, and release 1.4 the wide derivative's of run views-14-wide and the seven-bank derivative's of its new layout, run views-14-7bank. Runs views-4 (base), views-5 (drop) and views-6 (speed grade) wrote them earlier from the same three layouts, and runs views-1 to views-3, below, from layouts of release 1.0 and before.
 
+Release 1.5 (run views-15-drop-fast)
+------------------------------------
+
+``make views-drop_fast`` wrote the drop's speed grade's views from the final database of run drop-fast-4 in the working build at commit d2c1906, a layout that the release 1.5 build rebuilt byte for byte (runs/release_1_5.rst), and passed: the netlist view has 50,550 cells and 403 ports, the LEF is 228.000 x 114.000 um with the supply pins VDD and VSS, and every view has the 403 signal pins of the netlist. The chain order traced on the final database lists 16 chains of 754 or 755 flops with one lockup latch, and the shift simulation of the netlist view flushed all 16 against it (11 s). Each Liberty view was written in a session of its own corner, from the grade's SDC files (``constraints/fast``). The crossing slacks of the Liberty sessions, with both clocks ideal and aligned at the ports, the 30 ps allowance included:
+
+==========================================  =========  =========  =========
+Path, worst slack (ps)                      SS         TT         FF
+==========================================  =========  =========  =========
+clk to axi_clk, setup                       270.0      304.9      323.7
+clk to axi_clk, hold                        102.0      58.2       33.8
+axi_clk to clk, setup                       90.9       300.6      349.7
+axi_clk to clk, hold                        55.5       29.0       11.0
+==========================================  =========  =========  =========
+
+The worst crossing hold at FF ends at ``u_regs.command_handle[9]``, the path that is also sign-off's worst hold (+7.2 ps in run drop-fast-signoff-2, with the built trees and extraction), and the worst crossing setup at SS at ``u_regs.clk_read_data[11]``.
+
 Release 1.4 (runs views-14-wide and views-14-7bank)
 ----------------------------------------------------
 
