@@ -623,12 +623,12 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	scripts/run_models --mutants
 
-# both revisions' builds, the rehearsal change's, and the layout folder that
-# holds the variants of both revisions
+# every level's build, the rehearsal change's, CI's lane logs and the layout
+# folder that holds the variants of all levels
 clean:
 	rm -rf build/stamps build/synth build/equivalence $(FLOW_DIR) \
 		$(DROP_STAMPS) $(DROP_SOURCES) build/drop/synth build/drop/logs build/drop/equivalence \
-		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast build/7bank build/wide
+		$(REHEARSAL_STAMPS) $(REHEARSAL_SOURCES) build/rehearsal/synth build/fast build/drop_fast build/7bank build/wide build/ci
 
 FORCE:
 
