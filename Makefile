@@ -13,6 +13,7 @@ BANK7_SOURCES = build/7bank/src
 BANK7_STAMPS = build/7bank/stamps
 WIDE_SOURCES = build/wide/src
 WIDE_STAMPS = build/wide/stamps
+BASE_SLOT_DEF = build/wide/slot/base_slot.def
 SRAM_MASTER = fakeram_256x64
 SRAMS_PER_BANK = 2
 
@@ -550,8 +551,9 @@ revision-signoff: $(ECO_RESULTS)/6_final.gds $(SIGNOFF_START)
 
 # The wide derivative's frozen table starts from the base's slot: the base's
 # final DEF without its SRAMs and their connections, power nets and
-# blockages, because the derivative's views hold no fakeram_256x64.
-BASE_SLOT_DEF = build/wide/slot/base_slot.def
+# blockages, because the derivative's views hold no fakeram_256x64. Its name
+# is set at the top of this file, since revision-signoff names it as a
+# prerequisite.
 $(BASE_SLOT_DEF): $(FLOW_DIR)/results/asap7/$(TOP)/eco/6_final.def scripts/slot_def
 	mkdir -p $(@D)
 	python3 scripts/slot_def $< > $@
