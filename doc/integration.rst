@@ -441,6 +441,7 @@ Known limits
 * The equivalence check of a metal-only patch before routing proves the rehearsal's patched netlist in under a minute, but with its two clocks it has never decided a fault. On three bad copies of that netlist, one of them a fault that a single AXI4-Lite write would show, it ended undecided at its budget of 1,200 s, and so did two trials on that copy with a reset that counts a tick of each clock. Its reports give the reasons: once a fault is in, the hints from the rehearsal's synthesis decide no compare point, and a reset of the two clocks counts no tick, so a difference found holds only for clocks out of step and is not reported. With ``axi_clk`` tied to ``clk`` in both designs the check passes the patch in 20 s and finds a difference on all three bad copies (runs rehearsal-equiv-tie-1 and rehearsal-equiv-tie-bad-1 to -3). A pass under the tie pairs no register one to one and cannot see which clock a register takes, so it proves no patch under the block's two clocks, and the check keeps its two clocks. With two clocks its failure does not point at a fault, and a faulty patch is left to the bench and sign-off's checks on the routed netlist (the verification document, section Rehearsal change).
 * A spare flip-flop is a ``clk`` register. A metal-only change that needs an ``axi_clk`` register would move a spare flop's clock pin to an ``axi_clk`` leaf net, which no run has tried.
 * The chain order files were read only by the project's scan shift check. No tool for test pattern generation runs in this flow.
+* The SRAM clock lead is judged with each arrival taken midway between its early and late value. With the early SRAM clock against the late register the drop's grade's least lead at FF is 46.9 ps (bank 0's second SRAM, run drop-fast-final-checks-4), under the 50 ps that the midway figure meets with 63.7 ps.
 * The testbench's own limits (counters not run to their wrap, the two resets not asserted together) are listed in the verification document.
 
 Open items

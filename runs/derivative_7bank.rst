@@ -193,3 +193,11 @@ SLVT share                          8.6%                9.1%
 (runs 7bank-signoff-2 and hold-classes-7bank-1 for 7bank-3; 7bank-signoff-3 and hold-classes-7bank-2 for 7bank-4)
 
 Sign-off run 7bank-signoff-3 ended ``SIGNOFF PASS`` with 29 checks, and the project's own checks passed on the final layout: the floorplan check (45 passed), spares, SLVT, the scan shift of all 16 chains, unknown outputs and the clock report, whose least SRAM lead at FF is 62.1 ps with no hold buffer on an SRAM input. Run 7bank-signoff-4 repeated the sign-off with ``--record`` and wrote the derivative's row of ``runs/signoff.csv`` (``SIGNOFF PASS``, 28 checks, record not applicable while it writes). The unit picture was drawn again from 7bank-4 (below, and the plan's table), and every unit's centre lies within 2 um of 7bank-3's, since placement is unchanged up to the tree.
+
+Worst paths at release 1.5
+--------------------------
+
+In the release 1.5 build, which rebuilt the layout of run 7bank-4 byte for byte, sign-off named these worst paths (``runs/signoff_excerpts/release-1.5-7bank_timing.txt``):
+
+* setup at SS, +26.5 ps: ``u_datapath.host_window_c6[14]`` to ``u_datapath.u_host_update.increase_high_c7[42]``, the host update loop's multiply (high half), limited by the loop's stage of one cycle, as in the drop; the 16.6 ps that it lost against release 1.3's layout lie on this multiply and were not traced;
+* hold at FF, +7.7 ps: ``u_axi_slave.axi_request_data[17]`` to a parameter register of the register block (``gen_parameter[9]``), an ``axi_clk`` to ``clk`` crossing, limited by the 30 ps phase allowance that the constraints add to the hold uncertainty between the clocks and by the flow's 10 ps margin to which its delay cells and repairs pad it, less what sign-off's extraction reads below the flow's.

@@ -83,3 +83,13 @@ own checks                         all pass                    all pass
 The own checks on both final layouts are the floorplan and utilization, the spares, the threshold voltage share (SLVT 7.9% and 6.9%), the scan shift through every chain against the order traced on the final database, the four-state control outputs, and the clock report with the phase window and the SRAM clock lead. The frozen-only configuration ``signoff/cc_engine_slot.toml`` compared each final layout with release 1.0's base layout, rebuilt from commit 0afa63b: ports, pins, pin order and outline passed, 4 of 4 on each (runs slot-base and slot-drop), so the 1.1 layouts take release 1.0's slot.
 
 The hold at FF is the input-port hold of release 1.0, met with the specified BUFx2 driver at each input. It is no crossing path.
+
+Worst paths at release 1.5
+--------------------------
+
+In the release 1.5 build, which rebuilt both layouts byte for byte, sign-off named these worst paths (``runs/signoff_excerpts/release-1.5-base_timing.txt`` and ``release-1.5-drop_timing.txt``):
+
+* base, setup at SS, +36.4 ps: ``u_regs.ack_count[0]`` to ``u_regs.ack_count[31]``, the register block's 32-bit ACK counter, limited by its increment's carry through all 32 bits in one cycle;
+* base, hold at FF, +3.4 ps: ``scan_in[13]`` to the scan input of ``u_datapath.u_pacing.delay_full_c16[0]``, an input port path with no logic between, limited by the input delay of 0 against the built tree and by the base flow's hold margin of 5 ps, less what sign-off's extraction reads below the flow's;
+* drop, setup at SS, +37.6 ps: ``u_datapath.host_window_c6[17]`` to ``u_datapath.u_host_update.increase_high_c7[30]``, the host update loop's multiply (high half), limited by the loop's stage of one cycle;
+* drop, hold at FF, +1.7 ps: ``ack_desc[137]`` to ``u_intake.desc[137]``, an input port path, limited as the base's.

@@ -127,3 +127,11 @@ Not run
 -------
 
 No RTL retiming was tried, and neither sizing beyond the flow's own repairs nor placement of the loop's stages, because no endpoint failed after the first lever. The gap between the flow's extraction and sign-off's on input-port hold (4.8 ps on ``scan_in[13]`` in fast-2) was met with margin and not traced net by net. The grade's function checks are the base's, on the same RTL files: sign-off's bench, coverage, mutants, gate-level simulation and power ran the locked bench at the grade's periods from its own design file, and passed.
+
+Worst paths at release 1.5
+--------------------------
+
+In the release 1.5 build, which rebuilt the layout of run fast-3 byte for byte, sign-off named these worst paths (``runs/signoff_excerpts/release-1.5-fast_timing.txt``):
+
+* setup at SS, +35.1 ps: from the port ``rate_ready`` to ``u_out_fifo.count[4]``, the output FIFO's count, limited by the port budget of 376 ps, which leaves the block 52.3 ps less of this path than at the base's period; the record above names ``u_host_update.step_c8[22]``, the sum of a loop multiply's halves, at +35.1 ps, and sign-off's item names one path of the worst slack, which in this build was the port path;
+* hold at FF, +5.9 ps: ``scan_in[13]`` to the scan input of ``g_bank[1].u_bank.g_entry[1].word[37]``, an input port path with no logic between, limited by the input delay of 0 against the built tree and the flow's 10 ps hold margin, less what sign-off's extraction reads below the flow's.
