@@ -133,3 +133,11 @@ static IR drop, worst rail  1.12%               1.01%
 (runs release-1.3-base and wide-signoff-2)
 
 The configuration charges each fakeram_256x128 6 mW and each fakeram_256x64 3 mW, 36 mW for either level's SRAMs. On top of that the kit's Liberty gives every fakeram the same clock energy an edge and a similar leakage whatever its width, about 3.0 mW a macro at the workload, so twelve macros draw about 36 mW from their views and six about 18 mW. That model accounts for the whole SRAM difference (about 18 mW), and the derivative is not claimed to draw less power in silicon. The logic draws 0.54 mW more, within the difference of two layouts.
+
+Worst paths at release 1.5
+--------------------------
+
+In the release 1.5 build, which rebuilt the layout of run wide-7 byte for byte, sign-off named these worst paths (``runs/signoff_excerpts/release-1.5-wide_timing.txt``, the level's second sign-off run there):
+
+* setup at SS, +54.5 ps: ``u_datapath.u_target.host_recip_c3[1]`` to ``u_datapath.u_target.host_gain_c4[10]``, the target unit's gain product from the host reciprocal, limited by that multiply's stage of one cycle;
+* hold at FF, +6.5 ps: ``scan_in[14]`` to the scan input of ``u_datapath.u_target.range_product_c6[35]``, an input port path with no logic between, limited by the input delay of 0 against the built tree and the flow's 10 ps hold margin, less what sign-off's extraction reads below the flow's.

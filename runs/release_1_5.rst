@@ -6,7 +6,7 @@ Release 1.5 adds the final RTL drop's speed grade ``cc_engine_drop_fast`` to the
 make signoff
 ------------
 
-``make signoff SIGNOFF_FLAGS=--release`` built the six layouts, each from synthesis through its ECO, two at a time, then ran the whole sign-off on each with the release bars as its lane came free and the base's final layout existed, and then the project's own checks on each final layout. It ran alone on the machine but for the views of the drop's grade in the working build (run views-15-drop-fast) in its first minutes, and ended after 109 minutes (6,566 s) with status 2: five levels passed everything, and the wide derivative's sign-off failed its frozen check, which found no start file (``frozen.start: there is no file build/wide/slot/base_slot.def``, ``runs/signoff_excerpts/release-1.5-wide-1_summary.txt``). The Makefile named the base's slot as a prerequisite of the level's sign-off before it set the slot's name, so the prerequisite was empty and nothing made the slot in a clean build. How the release 1.4 build had the slot when its wide sign-off ran was not traced. Commit 0c999f9 sets the name at the top of the Makefile; with it pulled into the clone, ``make wide-revision-signoff SIGNOFF_FLAGS=--release`` wrote the slot from the rebuilt base's final DEF and ran the wide derivative's sign-off and own checks again on the same layout, with 12 parallel checks (run release-1.5-wide), which had not ended when this record was written; the wide derivative's release sign-off of this build is therefore open, and release 1.5 is not complete until it passes. Each level's sign-off ran once, with ``--release``: a run with the release bars is the whole sign-off with nothing left out and nothing pending, so each run below is both the level's sign-off of the release build and its release run. Every level's build inputs changed in content in this release (the shared scripts ``flow/padding.tcl``, ``flow/place_repair.tcl``, ``flow/macros_wide.tcl``, ``scripts/sram_floorplan.py`` and ``scripts/slot_def``), so every level ran with the release bars.
+``make signoff SIGNOFF_FLAGS=--release`` built the six layouts, each from synthesis through its ECO, two at a time, then ran the whole sign-off on each with the release bars as its lane came free and the base's final layout existed, and then the project's own checks on each final layout. It ran alone on the machine but for the views of the drop's grade in the working build (run views-15-drop-fast) in its first minutes, and ended after 109 minutes (6,566 s) with status 2: five levels passed everything, and the wide derivative's sign-off failed its frozen check, which found no start file (``frozen.start: there is no file build/wide/slot/base_slot.def``, ``runs/signoff_excerpts/release-1.5-wide-1_summary.txt``). The Makefile named the base's slot as a prerequisite of the level's sign-off before it set the slot's name, so the prerequisite was empty and nothing made the slot in a clean build. How the release 1.4 build had the slot when its wide sign-off ran was not traced. Commit 0c999f9 sets the name at the top of the Makefile; with it pulled into the clone, ``make wide-revision-signoff SIGNOFF_FLAGS=--release`` wrote the slot from the rebuilt base's final DEF and ran the wide derivative's sign-off and own checks again on the same layout, with 12 parallel checks (run release-1.5-wide), which ended ``SIGNOFF PASS`` with status 0 in 1,238 s (lock 3/3, frozen 5/5, record 17/17; report.json release true, nothing left out), and whose own checks passed again (``runs/signoff_excerpts/release-1.5-wide_summary.txt``). Each level's sign-off ran once, with ``--release``: a run with the release bars is the whole sign-off with nothing left out and nothing pending, so each run below is both the level's sign-off of the release build and its release run. Every level's build inputs changed in content in this release (the shared scripts ``flow/padding.tcl``, ``flow/place_repair.tcl``, ``flow/macros_wide.tcl``, ``scripts/sram_floorplan.py`` and ``scripts/slot_def``), so every level ran with the release bars.
 
 The rebuilt final DEFs are byte for byte those of the runs that the records name:
 
@@ -23,7 +23,7 @@ wide             bc21f6bf6368f23cf2f3b05cf308c9af35ee9ef7237b4ebc08462523a975b9d
 
 So the level settings that this release adds to the shared scripts (``PLACE_PADDING_MORE`` and ``PLACE_PORT_BUFFERS_AGAIN``) leave the other levels as they were, and the wide derivative's mended scripts (finding F1) rebuild its layout as run wide-7, as run wide-f1-1 had shown in the working build.
 
-Five sign-offs ended ``SIGNOFF PASS`` with the release bars, each lock check passed on seven locked files, and its ``record`` check compared the run's main figures with ``runs/signoff.csv`` (``runs/signoff_excerpts/release-1.5-*_summary.txt``):
+All six levels' sign-offs ended ``SIGNOFF PASS`` with the release bars, the wide derivative's in its second run, each lock check passed on seven locked files, and its ``record`` check compared the run's main figures with ``runs/signoff.csv`` (``runs/signoff_excerpts/release-1.5-*_summary.txt``):
 
 ::
 
@@ -33,6 +33,7 @@ Five sign-offs ended ``SIGNOFF PASS`` with the release bars, each lock check pas
   SIGNOFF PASS cc_engine_drop_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults   (lock 3/3, frozen 4/4, record 17/17)
   SIGNOFF PASS cc_engine_7bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    (lock 3/3, record 17/17)
   SIGNOFF FAIL cc_engine_wide: 29 passed; failed: frozen (no start file; see above)
+  SIGNOFF PASS cc_engine_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults        (second run; lock 3/3, frozen 5/5, record 17/17)
 
 The frozen items of the drop and both grades were ports, pins, pin order and outline against the base's final layout, and those of the wide derivative the same against the base's slot, the base's final DEF without its SRAMs, with the core taken from the rows excepted. Each report.json reads verdict PASS, release true and nothing left out. The project's own checks passed on all six final layouts:
 
@@ -41,26 +42,24 @@ The frozen items of the drop and both grades were ports, pins, pin order and out
   base, drop, grade, drop's grade: 36 passed, 0 failed (floorplan); check_spares: PASS; check_vt: PASS;
                scan_shift: PASS (16 chains flushed); xprop_check: PASS; clock_report: PASS
   seven banks: 45 passed, 0 failed (floorplan); the same five PASS
-  wide:        43 passed, 0 failed (floorplan); the same five PASS (after its failed sign-off)
+  wide:        43 passed, 0 failed (floorplan); the same five PASS, after each of its two sign-off runs
 
 Figures
 -------
 
 The figures are those of the runs that made the layouts (``runs/signoff_excerpts/release-1.5-*_timing.txt`` for the slack, clocks and IR items with their endpoints):
 
-=============================  ==========  ==========  ==========  ============  ===========
-Figure                         base        drop        grade       drop's grade  seven banks
-=============================  ==========  ==========  ==========  ============  ===========
-``clk`` period (ps)            941.2       941.2       888.9       888.9         941.2
-worst setup slack, SS (ps)     +36.4       +37.6       +35.1       +26.9         +26.5
-worst hold slack, FF (ps)      +3.4        +1.7        +5.9        +7.2          +7.7
-power (mW)                     94.65       94.31       100.75      99.89         107.14
-static IR drop, worst rail     1.12%       1.12%       1.19%       1.19%         1.12%
-=============================  ==========  ==========  ==========  ============  ===========
+=============================  ==========  ==========  ==========  ============  ===========  ==========
+Figure                         base        drop        grade       drop's grade  seven banks  wide
+=============================  ==========  ==========  ==========  ============  ===========  ==========
+``clk`` period (ps)            941.2       941.2       888.9       888.9         941.2        941.2
+worst setup slack, SS (ps)     +36.4       +37.6       +35.1       +26.9         +26.5        +54.5
+worst hold slack, FF (ps)      +3.4        +1.7        +5.9        +7.2          +7.7         +6.5
+power (mW)                     94.65       94.31       100.75      99.89         107.14       77.24
+static IR drop, worst rail     1.12%       1.12%       1.19%       1.19%         1.12%        1.01%
+=============================  ==========  ==========  ==========  ============  ===========  ==========
 
-The wide derivative's figures of this build are not given: its second sign-off had not ended.
-
-(runs release-1.5-base, release-1.5-drop, release-1.5-fast, release-1.5-drop-fast, release-1.5-7bank and release-1.5-wide)
+(runs release-1.5-base, release-1.5-drop, release-1.5-fast, release-1.5-drop-fast, release-1.5-7bank and release-1.5-wide; the wide derivative's from its second run)
 
 Worst paths
 -----------
@@ -72,7 +71,7 @@ The worst setup path at SS and the worst hold path at FF of each level's sign-of
 * grade: setup +35.1 ps, ``rate_ready`` to ``u_out_fifo.count[4]``, limited by the port budget in picoseconds; hold +5.9 ps, ``scan_in[13]`` into a scan flop (runs/speed_grade.rst);
 * drop's grade: setup +26.9 ps, ``u_host_update.increase_low_c7[0]`` to ``step_c8[21]``, the host loop's multiply halves; hold +7.2 ps, ``axi_request_data[9]`` to ``u_regs.command_handle[9]``, an ``axi_clk`` to ``clk`` crossing limited by the 30 ps phase allowance (runs/drop_speed_grade.rst);
 * seven banks: setup +26.5 ps, ``host_window_c6[14]`` to ``u_host_update.increase_high_c7[42]``, the host loop's multiply; hold +7.7 ps, a crossing into a parameter register (runs/derivative_7bank.rst);
-* wide: not named from this build, since its second sign-off had not ended; its run wide-signoff-2 named setup +54.5 ps in the target unit's host reciprocal to gain product and hold +6.5 ps from ``scan_in[14]`` (runs/derivative_wide.rst).
+* wide: setup +54.5 ps, ``u_target.host_recip_c3[1]`` to ``u_target.host_gain_c4[10]``, the target unit's gain product from the host reciprocal; hold +6.5 ps, ``scan_in[14]`` into a scan flop, an input path (runs/derivative_wide.rst).
 
 Views and CI
 ------------

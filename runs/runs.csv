@@ -166,3 +166,11 @@ drop-fast-final-checks-4,own checks on drop-fast-4: floorplan 36/36 (52.9%); spa
 spares-drop-fast-4,spare check on drop-fast-4's placed and final DEFs: 40 groups; 15.94 / 12.23 um,,,,,,,,2026-12-22,d61f498
 spares-drop,spare check on the drop's placed and final DEFs (drop-spares-1): 40 groups; 15.94 / 12.23 um,,,,,,,,2026-12-22,d61f498
 hold-classes-drop-fast-4,hold buffers of drop-fast-4 by path: 912 (682 stock; 117 crossing delay cells; 83 global route; 30 ECO); none on an SRAM input,,,,,,,,2026-12-22,d61f498
+views-15-drop-fast,views of drop-fast-4 in the working build: 403 pins; LEF 228 x 114; three Liberty corners one a session; 16 chains flushed; crossing hold FF +11.0 ps,,,,,,,,2026-12-22,d2c1906
+ci-15,CI dry run (make ci in lanes; six levels) in a clean clone with an empty home alone on the machine (rc 0 in 1311 s),,,,,,,,2026-12-22,94b1afd
+release-1.5-base,release 1.5 from a clean clone where the lock check applies: make signoff SIGNOFF_FLAGS=--release (PASS; release bars; lock 3/3; record 17/17; own checks PASS; DEF byte for byte spares-1),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-22,d2c1906
+release-1.5-drop,release 1.5 from a clean clone: --release (PASS; lock 2/2; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-22,d2c1906
+release-1.5-fast,release 1.5 from a clean clone: --release (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-22,d2c1906
+release-1.5-drop-fast,release 1.5 from a clean clone: --release (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-fast-4),+26.9,0,+7.2,0,0,8455.0,52.9,2026-12-22,d2c1906
+release-1.5-7bank,release 1.5 from a clean clone: --release (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-4),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-22,d2c1906
+release-1.5-wide,release 1.5 from a clean clone: first run FAIL frozen (no base slot); after 0c999f9 make wide-revision-signoff --release PASS (lock 3/3; frozen 5/5; record 17/17; own checks PASS; DEF byte for byte wide-7),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-22,0c999f9
