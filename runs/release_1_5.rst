@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 adds the final RTL drop's speed grade ``cc_engine_drop_fast`` to the base revision, the final RTL drop, the base's speed grade and the two derivatives of release 1.4, whose layouts it keeps. It was built in a fresh clone of commit d2c1906 with an empty ``build`` folder and an empty home folder, on the machine of the development runs, in a folder where sign-off finds the project's locked files, so that the lock check applies. The commits after d2c1906 change documents and run records, and the Makefile's ``clean`` target, none of them an input of a layout or a sign-off run.
+Release 1.5 adds the final RTL drop's speed grade ``cc_engine_drop_fast`` to the base revision, the final RTL drop, the base's speed grade and the two derivatives of release 1.4, whose layouts it keeps. It was built in a fresh clone of commit d2c1906 with an empty ``build`` folder and an empty home folder, on the machine of the development runs, in a folder where sign-off finds the project's locked files, so that the lock check applies. The commits after d2c1906 change documents and run records, the Makefile's ``clean`` target, and where the Makefile names the base's slot (commit 0c999f9, below), none of them an input of a layout.
 
 make signoff
 ------------
