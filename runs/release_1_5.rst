@@ -91,3 +91,8 @@ The drop's grade's views (run views-15-drop-fast, ``runs/views.rst``) were writt
   rc 0 in 1311 s
 
 The lanes ran in the order wide, drop, base, seven banks, drop's grade, grade, two at a time. Release 1.4's five levels, one after another, had taken 61 minutes beside that release build (run ci-14), and release 1.3's four 31 minutes alone (run ci-13b).
+
+CI after the release record
+---------------------------
+
+``.ci/run`` ran again in a clean clone of commit ed9c76c, which holds the slot fix and the release records, with an empty home folder and a bare environment, alone on the machine, and passed in 1,419 s, 24 minutes (run ci-16; lanes: drop 589 s, wide 611 s, base 516 s, seven banks 530 s, grade 271 s, drop's grade 313 s). Afterwards the open items were written into ``signoff/pending``, a row each with its figure under keys of the project's own; ``signoff lock`` passed with it, and sign-off's lock check and the drop's grade's early checks on the CI clone's placed layout read it and ended as before. No sign-off or CI run was made with the file beyond those.
