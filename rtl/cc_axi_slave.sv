@@ -34,7 +34,9 @@ module cc_axi_slave (
   input  logic        clk_error,
   input  logic [31:0] clk_read_data,
   input  logic        clk_up,
-  input  logic        clk_held
+  input  logic        clk_held,
+  // scan shift enable, read by the assertions only
+  input  logic        scan_en
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -212,16 +214,20 @@ module cc_axi_slave (
     end
   end
 
+  // The assertions check functional operation from a reset on. Scan shift does not keep it (clock gates open,
+  // SRAM chip enables low, both clocks in phase), so they are off while scan_en is 1 and at the first edge after
+  // it, whose past is the shift's.
+
   // crossing rules
-  assert property (@(posedge axi_clk) disable iff (ready_clear) clk_acknowledge |-> clk_held);
-  assert property (@(posedge axi_clk) disable iff (ready_clear) $rose(axi_request) |-> $past(!clk_held));
-  assert property (@(posedge axi_clk) disable iff (ready_clear) $fell(axi_request) |-> $past(clk_acknowledge || !clk_up || !axi_rst_q_n));
-  assert property (@(posedge axi_clk) disable iff (ready_clear) axi_request && $past(axi_request)
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && clk_acknowledge |-> clk_held);
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && $rose(axi_request) |-> $past(!clk_held));
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && $fell(axi_request) |-> $past(clk_acknowledge || !clk_up || !axi_rst_q_n));
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && axi_request && $past(axi_request)
                    |-> $stable(axi_request_address) && $stable(axi_request_data) && $stable(axi_request_strobe)
                        && $stable(axi_request_write));
-  assert property (@(posedge axi_clk) disable iff (ready_clear) axi_bvalid |-> !axi_rvalid);
-  assert property (@(posedge axi_clk) disable iff (ready_clear) axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp));
-  assert property (@(posedge axi_clk) disable iff (ready_clear) axi_rvalid && !axi_rready
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && axi_bvalid |-> !axi_rvalid);
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp));
+  assert property (@(posedge axi_clk) disable iff (ready_clear || scan_en) !$past(scan_en) && axi_rvalid && !axi_rready
                    |=> axi_rvalid && $stable(axi_rresp) && $stable(axi_rdata));
 
 endmodule

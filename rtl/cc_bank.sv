@@ -203,7 +203,11 @@ module cc_bank (
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_q_n) push |-> !(&entry_valid));
-  port_conflict: assert property (@(posedge clk) disable iff (!rst_q_n) !(read_request && sweep_write));
+  // The assertions check functional operation from a reset on. Scan shift does not keep it (clock gates open,
+  // SRAM chip enables low, both clocks in phase), so they are off while scan_en is 1 and at the first edge after
+  // it, whose past is the shift's.
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en) !$past(scan_en) && push |-> !(&entry_valid));
+  port_conflict: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en)
+                                 !$past(scan_en) |-> !(read_request && sweep_write));
 
 endmodule

@@ -88,7 +88,8 @@ module cc_engine #(
     .clk_error           (clk_error),
     .clk_read_data       (clk_read_data),
     .clk_up              (clk_up),
-    .clk_held            (clk_held)
+    .clk_held            (clk_held),
+    .scan_en             (scan_en)
   );
 
   logic        command_valid;
@@ -198,6 +199,7 @@ module cc_engine #(
     .clk               (clk),
     .rst_n             (rst_n),
     .rst_q_n           (rst_q_n),
+    .scan_en           (scan_en),
     .ack_valid         (ack_valid),
     .ack_ready         (ack_ready),
     .ack_desc          (ack_desc),

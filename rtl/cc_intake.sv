@@ -4,6 +4,8 @@ module cc_intake #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  rst_q_n,
+  // scan shift enable, read by the assertions only
+  input  logic                  scan_en,
 
   input  logic                  ack_valid,
   output logic                  ack_ready,
@@ -396,7 +398,10 @@ module cc_intake #(
     assign loop_same_flow[cycle] = stage_valid[cycle] && stage_handle[cycle] == stage_handle[4];
   end
 
-  same_flow_spacing: assert property (@(posedge clk) disable iff (!rst_q_n)
-                                      stage_valid[4] |-> !(|loop_same_flow));
+  // The assertions check functional operation from a reset on. Scan shift does not keep it (clock gates open,
+  // SRAM chip enables low, both clocks in phase), so they are off while scan_en is 1 and at the first edge after
+  // it, whose past is the shift's.
+  same_flow_spacing: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en)
+                                      !$past(scan_en) && stage_valid[4] |-> !(|loop_same_flow));
 
 endmodule

@@ -110,7 +110,10 @@ module cc_out_fifo (
     end
   end
 
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_q_n)
-                                  store_push && count == 5'(DEPTH) |-> store_pop);
+  // The assertions check functional operation from a reset on. Scan shift does not keep it (clock gates open,
+  // SRAM chip enables low, both clocks in phase), so they are off while scan_en is 1 and at the first edge after
+  // it, whose past is the shift's.
+  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en)
+                                  !$past(scan_en) && store_push && count == 5'(DEPTH) |-> store_pop);
 
 endmodule

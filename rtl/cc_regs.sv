@@ -374,19 +374,23 @@ module cc_regs #(
     end
   end
 
+  // The assertions check functional operation from a reset on. Scan shift does not keep it (clock gates open,
+  // SRAM chip enables low, both clocks in phase), so they are off while scan_en is 1 and at the first edge after
+  // it, whose past is the shift's.
+
   // crossing rules
   logic [35:0] crossing;
 
   assign crossing = {clk_acknowledge, clk_error, clk_read_data, clk_up, clk_held};
 
-  assert property (@(posedge clk) disable iff (crossing_clear) $changed(crossing) |-> phase || $past(crossing_clear));
-  assert property (@(posedge clk) disable iff (crossing_clear) clk_acknowledge |-> clk_held);
-  assert property (@(posedge clk) disable iff (crossing_clear)
-                   state == IDLE && $past(state != IDLE) |-> $past(launch && !axi_request) || $past(!rst_q_n));
-  assert property (@(posedge clk) disable iff (crossing_clear) take |-> !clk_held && !clk_acknowledge);
-  assert property (@(posedge clk) disable iff (crossing_clear) command_taken |-> command_valid);
-  assert property (@(posedge clk) disable iff (crossing_clear) command_done |-> state == COMMAND_RUN);
-  assert property (@(posedge clk) !rst_q_n |=> sweep_busy);
-  assert property (@(posedge clk) disable iff (crossing_clear) parameter_apply |-> parameter_hold && !$past(pipeline_busy));
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && $changed(crossing) |-> phase || $past(crossing_clear));
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && clk_acknowledge |-> clk_held);
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en)
+                   !$past(scan_en) && state == IDLE && $past(state != IDLE) |-> $past(launch && !axi_request) || $past(!rst_q_n));
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && take |-> !clk_held && !clk_acknowledge);
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && command_taken |-> command_valid);
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && command_done |-> state == COMMAND_RUN);
+  assert property (@(posedge clk) disable iff (scan_en) !rst_q_n |=> sweep_busy);
+  assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && parameter_apply |-> parameter_hold && !$past(pipeline_busy));
 
 endmodule

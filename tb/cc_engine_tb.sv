@@ -97,19 +97,32 @@ module cc_engine_tb;
     end
   endfunction
 
-  // clocks: axi_clk rises at every other rising edge of clk
+  // clocks: axi_clk rises at every other rising edge of clk, and in scan shift both run at 100 MHz in phase
+  bit scan_clocks;
+
   initial begin
     clk = 1'b0;
     axi_clk = 1'b0;
     cycle = 0;
     wait (started);
     forever begin
-      #(period_ns / 2.0);
-      cycle++;
-      clk = 1'b1;
-      axi_clk = ~axi_clk;
-      #(period_ns / 2.0);
-      clk = 1'b0;
+      if (scan_clocks) begin
+        axi_clk = 1'b0;
+        #5.0;
+        cycle++;
+        clk = 1'b1;
+        axi_clk = 1'b1;
+        #5.0;
+        clk = 1'b0;
+        axi_clk = 1'b0;
+      end else begin
+        #(period_ns / 2.0);
+        cycle++;
+        clk = 1'b1;
+        axi_clk = ~axi_clk;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
     end
   end
 
@@ -1852,6 +1865,52 @@ module cc_engine_tb;
     t = cycle + 3;
     for (int h = 0; h < FLOWS; h++) void'(offer_ack(ack_at(h, now_ns() + 32'(h), 6000, 1000, 1, 2), t + h));
     drain();
+    check_counters();
+    scan_shift_then_reset();
+  endtask
+
+  // scan shift entered as a parameter write is handed over, then both resets as at power-up. The state is
+  // undefined from the shift until rst_n is sampled low, so the checks pause for that time.
+  task automatic scan_shift_then_reset();
+    drain();
+    axi_step();
+    axi_awaddr <= REG_FABRIC_BASE;
+    axi_wdata <= 32'd8000;
+    axi_wstrb <= 4'hF;
+    axi_awvalid <= 1'b1;
+    axi_wvalid <= 1'b1;
+    axi_bready <= 1'b0;
+    axi_step();
+    while (!(aw_taken && w_taken)) axi_step();
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    checks_armed = 1'b0;
+    expect_ready_rise = 1'b0;
+    scan_en <= 1'b1;
+    scan_clocks = 1'b1;
+    repeat (64) begin
+      clk_step();
+      scan_in <= 16'($urandom);
+    end
+    // back to the functional clocks with axi_clk rising at odd cycles, as from power-up
+    if (cycle[0]) clk_step();
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    scan_clocks = 1'b0;
+    rst_n <= 1'b0;
+    axi_rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+    clk_step();
+    wait_ready_after_reset();
+    wait_cycles(4);
+    read_check(REG_FABRIC_BASE);
+    read_check(REG_HOP_STEP);
+    init_flow(77, 3);
+    for (int i = 0; i < 40; i++) void'(offer_ack(random_ack(77 + 6 * (i % 2) + 6 * 12 * (i % 3), now_ns() + 32'(i)), cycle + 2 + i));
+    drain();
+    check_flow(77);
     check_counters();
   endtask
 

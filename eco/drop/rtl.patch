@@ -83,10 +83,10 @@ index 7992221..6ad99f8 100644
      .window_max       (window_max),
      .init_window      (init_window),
 diff --git a/rtl/cc_engine.sv b/rtl/cc_engine.sv
-index f1a437d..0bf3c78 100644
+index c500f19..11470d7 100644
 --- a/rtl/cc_engine.sv
 +++ b/rtl/cc_engine.sv
-@@ -98,19 +98,20 @@ module cc_engine #(
+@@ -99,19 +99,20 @@ module cc_engine #(
    logic        command_taken;
    logic        command_done;
    logic        parameter_hold;
@@ -112,7 +112,7 @@ index f1a437d..0bf3c78 100644
    logic [23:0] window_min;
    logic [23:0] window_max;
    logic [23:0] init_window;
-@@ -144,19 +145,20 @@ module cc_engine #(
+@@ -145,19 +146,20 @@ module cc_engine #(
      .done_state_a        (state_a_c18),
      .done_state_b        (state_b_c18),
      .parameter_hold      (parameter_hold),
@@ -137,7 +137,7 @@ index f1a437d..0bf3c78 100644
      .window_min          (window_min),
      .window_max          (window_max),
      .init_window         (init_window)
-@@ -183,6 +185,9 @@ module cc_engine #(
+@@ -184,6 +186,9 @@ module cc_engine #(
    logic [31:0]          local_receive_c1;
    logic [7:0]           hops_c1;
    logic [15:0]          acked_c1;
@@ -147,7 +147,7 @@ index f1a437d..0bf3c78 100644
    logic [10:0]          handle_c3;
    logic [6:0]           forward_valid;
    logic [6:0][10:0]     forward_handle;
-@@ -208,11 +213,14 @@ module cc_engine #(
+@@ -210,11 +215,14 @@ module cc_engine #(
      .command_taken     (command_taken),
      .command_done      (command_done),
      .parameter_hold    (parameter_hold),
@@ -162,7 +162,7 @@ index f1a437d..0bf3c78 100644
      .read_request      (read_request),
      .read_row          (read_row),
      .op_kind_c1        (op_kind_c1),
-@@ -223,6 +231,9 @@ module cc_engine #(
+@@ -225,6 +233,9 @@ module cc_engine #(
      .local_receive_c1  (local_receive_c1),
      .hops_c1           (hops_c1),
      .acked_c1          (acked_c1),
@@ -172,7 +172,7 @@ index f1a437d..0bf3c78 100644
      .handle_c3         (handle_c3),
      .forward_valid     (forward_valid),
      .forward_handle    (forward_handle),
-@@ -293,14 +304,15 @@ module cc_engine #(
+@@ -295,14 +306,15 @@ module cc_engine #(
      .local_receive_c1  (local_receive_c1),
      .hops_c1           (hops_c1),
      .acked_c1          (acked_c1),
@@ -194,10 +194,10 @@ index f1a437d..0bf3c78 100644
      .window_max        (window_max),
      .init_window       (init_window),
 diff --git a/rtl/cc_intake.sv b/rtl/cc_intake.sv
-index 9ba96bd..e01ec11 100644
+index a8aa887..a4e1a60 100644
 --- a/rtl/cc_intake.sv
 +++ b/rtl/cc_intake.sv
-@@ -18,6 +18,7 @@ module cc_intake #(
+@@ -20,6 +20,7 @@ module cc_intake #(
    output logic                  command_taken,
    output logic                  command_done,
    input  logic                  parameter_hold,
@@ -205,7 +205,7 @@ index 9ba96bd..e01ec11 100644
    output logic                  pipeline_busy,
    output logic                  ack_accepted,
    output logic                  range_dropped,
-@@ -25,6 +26,9 @@ module cc_intake #(
+@@ -27,6 +28,9 @@ module cc_intake #(
    input  logic                  sweep_busy,
    input  logic                  credit_return,
  
@@ -215,7 +215,7 @@ index 9ba96bd..e01ec11 100644
    output logic [NUM_BANKS-1:0]  read_request,
    output logic [7:0]            read_row,
  
-@@ -36,6 +40,9 @@ module cc_intake #(
+@@ -38,6 +42,9 @@ module cc_intake #(
    output logic [31:0]           local_receive_c1,
    output logic [7:0]            hops_c1,
    output logic [15:0]           acked_c1,
@@ -225,7 +225,7 @@ index 9ba96bd..e01ec11 100644
  
    output logic [10:0]           handle_c3,
    output logic [6:0]            forward_valid,
-@@ -55,6 +62,7 @@ module cc_intake #(
+@@ -57,6 +64,7 @@ module cc_intake #(
  
    typedef struct packed {
      logic        nack;
@@ -233,7 +233,7 @@ index 9ba96bd..e01ec11 100644
      logic [15:0] acked;
      logic [7:0]  hops;
      logic [31:0] local_receive;
-@@ -77,7 +85,7 @@ module cc_intake #(
+@@ -79,7 +87,7 @@ module cc_intake #(
    logic        skid_fill;
    logic        skid_valid_next;
  
@@ -242,7 +242,7 @@ index 9ba96bd..e01ec11 100644
    assign accept = ack_valid && ack_ready;
    assign desc_open = !desc_valid || desc_leave;
    assign desc_fill = desc_open && (skid_valid || accept);
-@@ -345,6 +353,19 @@ module cc_intake #(
+@@ -347,6 +355,19 @@ module cc_intake #(
      acked_c1 <= desc.acked;
    end
  
@@ -262,20 +262,20 @@ index 9ba96bd..e01ec11 100644
    // parameter hold
    // busy while an operation is in cycles 1 to 13, or one could still issue because the hold is low
    logic waiting;
-@@ -399,4 +420,11 @@ module cc_intake #(
-   same_flow_spacing: assert property (@(posedge clk) disable iff (!rst_q_n)
-                                       stage_valid[4] |-> !(|loop_same_flow));
+@@ -404,4 +425,11 @@ module cc_intake #(
+   same_flow_spacing: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en)
+                                       !$past(scan_en) && stage_valid[4] |-> !(|loop_same_flow));
  
 +  // A parameter takes its new value at an edge that issues nothing, with cycles 1 to 9 empty. The selects of
 +  // cycles 0 to 8 then all read the values of one side of the write.
-+  parameter_edge_issue: assert property (@(posedge clk) disable iff (!rst_q_n)
-+                                         parameter_apply |-> !issue);
-+  parameter_edge_flight: assert property (@(posedge clk) disable iff (!rst_q_n)
-+                                          parameter_apply |-> !(|stage_valid[9:1]));
++  parameter_edge_issue: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en)
++                                         !$past(scan_en) && parameter_apply |-> !issue);
++  parameter_edge_flight: assert property (@(posedge clk) disable iff (!rst_q_n || scan_en)
++                                          !$past(scan_en) && parameter_apply |-> !(|stage_valid[9:1]));
 +
  endmodule
 diff --git a/rtl/cc_regs.sv b/rtl/cc_regs.sv
-index 9ab5dd8..d80297c 100644
+index e935245..f8886ca 100644
 --- a/rtl/cc_regs.sv
 +++ b/rtl/cc_regs.sv
 @@ -29,6 +29,7 @@ module cc_regs #(
@@ -486,17 +486,17 @@ index 9ab5dd8..d80297c 100644
    assign window_min = parameter_value[8];
    assign window_max = parameter_value[9];
    assign init_window = parameter_value[10];
-@@ -389,4 +470,12 @@ module cc_regs #(
-   assert property (@(posedge clk) !rst_q_n |=> sweep_busy);
-   assert property (@(posedge clk) disable iff (crossing_clear) parameter_apply |-> parameter_hold && !$past(pipeline_busy));
+@@ -393,4 +474,12 @@ module cc_regs #(
+   assert property (@(posedge clk) disable iff (scan_en) !rst_q_n |=> sweep_busy);
+   assert property (@(posedge clk) disable iff (crossing_clear || scan_en) !$past(scan_en) && parameter_apply |-> parameter_hold && !$past(pipeline_busy));
  
 +  // a profile changes only at the edge that closes a parameter write
 +  logic [639:0] profiles;
 +
 +  assign profiles = {base_target, hop_step, increase_step, decrease_gain, decrease_cap};
 +
-+  assert property (@(posedge clk) disable iff (crossing_clear)
-+                   $changed(profiles) |-> $past(parameter_apply) || $past(!rst_q_n));
++  assert property (@(posedge clk) disable iff (crossing_clear || scan_en)
++                   !$past(scan_en) && $changed(profiles) |-> $past(parameter_apply) || $past(!rst_q_n));
 +
  endmodule
 diff --git a/rtl/cc_target.sv b/rtl/cc_target.sv
