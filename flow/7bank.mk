@@ -56,8 +56,14 @@ export SPARE_BANDS = 3
 
 # scan
 # A lockup latch takes the launching flop's clock, and the derivative's wider
-# die lengthens the chains' crossings between domains, so each latch is
-# placed at its launching flop, as in the speed grade.
+# die lengthens the chains' crossings between domains, so the stitch places
+# each latch at its launching flop, as in the speed grade.
+# The setting places the latch of the stitch before the clock tree, the one
+# that the tree is built with. The restitch after the tree
+# (flow/scan_reorder.tcl) replaces it, whatever the setting, by a latch
+# beside the capturing flop, the first axi_clk flop of its chain, with its
+# clock on the launching flop's clk leaf net. Sign-off's clock slew check
+# guards that latch's clock pin.
 export SCAN_LOCKUP_AT_LAUNCH = 1
 
 # clock tree

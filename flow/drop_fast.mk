@@ -19,9 +19,16 @@ export SDC_FILE = constraints/fast/flow.sdc
 export FLOW_SDC = constraints/fast/flow.sdc
 
 # scan
-# A lockup latch takes the launching flop's clock and stands at it, as in the
-# grade, whose latch at the capturing flop hung 110 um from its clock leaf
-# with 87 ps of slew at TT, over the 60 ps limit.
+# A lockup latch takes the launching flop's clock, and the stitch places it
+# at the launching flop, as in the grade, whose final latch at the capturing
+# flop hung 110 um from its clock leaf with 87 ps of slew at TT in run fast-1,
+# over the 60 ps limit.
+# The setting places the latch of the stitch before the clock tree, the one
+# that the tree is built with. The restitch after the tree
+# (flow/scan_reorder.tcl) replaces it, whatever the setting, by a latch
+# beside the capturing flop, the first axi_clk flop of its chain, with its
+# clock on the launching flop's clk leaf net. Sign-off's clock slew check
+# guards that latch's clock pin.
 export SCAN_LOCKUP_AT_LAUNCH = 1
 
 # hold

@@ -18,9 +18,16 @@ export FLOW_SDC = constraints/fast/flow.sdc
 
 # scan
 # A lockup latch takes the launching flop's clock. The grade's stitch crosses
-# from bank 5 to the middle of the block in chain 15, and its latch, placed at
-# the capturing flop, hung 110 um from its clock leaf with 87 ps of slew at
-# TT, over the 60 ps limit. The grade places each latch at the launching flop.
+# from bank 5 to the middle of the block in chain 15, and in run fast-1 its
+# final latch, at the capturing flop, hung 110 um from its clock leaf with
+# 87 ps of slew at TT, over the 60 ps limit. The grade's stitch places each
+# latch at the launching flop.
+# The setting places the latch of the stitch before the clock tree, the one
+# that the tree is built with. The restitch after the tree
+# (flow/scan_reorder.tcl) replaces it, whatever the setting, by a latch
+# beside the capturing flop, the first axi_clk flop of its chain, with its
+# clock on the launching flop's clk leaf net. Sign-off's clock slew check
+# guards that latch's clock pin.
 export SCAN_LOCKUP_AT_LAUNCH = 1
 
 # hold
