@@ -717,6 +717,12 @@ $(CHECKS_DIR)/hold_classes_case/hold_port.odb: tests/cases/hold_classes_output_p
 	mkdir -p $(@D)
 	IN_ODB=$(ECO_RESULTS)/6_final.odb OUT_ODB=$@ $(LAYOUT_VIEWS) $< > $(@D)/build.log 2>&1 || { tail -5 $(@D)/build.log; exit 1; }
 
+# where the final layout's scan lockup latches stand: each latch's place and
+# clock net, with the flops that launch into it and capture from it
+.PHONY: lockup-latches
+lockup-latches: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/lockup_latches $(ECO_RESULTS)/6_final.def --run $(REVISION)
+
 # worst read-data and write-back slack of each bank on a placed layout, at
 # the slow corner
 BANK_ODB ?= $(RESULTS)/3_place.odb

@@ -69,6 +69,7 @@ Check                             What it does
 ``make views``, chain order       traces every chain on the final database and compares the order file with the chains of the netlist view, which the scan shift then flushes
 ``make hold-classes``             classes every hold buffer of a final layout by the worst hold path through it (scan shift, SRAM input, input port, crossing, other register paths) and counts them by stage and threshold voltage
 ``make wide-bank-columns``        rows of each bank's column, the bank's placed registers in its own column and elsewhere, and each column's density
+``make lockup-latches``           where each scan lockup latch of a final layout stands and which clock net it takes, with the flops that launch into it and capture from it (a report; it fails on a DEF without a lockup latch or with a latch whose links it can't trace, as on a copy of the base's final DEF with the latch's data pin renamed)
 ``scripts/slot_def``              the slot of a placed layout for a level with other memories: its DEF without the SRAMs, their connections, power nets and blockages
 ================================  ================================================================================================
 
