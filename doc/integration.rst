@@ -343,7 +343,7 @@ The worst setup paths (+36.4 ps at SS in the base, run signoff-9, +37.6 ps in th
 Scan
 ----
 
-Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6) and the drop's grade 12,065 in chains of 754 or 755 (run views-15-drop-fast), the 60 spare flops included. The seven-bank derivative holds 11,946 in chains of 746 or 747, its 68 spare flops included (runs views-13 and views-14-7bank), and the wide derivative 11,416 in chains of 713 or 714, its 81 spare flops included (run views-14-wide). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. The revisions and the wide derivative place the latch beside its first ``axi_clk`` flop, and both grades and the seven-bank derivative beside the last ``clk`` flop, whose clock it takes. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
+Every flip-flop is a scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The base revision holds 11,395 in chains of 712 or 713 flops, the drop 12,065 in chains of 754 or 755, the grade 11,395 in chains of 712 or 713 (runs views-4, views-5 and views-6) and the drop's grade 12,065 in chains of 754 or 755 (run views-15-drop-fast), the 60 spare flops included. The seven-bank derivative holds 11,946 in chains of 746 or 747, its 68 spare flops included (runs views-13 and views-14-7bank), and the wide derivative 11,416 in chains of 713 or 714, its 81 spare flops included (run views-14-wide). The chains are stitched by location after global placement and stitched again in the order of the clock tree once it is built, so that chain neighbours share a leaf of the tree. Their order follows the layout and not the RTL, so it differs between the revisions. Shift mode is ``scan_en`` at 1 with both clock ports at 100 MHz in phase. In shift every clock gate is open, because the test enable of every ICG cell is driven from ``scan_en`` through its buffer tree, and the SRAM chip enables are held low so that the SRAM contents are kept. In every level the ``axi_clk`` flops (105) form the end of chain 15, behind one lockup latch (``scan_lockup_15_0``), which is transparent while ``clk`` is low and adds no shift cycle. In every level's final layout the latch stands beside the first ``axi_clk`` flop of chain 15, which captures from it (0.4 to 1.0 um away, 10.7 um in the base), and takes the ``clk`` leaf net of the last ``clk`` flop, which launches into it (32.2 to 112.7 um away) (the release 1.5.1 build, runs/lockup_latches.txt). The restitch after the clock tree places it so. The setting of both grades and the seven-bank derivative that places the stitch's latch at the launching flop moves only the latch with which the tree is built, which the restitch replaces. The ASAP7 scan flops have only an inverting output, so the data inverts at every flop of a chain.
 
 The chain order for test pattern generation is ``build/views/base/cc_engine_scan_chains.txt`` for the base (run views-4), ``build/views/drop/cc_engine_scan_chains.txt`` for the drop (run views-5), ``build/views/fast/cc_engine_scan_chains.txt`` for the grade (run views-6), ``build/views/drop_fast/cc_engine_scan_chains.txt`` for the drop's grade (run views-15-drop-fast), ``build/views/7bank/cc_engine_scan_chains.txt`` for the seven-bank derivative (run views-14-7bank) and ``build/views/wide/cc_engine_scan_chains.txt`` for the wide derivative (run views-14-wide), each written by ``make views`` from the level's final database. It lists, for each chain, its ports, length, lockup latches and polarity at ``scan_out``, and every element in shift order with its clock and its polarity from ``scan_in`` and to ``scan_out``. Post-placement scan chain reordering, section 4, gives the reason for handing this order back with the netlist rather than the one from synthesis: patterns built on a stale order, or on a chain model that lacks a lockup latch, shift off by a fixed offset. ``make views`` therefore compares the file with the chains traced in the netlist view and flushes every chain of that netlist in simulation, and fails on any difference. In runs views-4, views-5, views-6, views-13, views-14-7bank, views-14-wide and views-15-drop-fast every chain agreed and all 16 were flushed. The scan shift that ``make signoff`` runs on each final layout traces the order from the final database in the same way and checks the netlist against it.
 
@@ -435,7 +435,7 @@ Known limits
 * The drop's planned utilization is 52%, corrected from the requirements' estimate of about 54% to the measured growth of its logic (the plan's section Final RTL drop, Layout). Its layout reads 52.5%.
 * In the seven-bank derivative, ``cc_update`` and ``cc_target`` have swapped the places that its plan gave them, and ``cc_pacing`` sits under bank 6's pair, 165 um from ``cc_update`` (the plan's section Derivative with seven banks, Placement by unit, run 7bank-3, from which no unit centre of run 7bank-4 lies more than 2 um). Its timing and routing were met as placed.
 * In the wide derivative, ``cc_intake`` lies under the ACK pins from the middle of the band eastwards rather than at the south-west, because ``cc_target`` fills the west end of the band and the first two bank columns, and ``cc_pacing`` sits at the top of the east column beside the output FIFO (the plan's section Derivative with one wide SRAM a bank, Placement by unit, run wide-7). Only the banks' registers have regions, and its timing and routing were met as placed.
-* In the wide derivative the band under the SRAMs carries the busiest routing. At the placement of run wide-7 the router's congestion map reads up to 91.7% at the feet of the bank columns and 94.3% at most in the band, with no gcell over capacity. A trial that placed the lockup latch at its launching flop, as the grade and the seven-bank derivative do, left one gcell edge in the band over capacity after the clock tree (run wide-5), so the final layout keeps the stitch's placement of its one lockup latch, beside its first ``axi_clk`` flop. The latch's clock slew there is 37.1 ps at TT against the limit of 60 ps (run wide-signoff-2).
+* In the wide derivative the band under the SRAMs carries the busiest routing. At the placement of run wide-7 the router's congestion map reads up to 91.7% at the feet of the bank columns and 94.3% at most in the band, with no gcell over capacity. A trial whose stitch placed the lockup latch at its launching flop before the clock tree, as the stitch of the grades and the seven-bank derivative does, left one gcell edge in the band over capacity after the tree (run wide-5), so the derivative keeps the stitch's default. In that trial too the restitch after the tree put the final latch beside its first ``axi_clk`` flop, as it does in every level. In the final layout the latch stands 0.4 um from that flop, on the ``clk`` leaf net of its launching flop 77.8 um away (the release 1.5.1 build, runs/lockup_latches.txt). The latch's clock slew there is 37.1 ps at TT against the limit of 60 ps (run wide-signoff-2).
 * The wide derivative's lower power than the base's (77.2 mW against 94.7 mW at the workload) is an artifact of the kit's SRAM model, which gives a fakeram_256x128 the clock energy and leakage of a fakeram_256x64. It is not a saving in silicon (see Power).
 * Placement departs from the floorplan for the loop, ``cc_target``, ``cc_pacing`` and ``cc_regs`` in all three levels, and the units sit in other places in the base than in the drop and the grade (the plan's section Placement by unit, drawn from the final layouts in the release 1.2 build, run units-12). No unit has a region, and every level met its timing as placed.
 * The equivalence check of a metal-only patch before routing proves the rehearsal's patched netlist in under a minute, but with its two clocks it has never decided a fault. On three bad copies of that netlist, one of them a fault that a single AXI4-Lite write would show, it ended undecided at its budget of 1,200 s, and so did two trials on that copy with a reset that counts a tick of each clock. Its reports give the reasons: once a fault is in, the hints from the rehearsal's synthesis decide no compare point, and a reset of the two clocks counts no tick, so a difference found holds only for clocks out of step and is not reported. With ``axi_clk`` tied to ``clk`` in both designs the check passes the patch in 20 s and finds a difference on all three bad copies (runs rehearsal-equiv-tie-1 and rehearsal-equiv-tie-bad-1 to -3). A pass under the tie pairs no register one to one and cannot see which clock a register takes, so it proves no patch under the block's two clocks, and the check keeps its two clocks. With two clocks its failure does not point at a fault, and a faulty patch is left to the bench and sign-off's checks on the routed netlist (the verification document, section Rehearsal change).

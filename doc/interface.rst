@@ -89,7 +89,7 @@ The pacing delay is zero when the paced bit is 0. Bit 54 is 0 when the two windo
 ACK intake
 ----------
 
-``ack_ready`` is a register. An ACK is accepted on a rising edge of ``clk`` at which ``ack_valid`` and ``ack_ready`` are both high. ``ack_ready`` is low while ``rst_n`` is low, in the cycle after ``rst_n`` rises, during the initialization sweep that follows every reset, and whenever the intake's buffer is full. The intake holds an operation, and the ones behind it, while it would break one of these rules:
+``ack_ready`` is a register. An ACK is accepted on a rising edge of ``clk`` at which ``ack_valid`` and ``ack_ready`` are both high, except at the edge at which ``rst_n`` is first sampled low (see Resets). ``ack_ready`` is low while ``rst_n`` is low, in the cycle after ``rst_n`` rises, during the initialization sweep that follows every reset, and whenever the intake's buffer is full. The intake holds an operation, and the ones behind it, while it would break one of these rules:
 
 * Two operations on one flow are issued at least 10 cycles apart.
 * The writes to one bank that are issued and not yet in its SRAM number at most 4.
@@ -97,7 +97,7 @@ ACK intake
 
 A descriptor whose handle is 256 x NUM_BANKS or more (1536 or more in the base revision, 1792 or more in the derivative with seven banks) is accepted, counted in ``RANGE_DROPS`` and discarded. It issues no operation and gives no update.
 
-Throughput is one ACK a cycle while ``rate_ready`` is high and consecutive ACKs go to different flows in a pattern that gives each bank at most 4 writes in any 19 consecutive issue cycles (for example handles that step through the banks in turn). Latency from the accepting edge to the first edge at which ``rate_valid`` is high is 19 cycles when nothing holds the operation.
+Throughput is one ACK a cycle while ``rate_ready`` is high, ACKs of one flow are at least 10 cycles apart, and each bank gets at most 4 writes in any 22 consecutive issue cycles (for example handles that step through the banks in turn). Latency from the accepting edge to the first edge at which ``rate_valid`` is high is 19 cycles when nothing holds the operation.
 
 Rate output
 -----------
@@ -114,7 +114,7 @@ Each flow has a fabric window and a host window (Q12.12 packets, 24 bits). For e
 * A window whose delay is not above its target grows by ``INCREASE_STEP`` times packets acked, over the larger of the window and 1.0 packet.
 * A window whose delay is above its target shrinks by the factor ``DECREASE_GAIN`` times the excess over the delay, at most ``DECREASE_CAP``, if no decrease of either window took place in the last round-trip time. Otherwise it is kept.
 * A NACK applies the decrease of ``DECREASE_CAP`` to both windows under the same once-per-RTT rule, with the round-trip time stored by the last ACK, and no increase.
-* Both windows are then clamped to ``[max(WINDOW_MIN, 1/4096), WINDOW_MAX]``.
+* Both windows are then clamped to ``[max(WINDOW_MIN, 1/4096), WINDOW_MAX]``. ``WINDOW_MAX`` applies last and wins over the lower bound.
 
 The window sent is the smaller of the two. When it is below 1.0 packet the flow is paced, and the pacing delay is the round-trip time over the window sent. The exact integer arithmetic, with every width and rounding, is given in the plan's section Arithmetic, and the reference model follows it bit for bit.
 
@@ -144,8 +144,8 @@ Offset   Name              Type  Reset       Function
 0x048    FLOW_STATE_A_HI   RO    0           state word A [63:32]
 0x04C    FLOW_STATE_B_LO   RO    0           state word B [31:0]
 0x050    FLOW_STATE_B_HI   RO    0           state word B [63:32]
-0x060    ACK_COUNT         RO    0           accepted ACKs, every handle, wraps
-0x064    RANGE_DROPS       RO    0           accepted ACKs whose handle was out of range, wraps
+0x060    ACK_COUNT         RO    0           accepted ACKs, every handle, counted at acceptance, wraps
+0x064    RANGE_DROPS       RO    0           accepted ACKs whose handle was out of range, counted when the descriptor leaves the intake, wraps
 0x068    DECREASES         RO    0           updates with bit 53 set taken by the scheduler, wraps
 =======  ================  ====  ==========  ==================================================================
 
@@ -170,7 +170,7 @@ State word A holds the fabric window in [23:0], the host window in [47:24], the 
 Transactions
 ~~~~~~~~~~~~
 
-The slave handles one transaction at a time. Each of the AW, W and AR channels takes one transfer and then keeps its ready low until that transaction has been answered. Outside reset, a channel's ready is high whenever that channel holds no transfer. AW and W may arrive in either order or together. When a complete write (address and data) and a read are both waiting, the write is carried out first. Responses stay valid until the master takes them.
+The slave handles one transaction at a time. Each of the AW, W and AR channels takes one transfer and then keeps its ready low until the master has taken that transaction's response. Outside reset, a channel's ready is high whenever that channel holds no transfer. AW and W may arrive in either order or together. When a complete write (address and data) and a read are both waiting, the write is carried out first. Responses stay valid until the master takes them.
 
 Ordering
 --------
@@ -197,16 +197,17 @@ The two resets are independent. Either may be asserted alone, at any time, for o
 
 ``rst_n`` (clk domain)
 
-* The cycle in which ``rst_n`` is first sampled low: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped. ``rate_valid`` falls one cycle later, so the update at the FIFO head may still be taken at the edge after the first low sample, and no other update appears.
+* The cycle in which ``rst_n`` is first sampled low: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped. ``rate_valid`` falls one cycle later, The update shown at edge L + 1 is the next in order, which may be one not shown at L, and it may be taken there. No update appears after L + 1.
 * While ``rst_n`` is low and one cycle after: every ``clk``-domain register returns to its reset value, parameters included.
 * After that: the initialization sweep writes the reset value of every flow (both windows ``INIT_WINDOW``'s reset value 40960, all other fields 0) into every row of every bank in 256 cycles. ``ack_ready`` rises in the cycle after the sweep ends. When ``rst_n`` is first sampled low at edge L and high again at edge L + n, ``ack_ready`` is first sampled high at edge L + n + 258. A one-cycle ``rst_n`` pulse gives the same sequence.
-* An AXI access that reaches the ``clk`` domain while it is in reset or sweeping completes with SLVERR and has no effect. So does one that was handed over and not yet answered when ``rst_n`` fell. An access answered before that completes normally.
+* An AXI access that reaches the ``clk`` domain while it is in reset or sweeping completes with SLVERR and has no effect. So does one that was handed over and not yet answered when ``rst_n`` fell. An access answered before that completes normally. With the edges L and L + n of the item above, an access whose handshake is at an edge from L to L + n + 253 completes with SLVERR, one whose handshake is at L + n + 254 or later is carried out, and so one at L + n + 258 or later, from which ``ack_ready`` is high, is carried out normally.
+* An access that the slave accepts while an earlier response waits is handed to the ``clk`` domain when the master takes that response, and the reset rules apply from then.
 * A flow initialization that was issued before ``rst_n`` fell and is answered SLVERR may still have sent its rate update (bit 52), because the update can leave the FIFO before the answer is launched. The flow state is the sweep's in either case, and the scheduler must take the reset as re-initializing every flow.
 
 ``axi_rst_n`` (axi_clk domain)
 
 * Clears the AXI4-Lite slave only. Any response in progress is lost. Parameters and flow state are kept.
-* A request already handed to the ``clk`` domain completes there, and its response is discarded. ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low after the reset until that request has finished, and otherwise rise in the second ``axi_clk`` cycle after ``axi_rst_n`` rises.
+* A request already handed to the ``clk`` domain completes there, and its response is discarded. ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low after the reset until that request has finished, and otherwise are first sampled high at the second ``axi_clk`` edge after the first edge that samples ``axi_rst_n`` high.
 * An access offered in the cycle in which ``axi_rst_n`` is first sampled low is not accepted.
 
 Counters keep counting through ``axi_rst_n`` and return to 0 on ``rst_n``.
@@ -237,7 +238,7 @@ Offset         Name                   Type  Reset       Function
 +0x14 to 0x1C  .                      .     .           not decoded
 =============  =====================  ====  ==========  ================================================================
 
-Profile 0 is at 0x100 to 0x110 and profile 7 at 0x1E0 to 0x1F0. The profile registers honour ``axi_wstrb`` and follow every rule of the base's read-write parameter registers.
+Profile 0 is at 0x100 to 0x110 and profile 7 at 0x1E0 to 0x1F0. The profile registers honour ``axi_wstrb`` and follow every rule of the base's read-write parameter registers. A write to a base offset with some byte strobes low merges the enabled bytes into each profile's own value.
 
 The other changes:
 
@@ -255,7 +256,7 @@ Offset   Name            Type  Reset       Function in the drop
 
 The CONFIG value of the drop is 0x00086006. In the base, bits [19:16] read 0, so software tells the revisions apart by CONFIG or ID. Every other offset that the base lists keeps its function. Every offset that neither the base's map nor the profiles list, including +0x14 to +0x1C of each profile and everything from 0x200, answers SLVERR with no effect and read data 0, as in the base.
 
-Because every profile resets to the base's reset values, and a write to a base offset reaches every profile, software written for the base revision sees the drop behave exactly as the base, for every class. A profile written through its own offsets differs from the others until the next write to the base offset of that parameter.
+Because every profile resets to the base's reset values, and a write to a base offset reaches every profile, software written for the base revision sees the drop behave exactly as the base, for every class. A profile written through its own offsets differs from the others until the next write to the base offset of that parameter with every byte strobe high.
 
 Profile accesses
 ~~~~~~~~~~~~~~~~

@@ -80,7 +80,7 @@ and, shared by both windows, ``I = INCREASE_STEP x packets_acked`` (32 bits, Q20
 Loop
 ~~~~
 
-For each window ``W`` (at least 1, since clamping keeps it so):
+For each window ``W`` (at least 1 unless ``WINDOW_MAX`` is 0, and ``rc(0)`` is ``rc(1)``):
 
 * ``(Rw, pw) = rc(W)``. ``1/W`` in packets is ``Rw x 2^-pw``.
 * ``term = min(range, (alpha x Rw) >> pw)``, the window term of the target in ns.
@@ -484,7 +484,7 @@ The levers are used in this order, and each is taken only where the one before i
 
 Clock skew is used only within the base's rules: port registers within 30 ps of their mean arrival, and the SRAM clock ahead of its input registers by at least 50 ps at FF. An RTL retiming would come last, with a reason from the placed paths, as patches in ``eco/fast`` applied to a copy as the drop's are, and keeping every port's behaviour cycle for cycle.
 
-The grade closed with the first lever (runs/speed_grade.rst). Its settings differ from the base's in two more places, each from a layout run: each scan lockup latch is placed beside its launching flop, whose clock it takes, because chain 15's crossing spans 110 um in the grade and the latch at the far end broke the clock slew limit, and hold is repaired to 10 ps instead of 5 ps, because sign-off's extraction reads input-port hold up to 5 ps below the flow's.
+The grade closed with the first lever (runs/speed_grade.rst). Its settings differ from the base's in two more places, each from a layout run: the scan stitch before the clock tree places each lockup latch beside its launching flop (``SCAN_LOCKUP_AT_LAUNCH``), so that the tree is built with the latch there, because in run fast-1 chain 15's crossing spanned 110 um and its final latch, at the capturing end, broke the clock slew limit; the restitch after the tree replaces that latch, whatever the setting, by one beside the capturing flop on the launching flop's ``clk`` leaf net (in the grade's final layout 1.0 um from the first ``axi_clk`` flop and 112.7 um from the launching flop, the release 1.5.1 build, runs/lockup_latches.txt), and sign-off's clock slew check, which guards its clock pin, passes; and hold is repaired to 10 ps instead of 5 ps, because sign-off's extraction reads input-port hold up to 5 ps below the flow's.
 
 Derivative with seven banks
 ---------------------------
@@ -543,7 +543,7 @@ Bank 6's pair is flipped north-south so that its read-data pins and the working 
 
 The plan gave two arrangements: the row flush with the core's west edge and bank 6 on the east edge, and its mirror image, the row flush east, banks 5 to 0 from the west, and bank 6 on the west edge. Both were placed from the same netlist at the final outline and routed globally (runs/derivative_7bank.rst). Neither trial route had a gcell over capacity, and the mean usage at each channel mouth differed by at most 4 points. Bank 6's read data reaches its capture registers with over 500 ps of slack at placement in both, and its write-back with over 640 ps. The worst placed path was +18.1 ps with bank 6 on the east and +15.8 ps on the west, both in the target unit's products, far from bank 6. After the clock tree, the in-flow global route left six gcell edges over their adjusted capacity with bank 6 on the east, in the strips of banks 3 and 4, and none with bank 6 on the west. The mirror image is therefore the derivative's floorplan (``SRAM_ARRANGEMENT`` west in ``flow/7bank.mk``).
 
-The pins keep the base's names, order and layers at the derivative's own positions. The spare groups follow the base's rules and spread targets, checked on the derivative's placed layout before the count was fixed: the base's ten columns left a row corner 17.6 um from its nearest group, against 17 um, so the grid has eleven (47 groups, 16.45 um worst and 12.31 um over the register block, run 7bank-trial-2). Hold is repaired to 10 ps from the first layout, and each scan lockup latch is placed at its launching flop, as in the speed grade.
+The pins keep the base's names, order and layers at the derivative's own positions. The spare groups follow the base's rules and spread targets, checked on the derivative's placed layout before the count was fixed: the base's ten columns left a row corner 17.6 um from its nearest group, against 17 um, so the grid has eleven (47 groups, 16.45 um worst and 12.31 um over the register block, run 7bank-trial-2). Hold is repaired to 10 ps from the first layout, and the stitch before the clock tree places each scan lockup latch at its launching flop, as in the speed grade; the restitch after the tree replaces it by one beside its capturing flop, as in every level.
 
 Placement by unit
 ~~~~~~~~~~~~~~~~~
@@ -691,7 +691,7 @@ banks 0 to 5                1,572   in their columns    26 to 209     in the    
 Speed grade of the final RTL drop
 ---------------------------------
 
-The level ``cc_engine_drop_fast`` is the final RTL drop at the grade of the section Speed grade at 1.125 GHz: the drop's RTL and function with ``clk`` at 888.9 ps and ``axi_clk`` at 1,777.8 ps in phase, and scan shift at 100 MHz. It shares with the drop its patched sources (``eco/drop``, applied to the copy under ``build/drop/src``), its bench (the locked base bench with the drop's bench patch), its register map and its floorplan: the SRAM row, the power grid, the 40 spare groups of 1,000 cells (107.3 um2) on the drop's grid, cell padding, routing adjustments and channel mouths. It shares with the base's grade the clocks, the constraints in ``constraints/fast`` (the 30 ps phase allowance, port budgets in picoseconds: 376 ps for ``ack_`` and ``rate_``, 940 ps for ``axi_``), corners, on-chip variation, uncertainty, the Vt rule, scan, IR drop, layers, the charge of 3.18 mW a SRAM, and the settings that the grade's layouts showed it needs: the lockup latch at its launching flop and hold repaired to 10 ps. It takes the base's slot: outline, pins, pin order and pin layers, kept by a frozen table against the base's final layout.
+The level ``cc_engine_drop_fast`` is the final RTL drop at the grade of the section Speed grade at 1.125 GHz: the drop's RTL and function with ``clk`` at 888.9 ps and ``axi_clk`` at 1,777.8 ps in phase, and scan shift at 100 MHz. It shares with the drop its patched sources (``eco/drop``, applied to the copy under ``build/drop/src``), its bench (the locked base bench with the drop's bench patch), its register map and its floorplan: the SRAM row, the power grid, the 40 spare groups of 1,000 cells (107.3 um2) on the drop's grid, cell padding, routing adjustments and channel mouths. It shares with the base's grade the clocks, the constraints in ``constraints/fast`` (the 30 ps phase allowance, port budgets in picoseconds: 376 ps for ``ack_`` and ``rate_``, 940 ps for ``axi_``), corners, on-chip variation, uncertainty, the Vt rule, scan, IR drop, layers, the charge of 3.18 mW a SRAM, and the settings that the grade's layouts showed it needs: the stitch's lockup latch at its launching flop before the clock tree and hold repaired to 10 ps. It takes the base's slot: outline, pins, pin order and pin layers, kept by a frozen table against the base's final layout.
 
 ================================  ==========================================================
 Item                              Drop's grade
@@ -717,7 +717,7 @@ Floorplan. The drop's floorplan as it stands. Utilization is a result: the grade
 
 * the five-input AO32 cells keep a free site on either side, as the cells of six or more inputs do, since the first layout left one M2 gcell edge over capacity after the tree under the SRAM row, where they gathered among bank 0's scan flops (run drop-fast-1);
 * input ports that the setup repair at placement leaves without their buffer get one again, since sign-off failed seven ``axi_wdata`` ports that met logic directly (runs drop-fast-signoff-1 and drop-fast-4);
-* the grade's lockup latch at the launching flop and hold margin of 10 ps.
+* the grade's setting that places the stitch's lockup latch at the launching flop before the clock tree, and hold margin of 10 ps.
 
 Timing. At 888.9 ps every ``clk`` endpoint of the drop's layout with less than 52.3 ps of slack fails. Timed under the grade's constraints, the drop's placed layout fails 92 endpoints (run drop-at-grade-place): the multiplier halves and their sums (27, worst -20.7 ps), the target unit's excess products (38, -21.9 ps), the reciprocals (3, -7.8 ps) and the delay split's fabric delay (24, -28.1 ps). The levers are the grade's, in its order: SLVT on the cones of those endpoints, sizing, placement of the loop's stages, clock skew only within the port register, SRAM clock lead and phase window rules, and an RTL retiming last, with a reason from the placed paths, as patches in ``eco/drop_fast`` layered on the drop's. The crossings from ``axi_clk`` to ``clk``, among them every write into the profile registers in ``cc_regs``, are a class of their own, read after the tree with their delay cells and the phase window, since their delay cells go in after the tree. The level closed with the first lever: synthesis and the repairs at the grade's period spend 19.2% SLVT in the cones of the 92 endpoints against the drop's 15.4% (runs drop-fast-cones-4 and drop-cones-place), 9.7% over the whole block, and no endpoint fails at placement.
 

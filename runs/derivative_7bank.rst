@@ -34,7 +34,7 @@ hold buffers            .                   590 + 376 + 12      1,219 + 202 + 10
 power                   .                   .                   .                   .                   107.2 mW
 ======================  ==================  ==================  ==================  ==================  ==================
 
-7bank-trial-1 placed both arrangements at the plan's estimate with the base's spare grid. The first placement of bank 6 on the east stopped in the spare script, which found no row for a group centre that fell inside the SRAM row, since the derivative's rows continue beside the row in the corner that it leaves free. The spare grid now covers the rows below the SRAM row, with groups of their own in that corner and centres inside an SRAM's keep-out moved out of it (the plan's finding B2). The spare check then found a row corner 17.6 um from its nearest group in the mirror image, against 17 um, and the grid was given eleven columns. The speed grade's record of a lockup latch hung 110 um from its clock leaf led to placing each latch at its launching flop from the first layout on.
+7bank-trial-1 placed both arrangements at the plan's estimate with the base's spare grid. The first placement of bank 6 on the east stopped in the spare script, which found no row for a group centre that fell inside the SRAM row, since the derivative's rows continue beside the row in the corner that it leaves free. The spare grid now covers the rows below the SRAM row, with groups of their own in that corner and centres inside an SRAM's keep-out moved out of it (the plan's finding B2). The spare check then found a row corner 17.6 um from its nearest group in the mirror image, against 17 um, and the grid was given eleven columns. The speed grade's record of a lockup latch hung 110 um from its clock leaf led to the stitch placing each latch at its launching flop before the clock tree from the first layout on. The restitch after the tree replaces it by one beside its capturing flop on the launching flop's ``clk`` leaf net, as in every level: in the final layout (7bank-4, rebuilt byte for byte in the release 1.5.1 build) 0.5 um from the capturing flop and 55.7 um from the launching flop (runs/lockup_latches.txt).
 
 7bank-1 held 8,456.7 um2 of cells at 48.7%. The outline was then set for 50%, 240.192 x 120.096 um (the plan, section Derivative with seven banks, gives the arithmetic), and both arrangements were laid out again in it.
 

@@ -13,9 +13,9 @@ Figure                  wide-comb-1         wide-back-to-        wide-comb-3    
                         + wide-route-1      back-1 + route-1
 ======================  ==================  ==================  ==================  ==================  ==================  ==================  ==================
 arrangement             comb                back to back        comb                comb                comb                comb                comb
-what changed            first layout        first layout        bank regions of     soft blockage       lockup latches at   band density cap    wide-comb-4 again
-                                                                4.5 um              under the column    their launching     of 55% (trial)      (final)
-                                                                                    feet                flops
+what changed            first layout        first layout        bank regions of     soft blockage       stitch's lockup     band density cap    wide-comb-4 again
+                                                                4.5 um              under the column    latch at its        of 55% (trial)      (final)
+                                                                                    feet                launching flop
 setup at placement      +20.6 ps (42, 86,   +31.3 ps (8, 9,     +23.1 ps            +21.6 ps            +24.0 ps            failed at detailed  +21.6 ps
                         11, 27)             3, 0)                                                                           placement
 overflow, trial route   0                   0                   .                   .                   .                   .                   0 (map below)
@@ -38,7 +38,7 @@ The first trees of both arrangements (run wide-cts-1) hung the SRAM clocks where
 
 Run wide-comb-2 made each bank's whole column a region. The placer keeps other cells out of a region, so the band had to hold every other cell and global placement stopped at 126% there. wide-comb-3 narrowed the regions to 4.5 um strips beside the access strips and held every bank's registers in its column, but its global route after the tree left two M2 gcell edges over capacity at bank 2's column foot beside the pins (x 95.2 um, y 21 to 24.5 um). wide-comb-4 keeps global placement off a 5.4 um strip under each foot, as under the base's channel mouths, and routed clean.
 
-Sign-off of wide-route-1's comb (run wide-signoff-1) passed 27 checks and failed three. The frozen table read the base's final DEF, which holds fakeram_256x64, with the derivative's views, so it now starts from the base's slot (``scripts/slot_def``), and its core taken from the rows is allowed to change. The record check had no row yet. The clocks check read 62.1 ps of slew at TT on the clock pin of ``scan_lockup_15_0`` against 60 ps. wide-5 placed each lockup latch at its launching flop, as the speed grade and the seven-bank derivative do, and its global route after the tree then left one M2 edge in the band over capacity (x 84.4 um, y 17.1 um). A trial (wide-6, in a clone, not kept) capped the band's placement density at 55% to move cells into the columns, but the placer and the detailed placement took the partial blockage as a full one (34,753 sites short). wide-7 is wide-comb-4 again, and its lockup latch met the slew limit (run wide-signoff-2, clocks 16 of 16).
+Sign-off of wide-route-1's comb (run wide-signoff-1) passed 27 checks and failed three. The frozen table read the base's final DEF, which holds fakeram_256x64, with the derivative's views, so it now starts from the base's slot (``scripts/slot_def``), and its core taken from the rows is allowed to change. The record check had no row yet. The clocks check read 62.1 ps of slew at TT on the clock pin of ``scan_lockup_15_0`` against 60 ps. wide-5 set the stitch before the clock tree to place each lockup latch at its launching flop, as the grades and the seven-bank derivative do, and its global route after the tree then left one M2 edge in the band over capacity (x 84.4 um, y 17.1 um). The setting moves only the latch with which the tree is built: the restitch after the tree, the same script in that run as now, replaces it by one beside its capturing flop, the first ``axi_clk`` flop of chain 15, on the launching flop's ``clk`` leaf net, so wide-5's final latch stood beside that flop, as in every level. A trial (wide-6, in a clone, not kept) capped the band's placement density at 55% to move cells into the columns, but the placer and the detailed placement took the partial blockage as a full one (34,753 sites short). wide-7 is wide-comb-4 again, and its lockup latch met the slew limit (run wide-signoff-2, clocks 16 of 16); it stands 0.4 um from its capturing flop and 77.8 um from its launching flop (runs/lockup_latches.txt, the release 1.5.1 build, in which wide-7 rebuilt byte for byte).
 
 Choice of arrangement
 ---------------------

@@ -74,7 +74,7 @@ Final layout (drop-fast-4)
 .. image:: cc_engine_drop_fast_small.png
    :width: 640
 
-The picture is the final layout of run drop-fast-4 (``runs/cc_engine_drop_fast_routed.png`` at full size, ``runs/cc_engine_drop_fast_units.png`` by unit). Its frozen items (ports, pins, pin order, outline) show no change against the base's final layout. The project's own checks on the final layout all pass: floorplan (36 of 36: utilization 52.9%, band 51.5% to 54.5% routed; 51.9% on the placed layout against its placed band of 47.7% to 54.0%), spares (40 groups, worst 15.94 um over the rows and 12.23 um over the registers, the same as the drop's placed and final layouts, on the level's placed and final layouts, runs spares-drop-fast-4 and spares-drop), Vt (9.7% SLVT), scan shift (16 chains of 754 to 755 flops flushed against the order traced on the final database, one lockup latch, at its launching flop), unknown outputs and the clock report (SRAM clock lead at FF at least 63.7 ps, no hold buffer on an SRAM input, port registers within 4.9 ps of their mean at FF; sign-off reads 8.4 ps at SS). The clock report takes each arrival midway between its early and late value, as for every level; with the early SRAM clock against the late register, its OCV column, the least lead at FF is 46.9 ps, at bank 0's second SRAM. Hold buffers by path (run hold-classes-drop-fast-4): 576 on input-port paths, 173 on crossings (117 of them the crossing delay cells), 97 on other register paths and 66 on scan shift, 912 in all, none on an SRAM input.
+The picture is the final layout of run drop-fast-4 (``runs/cc_engine_drop_fast_routed.png`` at full size, ``runs/cc_engine_drop_fast_units.png`` by unit). Its frozen items (ports, pins, pin order, outline) show no change against the base's final layout. The project's own checks on the final layout all pass: floorplan (36 of 36: utilization 52.9%, band 51.5% to 54.5% routed; 51.9% on the placed layout against its placed band of 47.7% to 54.0%), spares (40 groups, worst 15.94 um over the rows and 12.23 um over the registers, the same as the drop's placed and final layouts, on the level's placed and final layouts, runs spares-drop-fast-4 and spares-drop), Vt (9.7% SLVT), scan shift (16 chains of 754 to 755 flops flushed against the order traced on the final database, one lockup latch, beside its capturing flop on its launching flop's ``clk`` leaf net, runs/lockup_latches.txt), unknown outputs and the clock report (SRAM clock lead at FF at least 63.7 ps, no hold buffer on an SRAM input, port registers within 4.9 ps of their mean at FF; sign-off reads 8.4 ps at SS). The clock report takes each arrival midway between its early and late value, as for every level; with the early SRAM clock against the late register, its OCV column, the least lead at FF is 46.9 ps, at bank 0's second SRAM. Hold buffers by path (run hold-classes-drop-fast-4): 576 on input-port paths, 173 on crossings (117 of them the crossing delay cells), 97 on other register paths and 66 on scan shift, 912 in all, none on an SRAM input.
 
 Sign-off excerpt of run drop-fast-signoff-2 (``runs/signoff_excerpts/drop-fast-signoff-2_timing.txt``, written by ``scripts/signoff_excerpt``)::
 

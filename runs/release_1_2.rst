@@ -81,7 +81,7 @@ static IR drop, worst rail     1.12%       1.12%       1.19%
 The base and the drop as released
 ---------------------------------
 
-The grade changed three scripts that the base's and the drop's layouts also run: the scan stitch (a setting that places lockup latches at the launching flop, off unless the grade's settings set it), the crossing hold repair (ports left to the general repair) and both chain tracers (clock inverters followed). Their defaults leave the base and the drop as they were. A clean clone at commit f63412c rebuilt both layouts (run rebuild-1.1-check), and the release build rebuilt them again, and each time the final DEFs came out byte for byte those of release 1.1 (the table above).
+The grade changed three scripts that the base's and the drop's layouts also run: the scan stitch (a setting that places the stitch's lockup latches at the launching flop before the clock tree, off unless the grade's settings set it), the crossing hold repair (ports left to the general repair) and both chain tracers (clock inverters followed). Their defaults leave the base and the drop as they were. A clean clone at commit f63412c rebuilt both layouts (run rebuild-1.1-check), and the release build rebuilt them again, and each time the final DEFs came out byte for byte those of release 1.1 (the table above).
 
 Also in the release build
 -------------------------

@@ -11,9 +11,9 @@ Setup is the worst slack at SS, hold the worst at FF. Placement figures are the 
 ==================  ==================  ==================  ==================  ==================
 Figure              fast-base-place     fast-1              fast-2              fast-3
 ==================  ==================  ==================  ==================  ==================
-what changed        the base's layout   the grade's own     lockup latch at     hold repaired to
-                    of spares-1 timed   synthesis and       its launching flop  10 ps
-                    at 888.9 ps         layout
+what changed        the base's layout   the grade's own     stitch's lockup     hold repaired to
+                    of spares-1 timed   synthesis and       latch at its        10 ps
+                    at 888.9 ps         layout              launching flop
 setup at placement  -38.4 ps            +21.7 ps            +21.3 ps            +21.3 ps
 placement TNS       -1,120.5 ps         0                   0                   0
 failing endpoints   109: 38 multiplier  0                   0                   0
@@ -51,7 +51,7 @@ The first layout met timing in the flow (+15.7 ps setup, +5.1 ps hold after the 
   FAIL  clocks       14 of 16 items passed, 1234 s
           fail slew/func/TT: 87.004 ps (at most 60), scan_lockup_15_0/CLK; 1 of 11396 pins over
 
-Chain 15 passes from a bank 5 flop at (203.7, 61.3) um, clocked by a gated leaf of ``clk``, to the ``axi_clk`` flops in the middle of the block. The stitch put its lockup latch at the capturing flop, (93.0, 46.2) um, while the latch takes the launching flop's clock, so the latch hung at the end of a 110 um branch of that leaf. In the base the same crossing spans 55 um and its latch's slew was within the limit. The grade now places each lockup latch at its launching flop (``SCAN_LOCKUP_AT_LAUNCH`` in ``flow/fast.mk``), and the long wire is on the latch's output, a shift path at 100 MHz.
+Chain 15 passes from a bank 5 flop at (203.7, 61.3) um, clocked by a gated leaf of ``clk``, to the ``axi_clk`` flops in the middle of the block. The stitch put its lockup latch at the capturing flop, (93.0, 46.2) um, while the latch takes the launching flop's clock, so the latch hung at the end of a 110 um branch of that leaf. In the base the same crossing spans 55 um and its latch's slew was within the limit. The grade's stitch now places each lockup latch at its launching flop (``SCAN_LOCKUP_AT_LAUNCH`` in ``flow/fast.mk``), so that the clock tree is built with the latch there. The restitch after the tree replaces that latch, whatever the setting, by one beside the capturing flop on the launching flop's leaf net, so in the final layout the long wire is again on the latch's clock: in fast-3, rebuilt byte for byte in the release 1.5.1 build, the latch stands 1.0 um from its capturing flop and 112.7 um from its launching flop (runs/lockup_latches.txt), and sign-off's clock slew check, which guards its clock pin, passed from run fast-signoff-2 on.
 
 The views of fast-1 also showed that the timing repair had rebuffered four scan nets with CKINVDCx20 clock inverters, at which both chain tracers stopped. They now follow CKINV cells as inverters, and the views traced all 16 chains and flushed them.
 
