@@ -43,7 +43,7 @@ scan_in           in    16      clk       scan chain inputs
 scan_out          out   16      clk       scan chain outputs
 ================  ====  ======  ========  ============================================================
 
-``axi_clk`` has a rising edge at every other rising edge of ``clk``. The two clocks come from one source and every path between them is synchronous. In scan shift both clock ports run at 100 MHz in phase and ``scan_en`` is 1. The RTL ties ``scan_out`` low, and the chains are stitched during layout.
+``axi_clk`` has a rising edge at every other rising edge of ``clk``. The two clocks come from one source and every path between them is synchronous. In scan shift both clock ports run at 100 MHz in phase and ``scan_en`` is 1. After a shift the block's state is undefined until both resets have been applied, as at power-up. The RTL ties ``scan_out`` low, and the chains are stitched during layout.
 
 ACK descriptor
 --------------

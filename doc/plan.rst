@@ -334,13 +334,17 @@ Synthesis does no retiming, and every pipeline register stands in the RTL where 
 RTL freeze
 ----------
 
-The RTL of the base revision is frozen as of commit 1b0d136, the last change to ``rtl/``. At that point every testbench run passed, coverage stood at 99.7% of lines and branches, and the first whole sign-off on the 228 x 114 um outline passed every check but the record of its figures. The freeze fixes, for both revisions:
+The RTL of the base revision is frozen as of commit 1b0d136. At that point every testbench run passed, coverage stood at 99.7% of lines and branches, and the first whole sign-off on the 228 x 114 um outline passed every check but the record of its figures. The freeze fixes, for both revisions:
 
 * the die, 228 x 114 um, and the core, (2.16, 2.16) to (225.828, 111.24) um;
 * the pins: the south edge on M5 and the north edge on M7, in the order and at the positions that the pin script gives from the port list;
 * the SRAM row and its pin channels.
 
 A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test, and is recorded with it.
+
+Changes after the freeze:
+
+* commit c8c313e, in ``rtl/`` and in the drop's RTL patch: every assertion is off while ``scan_en`` is 1 and at the first edge after it (``scan_en`` in its disable condition, ``!$past(scan_en)`` in its antecedent), and ``cc_axi_slave`` and ``cc_intake`` take ``scan_en`` for their assertions only. Reason, a failing test: the bench's core reset run enters scan shift with a parameter write handed over, and failed on every level at the crossing assertion of ``cc_regs`` (at the profile assertion in the drop and the rehearsal change), because the shift puts both clocks in phase and opens every clock gate. No logic changed: every level's netlist is byte for byte the previous one, and every final layout rebuilt byte for byte (the release 1.5.1 build, runs/release_1_5.rst).
 
 Release
 ~~~~~~~

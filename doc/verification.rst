@@ -16,7 +16,7 @@ Run                         What it checks
 ``+test=init_order``        initializations against ACKs of the same flow at offsets 0 to 24; handles 1535, 1536 and 2047 by ACK and by command
 ``+test=arithmetic``        increase on both sides of W = 1.0, pacing at the largest RTT and smallest window, RTT over 2^24 ns and the 32-bit last-decrease time, NACKs, timestamp wrap, host delay over RTT, clamps, proportional decreases with the window term below its range
 ``+test=registers``         reset values, unmapped and read-only offsets, strobes, AW and W in either order, waiting write and read, parameter writes in mid-traffic with one switch point
-``+test=core_reset``        ``rst_n`` pulses of 1 to 40 cycles released on both ``axi_clk`` phases with ACKs and AXI accesses across each edge; a reset at every offset of a register answer; every row of every bank swept
+``+test=core_reset``        ``rst_n`` pulses of 1 to 40 cycles released on both ``axi_clk`` phases with ACKs and AXI accesses across each edge; a reset at every offset of a register answer; every row of every bank swept; at its end 64 cycles of scan shift (both clocks at 100 MHz in phase) entered with a parameter write handed over and unanswered, then both resets together, register reads, a flow initialization, 40 ACKs and a flow read
 ``+test=axi_reset``         ``axi_rst_n`` pulses idle, during a handed-over initialization, a parameter write, a read, and one cycle around an access
 ``+test=random``            two seeds of random parameters, commands, out-of-range handles and ``rate_ready``
 ==========================  ============================================================================================
@@ -47,7 +47,8 @@ Known limits of the bench
 -------------------------
 
 * The 32-bit counters are not run to their wrap.
-* The two resets are not asserted together, and the bench does not run scan shift (a separate check shifts every chain of the netlist).
+* The two resets are asserted together only after the scan shift at the end of the core reset run. On the RTL the shift has no chains: it runs the clocks in phase with every clock gate open and the SRAM chip enables low, and the checks pause from the shift until ``rst_n`` is sampled low (a separate check shifts every chain of the netlist).
+* The design's assertions are off in scan shift and at the first edge after it. A functional cycle after a shift and before the resets, such as a capture cycle of a test pattern, runs from an undefined state, and an assertion may fail there; no run of the bench makes such a cycle.
 * The limits of 24 updates in flight and of 4 pending writes to a bank are checked only through the correctness of the results. The most ACKs seen accepted and not yet taken is 27, which includes those waiting in the intake's skid buffer and descriptor register.
 * The switch point of a parameter write in mid-traffic is found greedily, so those writes use values that change every update.
 * A flow read is checked only while no ACK of that flow is pending, because its place among pending ACKs is free.
