@@ -25,6 +25,8 @@ drop's speed grade      signed off at 1.125 GHz, run drop-fast-signoff-2 (``SIGN
                         (run drop-fast-final-checks-4)
 ======================  ====================================================================================
 
+Every level passed sign-off again, with the project's own checks, on the same layouts rebuilt byte for byte in the release 1.5.1 build (runs release-1.5.1-base, release-1.5.1-drop, release-1.5.1-fast, release-1.5.1-drop-fast, release-1.5.1-7bank and release-1.5.1-wide, ``runs/release_1_5_1.rst``), with the bench whose core reset run ends with a scan shift and both resets, after the design's assertions were turned off in scan shift. Netlists, layouts and views are unchanged.
+
 Every figure in this document names the run that made it. The base's come from the layout of run spares-1, as signed off in run signoff-9 and written out in run views-4, and the drop's from the layout of run drop-spares-1, as signed off in run drop-signoff-2 and written out in run views-5. These are the layouts of release 1.1 (commit 77321ca), which a fresh clone rebuilt byte for byte and signed off again with the release bars (runs release-1.1-base and release-1.1-drop). They keep the ports, pins, pin order and outline of release 1.0 (commit 0afa63b), which sign-off's frozen check showed against release 1.0's base layout (runs slot-base and slot-drop), so a slot made for release 1.0 takes release 1.1. Release 1.1 adds spare cells for metal-only changes and the phase window described under Clocks. The speed grade's figures come from the layout of run fast-3, as signed off in run fast-signoff-3 and written out in run views-6. Its sign-off's frozen check showed its ports, pins, pin order and outline equal to the base's final layout, so it takes the same slot. Release 1.2 (``runs/release_1_2.rst``) rebuilt all three byte for byte from a fresh clone of commit 2c5f285, and each passed the whole sign-off, the project's own checks and the release bars there (runs release-1.2-base, release-1.2-drop and release-1.2-fast). The clock report figures below come from the report as it stands since commit be50c01, on the same three final layouts. Release 1.3 (commit c6ac9d2, ``runs/release_1_3.rst``) rebuilt all four layouts byte for byte from a fresh clone, the base's, the drop's and the grade's as release 1.2's, and the seven-bank derivative's as run 7bank-3, signed off in run 7bank-signoff-2 and written out in run views-13. In release 1.4 the seven-bank derivative was laid out again from the same netlist with every SRAM clocked from the root of the register tree (section Seven-bank derivative). Its figures come from the layout of run 7bank-4, as signed off in run 7bank-signoff-3 and written out in run views-14-7bank, and where a figure of run 7bank-3 is given, it says so. With ``SRAM_CLOCK_LEAD_SLOW`` set to 100 ps on the command line, the scripts of release 1.4 rebuild the layout of run 7bank-3 byte for byte (run bytecheck-7bank-lead100). The wide derivative's figures come from the layout of run wide-7, as signed off in run wide-signoff-2, checked by the project's own checks in run wide-final-checks-1 and written out in run views-14-wide. Release 1.4 and its build are recorded in ``runs/release_1_4.rst``.
 
 Pins

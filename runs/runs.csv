@@ -175,3 +175,10 @@ release-1.5-drop-fast,release 1.5 from a clean clone: --release (PASS; lock 3/3;
 release-1.5-7bank,release 1.5 from a clean clone: --release (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-4),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-22,d2c1906
 release-1.5-wide,release 1.5 from a clean clone: first run FAIL frozen (no base slot); after 0c999f9 make wide-revision-signoff --release PASS (lock 3/3; frozen 5/5; record 17/17; own checks PASS; DEF byte for byte wide-7),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-22,0c999f9
 ci-16,CI (.ci/run; make ci in lanes; six levels) in a clean clone of ed9c76c with an empty home and a bare environment alone on the machine (rc 0 in 1419 s; lanes 271 to 611 s),,,,,,,,2026-12-22,ed9c76c
+bench-31,locked bench with the core reset run's scan shift case: core_reset FAIL on base/drop/7bank/wide/rehearsal with the RTL of c8c28e4 (cc_regs assertions); every run PASS in both simulators on all five after the assertion change; netlists of all five byte for byte,,,,,,,,2026-12-23,c8c313e
+release-1.5.1-base,release 1.5.1 from a clean clone where the lock check applies: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte spares-1),+36.4,0,+3.4,0,0,7990.8,50.0,2026-12-23,d243ceb
+release-1.5.1-drop,release 1.5.1 from a clean clone: make signoff (PASS; lock 2/2; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-spares-1),+37.6,0,+1.7,0,0,8390.5,52.5,2026-12-23,d243ceb
+release-1.5.1-fast,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte fast-3),+35.1,0,+5.9,0,0,8106.7,50.8,2026-12-23,d243ceb
+release-1.5.1-drop-fast,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-fast-4),+26.9,0,+7.2,0,0,8455.0,52.9,2026-12-23,d243ceb
+release-1.5.1-7bank,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-4),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-23,d243ceb
+release-1.5.1-wide,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; frozen 5/5; record 17/17; own checks PASS; DEF byte for byte wide-7),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-23,d243ceb
