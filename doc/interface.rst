@@ -197,7 +197,7 @@ The two resets are independent. Either may be asserted alone, at any time, for o
 
 ``rst_n`` (clk domain)
 
-* The cycle in which ``rst_n`` is first sampled low: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped. ``rate_valid`` falls one cycle later, The update shown at edge L + 1 is the next in order, which may be one not shown at L, and it may be taken there. No update appears after L + 1.
+* The cycle in which ``rst_n`` is first sampled low, at edge L: ``ack_ready`` falls at that edge, so the ACK offered in that cycle is not accepted. ACKs accepted earlier and still in the pipeline or the rate FIFO are dropped. ``rate_valid`` falls one cycle later. The update shown at edge L + 1 is the next in order, which may be one not shown at L, and it may be taken there. No update appears after L + 1.
 * While ``rst_n`` is low and one cycle after: every ``clk``-domain register returns to its reset value, parameters included.
 * After that: the initialization sweep writes the reset value of every flow (both windows ``INIT_WINDOW``'s reset value 40960, all other fields 0) into every row of every bank in 256 cycles. ``ack_ready`` rises in the cycle after the sweep ends. When ``rst_n`` is first sampled low at edge L and high again at edge L + n, ``ack_ready`` is first sampled high at edge L + n + 258. A one-cycle ``rst_n`` pulse gives the same sequence.
 * An AXI access that reaches the ``clk`` domain while it is in reset or sweeping completes with SLVERR and has no effect. So does one that was handed over and not yet answered when ``rst_n`` fell. An access answered before that completes normally. With the edges L and L + n of the item above, an access whose handshake is at an edge from L to L + n + 253 completes with SLVERR, one whose handshake is at L + n + 254 or later is carried out, and so one at L + n + 258 or later, from which ``ack_ready`` is high, is carried out normally.
