@@ -67,3 +67,25 @@ Views
 -----
 
 The views of every level are those of release 1.5 (runs views-12, views-14-7bank, views-14-wide and views-15-drop-fast), since the netlists and the final layouts are unchanged; none were written again.
+
+The rehearsal change
+--------------------
+
+The rehearsal of a metal-only change on the drop's layout ships in no revision and is not a level of ``make signoff``. Since its bench failed at the profile assertion before the change, ``make rehearsal-signoff`` ran in the same clone after ``make signoff``, beside the CI run below for nearly all of its time: it made the rehearsal's patch on the drop's final layout, routed it and ran the whole sign-off, and ended with status 0 after 15 minutes (run release-1.5.1-rehearsal, ``runs/signoff_excerpts/release-1.5.1-rehearsal_*``): ``SIGNOFF PASS cc_engine_rehearsal: 30 passed``, lock 2 of 2, frozen 5 of 5, bench 16 of 16 and gate simulation 24 of 24 with the new bench, setup +36.7 ps at SS and hold +1.7 ps at FF, the figures of ``runs/rehearsal_eco.rst``. Its final DEF's SHA-256 begins e748eee8; no earlier record gives that hash, so this run does not show the patched layout byte for byte.
+
+CI
+--
+
+``.ci/run`` ran in a clean clone of commit b4c4af6, which holds the release record above, with an empty home folder and a bare environment, and passed in 811 s, 14 minutes (run ci-17). It ran beside the rehearsal's sign-off from start to end. Lanes:
+
+::
+
+  ci lane wide: passed in 339 s
+  ci lane drop: passed in 352 s
+  ci lane base: passed in 298 s
+  ci lane 7bank: passed in 311 s
+  ci lane drop_fast: passed in 154 s
+  ci lane fast: passed in 147 s
+  rc 0 in 811 s
+
+Each lane ran sign-off's function checks with the new bench on its level (the grade's are the base's), and the flow through placement with its checks.

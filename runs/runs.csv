@@ -182,3 +182,5 @@ release-1.5.1-fast,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/
 release-1.5.1-drop-fast,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; frozen 4/4; record 17/17; own checks PASS; DEF byte for byte drop-fast-4),+26.9,0,+7.2,0,0,8455.0,52.9,2026-12-23,d243ceb
 release-1.5.1-7bank,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; record 17/17; own checks PASS; DEF byte for byte 7bank-4),+26.5,0,+7.7,0,0,8426.4,49.8,2026-12-23,d243ceb
 release-1.5.1-wide,release 1.5.1 from a clean clone: make signoff (PASS; lock 3/3; frozen 5/5; record 17/17; own checks PASS; DEF byte for byte wide-7),+54.5,0,+6.5,0,0,8125.3,50.9,2026-12-23,d243ceb
+release-1.5.1-rehearsal,release 1.5.1 clone: make rehearsal-signoff after make signoff (PASS; lock 2/2; frozen 5/5; bench 16/16; gatesim 24/24; 15 min),+36.7,0,+1.7,0,0,8390.5,,2026-12-23,d243ceb
+ci-17,CI (.ci/run; make ci in lanes; six levels) in a clean clone of b4c4af6 with an empty home and a bare environment beside the rehearsal sign-off (rc 0 in 811 s; lanes 147 to 352 s),,,,,,,,2026-12-23,b4c4af6
