@@ -293,7 +293,7 @@ Clock tree
 Scan
 ~~~~
 
-Every flip-flop is a scan flop. Synthesis maps only to flip-flops that have scan twins, and the twins are swapped in after the floorplan. After global placement the flops are stitched into 16 chains by location, with lengths within 5% of each other (819 or 820 flops in the first placement of the 246 um outline, 708 or 709 in the base revision and 750 or 751 in the drop of release 1.0, and 712 or 713 and 754 or 755 in release 1.1, whose chains hold the 60 spare flops (runs views-4 and views-5)). A chain that passes from one clock domain to the other does so through a lockup latch. Stitching by location after placement follows Post-placement scan chain reordering, sections 2 and 3: neighbouring flops in a chain shorten the scan wires and remove most of the hold fixing that a logical order would need. Once the clock tree is built, the chains are stitched again, depth first down each tree, so that neighbours in a chain share a leaf net and the derate of the fast corner leaves their shift paths alone. The stitch by location had left about half the shift paths across branches of the tree, and the hold repair after the tree put 1,312 buffers on them in the first signed-off base layout (signoff-6), against 4 after the second stitch (run hold-1). The ports and the chain lengths stay. The order handed to ATPG is the one traced on the final database (``cc_engine_scan_chains.txt``, written by ``make views``), following Post-placement scan chain reordering, sections 4 and 5, on handing a new order to ATPG and on a further reorder after the clock tree. The scan shift check on the final layout traces the order in the same way and compares the netlist with it. The restitch also writes its order among the flow's reports (``4_scan_chains.txt``) as a record of the flow, which no check or view reads. Clock gates are ICG cells behind ``cc_clock_gate`` with their test enable on ``scan_en``.
+Every flip-flop is a scan flop. Synthesis maps only to flip-flops that have scan twins, and the twins are swapped in after the floorplan. After global placement the flops are stitched into 16 chains by location, with lengths within 5% of each other (819 or 820 flops in the first placement of the 246 um outline, 708 or 709 in the base revision and 750 or 751 in the drop of release 1.0, and 712 or 713 and 754 or 755 in release 1.1, whose chains hold the 60 spare flops (runs views-4 and views-5)). A chain that passes from one clock domain to the other does so through a lockup latch. Stitching by location after placement follows Post-placement scan chain reordering, sections 2 and 3: neighbouring flops in a chain shorten the scan wires and remove most of the hold fixing that a logical order would need. Once the clock tree is built, the chains are stitched again, depth first down each tree, so that neighbours in a chain share a leaf net and the derate of the fast corner leaves their shift paths alone. The restitch replaces each lockup latch by one beside the flop that captures from it, with its clock on the leaf net of the flop that launches into it (runs/lockup_latches.txt gives each level's). The stitch by location had left about half the shift paths across branches of the tree, and the hold repair after the tree put 1,312 buffers on them in the first signed-off base layout (signoff-6), against 4 after the second stitch (run hold-1). The ports and the chain lengths stay. The order handed to ATPG is the one traced on the final database (``cc_engine_scan_chains.txt``, written by ``make views``), following Post-placement scan chain reordering, sections 4 and 5, on handing a new order to ATPG and on a further reorder after the clock tree. The scan shift check on the final layout traces the order in the same way and compares the netlist with it. The restitch also writes its order among the flow's reports (``4_scan_chains.txt``) as a record of the flow, which no check or view reads. Clock gates are ICG cells behind ``cc_clock_gate`` with their test enable on ``scan_en``.
 
 Spare cells
 ~~~~~~~~~~~
