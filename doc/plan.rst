@@ -344,7 +344,7 @@ A later change to the RTL needs a reason from a sign-off report, a review findin
 
 Changes after the freeze:
 
-* commit c8c313e, in ``rtl/`` and in the drop's RTL patch: every assertion is off while ``scan_en`` is 1 and at the first edge after it (``scan_en`` in its disable condition, ``!$past(scan_en)`` in its antecedent), and ``cc_axi_slave`` and ``cc_intake`` take ``scan_en`` for their assertions only. Reason, a failing test: the bench's core reset run enters scan shift with a parameter write handed over, and failed on every level at the crossing assertion of ``cc_regs`` (at the profile assertion in the drop and the rehearsal change), because the shift puts both clocks in phase and opens every clock gate. No logic changed: every level's netlist is byte for byte the previous one, and every final layout rebuilt byte for byte (the release 1.5.1 build, runs/release_1_5.rst).
+* commit c8c313e, in ``rtl/`` and in the drop's RTL patch: every assertion is off while ``scan_en`` is 1 and at the first edge after it (``scan_en`` in its disable condition, ``!$past(scan_en)`` in its antecedent), and ``cc_axi_slave`` and ``cc_intake`` take ``scan_en`` for their assertions only. Reason, a failing test: the bench's core reset run enters scan shift with a parameter write handed over, and failed on every level at the crossing assertion of ``cc_regs`` (at the profile assertion in the drop and the rehearsal change), because the shift puts both clocks in phase and opens every clock gate. No logic changed: every level's netlist is byte for byte the previous one, and every final layout rebuilt byte for byte (the release 1.5.1 build, runs/release_1_5_1.rst).
 
 Release
 ~~~~~~~
@@ -488,7 +488,7 @@ The levers are used in this order, and each is taken only where the one before i
 
 Clock skew is used only within the base's rules: port registers within 30 ps of their mean arrival, and the SRAM clock ahead of its input registers by at least 50 ps at FF. An RTL retiming would come last, with a reason from the placed paths, as patches in ``eco/fast`` applied to a copy as the drop's are, and keeping every port's behaviour cycle for cycle.
 
-The grade closed with the first lever (runs/speed_grade.rst). Its settings differ from the base's in two more places, each from a layout run: the scan stitch before the clock tree places each lockup latch beside its launching flop (``SCAN_LOCKUP_AT_LAUNCH``), so that the tree is built with the latch there, because in run fast-1 chain 15's crossing spanned 110 um and its final latch, at the capturing end, broke the clock slew limit; the restitch after the tree replaces that latch, whatever the setting, by one beside the capturing flop on the launching flop's ``clk`` leaf net (in the grade's final layout 1.0 um from the first ``axi_clk`` flop and 112.7 um from the launching flop, the release 1.5.1 build, runs/lockup_latches.txt), and sign-off's clock slew check, which guards its clock pin, passes; and hold is repaired to 10 ps instead of 5 ps, because sign-off's extraction reads input-port hold up to 5 ps below the flow's.
+The grade closed with the first lever (runs/speed_grade.rst). Its settings differ from the base's in two more places, each from a layout run: the scan stitch before the clock tree places each lockup latch beside its launching flop (``SCAN_LOCKUP_AT_LAUNCH``), so that the tree is built with the latch there, because in run fast-1 chain 15's crossing spanned 110 um and its final latch, at the capturing end, broke the clock slew limit; the restitch after the tree then replaces that latch as in every level (section Scan; in the grade's final layout 1.0 um from its capturing flop and 112.7 um from its launching flop, runs/lockup_latches.txt), and sign-off's clock slew check, which guards its clock pin, passes; and hold is repaired to 10 ps instead of 5 ps, because sign-off's extraction reads input-port hold up to 5 ps below the flow's.
 
 Derivative with seven banks
 ---------------------------
@@ -547,7 +547,7 @@ Bank 6's pair is flipped north-south so that its read-data pins and the working 
 
 The plan gave two arrangements: the row flush with the core's west edge and bank 6 on the east edge, and its mirror image, the row flush east, banks 5 to 0 from the west, and bank 6 on the west edge. Both were placed from the same netlist at the final outline and routed globally (runs/derivative_7bank.rst). Neither trial route had a gcell over capacity, and the mean usage at each channel mouth differed by at most 4 points. Bank 6's read data reaches its capture registers with over 500 ps of slack at placement in both, and its write-back with over 640 ps. The worst placed path was +18.1 ps with bank 6 on the east and +15.8 ps on the west, both in the target unit's products, far from bank 6. After the clock tree, the in-flow global route left six gcell edges over their adjusted capacity with bank 6 on the east, in the strips of banks 3 and 4, and none with bank 6 on the west. The mirror image is therefore the derivative's floorplan (``SRAM_ARRANGEMENT`` west in ``flow/7bank.mk``).
 
-The pins keep the base's names, order and layers at the derivative's own positions. The spare groups follow the base's rules and spread targets, checked on the derivative's placed layout before the count was fixed: the base's ten columns left a row corner 17.6 um from its nearest group, against 17 um, so the grid has eleven (47 groups, 16.45 um worst and 12.31 um over the register block, run 7bank-trial-2). Hold is repaired to 10 ps from the first layout, and the stitch before the clock tree places each scan lockup latch at its launching flop, as in the speed grade; the restitch after the tree replaces it by one beside its capturing flop, as in every level.
+The pins keep the base's names, order and layers at the derivative's own positions. The spare groups follow the base's rules and spread targets, checked on the derivative's placed layout before the count was fixed: the base's ten columns left a row corner 17.6 um from its nearest group, against 17 um, so the grid has eleven (47 groups, 16.45 um worst and 12.31 um over the register block, run 7bank-trial-2). Hold is repaired to 10 ps from the first layout, and the stitch before the clock tree places each scan lockup latch at its launching flop, as in the speed grade.
 
 Placement by unit
 ~~~~~~~~~~~~~~~~~
